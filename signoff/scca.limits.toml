@@ -1,0 +1,89 @@
+# ==============================================================================
+# scca.limits.toml          Sign-off limits of the SCCA block
+# ==============================================================================
+
+kind  = "block"
+kit   = "asap7"
+cells = 170000                # ceiling: twice the planned 85,000 cells
+
+# ------------------------------------------------------------------------------
+# Timing
+# ------------------------------------------------------------------------------
+
+[timing]
+max_delay_ns = 0.709          # every crossing and asynchronous input
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["func"]
+period_ns      = 0.709        # 1.41 GHz
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = "axi_aclk"
+modes          = ["func"]
+period_ns      = 1.418        # 705 MHz
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 5.0          # 200 MHz scan shift
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.port]]
+name      = "tone_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name      = "usig_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.285]
+output_ns = [0.0, 0.285]
+
+[[timing.port]]
+name      = "flag_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# ------------------------------------------------------------------------------
+# Layout and power
+# ------------------------------------------------------------------------------
+
+[limits]
+ir_drop_pct = 2.4             # 3% at 1.25 times the workload's power
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+[power]
+mode     = "func"
+corner   = "SS"
+macro_mw = { fakeram_256x128 = 6.0 }
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_mtones_per_s"          # sustained tone rate, workload run
+min    = 705
+
+[[goal]]
+figure = "bench_usig_latency_cycles"   # U-SIG accepted to OBSS record sampled
+max    = 5
