@@ -1,0 +1,173 @@
+.. ============================================================================
+.. design_review.rst     Faults found in the plan and their fixes
+.. ============================================================================
+
+==========================
+Pademelon-SCCA plan review
+==========================
+
+1 Findings
+==========
+
+The architecture plan was worked through with concrete cases for ordinary
+operation, limits and mode changes, and budgets. Each fault below is shown by
+its failing case, and the specification (Pademelon-SCCA specification) carries
+the fix. The last column names the testbench run (``+test=NAME``) or the flow
+run that covers it. Runs marked *planned* are not in place yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - W = 1. Radio 0's last tone is accepted while radio 1 has sent 40 of
+       its 64 groups. A shared swap waits for radio 1, whose groups wait
+       behind radio 0's next beat, so the stream never moves again.
+     - high
+     - Per-radio window counter and copy select (Section 4.1). A disabled
+       radio's beats are dropped; a cleared enable acts at once (4.5).
+     - ``windows``
+   * - R2
+     - Two foreign 80 MHz PPDUs on subchannels 0-3 and 12-15 have the same
+       bandwidth, puncturing and color, so one mask is wrong in 8 bits.
+     - high
+     - Port ``usig_chan``; the mask table shifts by it (6.4).
+     - ``directed``
+   * - R3
+     - A window record is in the flag register with ``flag_ready`` low; a
+       U-SIG accepted at edge n reaches the MAC only at edge n+6.
+     - high
+     - U-SIG records have priority and carry the whole state;
+       ``flag_obss``/``flag_reuse`` give the state at edge n+5 whatever
+       ``flag_ready`` does (6.3).
+     - ``backpressure``, ``workload``
+   * - R4
+     - Own color 0x2A is set and ``rst_n`` pulses. A U-SIG of color 0x2A in
+       the first cycle after reset is flagged OBSS.
+     - high
+     - ``tone_ready`` and ``usig_ready`` stay low until the held set is sent
+       again and applied (8.3, 7.3).
+     - ``core_reset``
+   * - R5
+     - 144 mW of SRAM over 43,790 um2 is 3.3 W/mm2; scaled from 1.3 % at
+       1.6 W/mm2 the drop is 2.7 % against the 2.4 % limit.
+     - high
+     - Grid sized by static IR analysis of the first floorplan with each
+       SRAM at 6 mW; not thinned later.
+     - flow run ``ir`` (Pademelon-SCCA floorplan, Section 4)
+   * - R6
+     - 709 ps less 21 ps uncertainty, 92 ps clock to output, 24 ps setup
+       and 12 ps derate leave about 530 ps, not 600.
+     - high
+     - Every stage is sized to about 530 ps.
+     - placed timing, runs table
+   * - R7
+     - Operand select, four 8x8 products and a 17-bit add in one cycle need
+       36 % SLVT and 57 % more area.
+     - high
+     - Operands, products and the complex sum are registered ahead of the
+       accumulate loop.
+     - placed timing and SLVT share, runs table
+   * - R8
+     - R = 0 gives 0 >= tau * 0 * 0, so an idle subchannel beside a strong
+       one is busy.
+     - medium
+     - Dominance also needs T >= TR_MIN and x^H x > 0 (5.5).
+     - ``directed``
+   * - R9
+     - An OBSS PPDU on subchannels 0-3, then an own PPDU on 8-15: records
+       drop OBSS on 0-3 while the OBSS PPDU is still on air.
+     - medium
+     - Per-subchannel state, updated only where a U-SIG covers and cleared
+       by low window energy (6.2).
+     - ``obss``
+   * - R10
+     - The 64-bit color bitmap is written as two registers; a window start
+       between them applies half of it.
+     - medium
+     - Staged set sent on COMMIT with its status (7.3).
+     - ``regs``
+   * - R11
+     - After an odd number of transfers ``axi_aresetn`` clears the request
+       toggle, which the core can read as a transfer of defaults.
+     - medium
+     - The core copies the toggle while the AXI side is in reset (8.3).
+     - ``axi_reset``
+   * - R12
+     - Bank slices need about 17,000 cells and 3,312 SRAM inputs with 50 ps
+       hold need about 16,500 buffers.
+     - medium
+     - Estimates corrected, about 8,000 buffers budgeted, SRAM clock pins
+       scheduled about 20 ps early.
+     - first synthesis (runs table); hold at FF in sign-off, *planned*
+   * - R13
+     - Holding new-window beats until the last write lands costs about 8
+       cycles a window: 704.5 M tones/s.
+     - medium
+     - Every store carries its own copy, so a radio swaps at once (4.1).
+     - ``workload`` (FIGURE mtones_per_s)
+
+2 Second set of cases
+=====================
+
+A second reading of the plan gave the cases below. Each held for the plan,
+and the specification now carries the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - W = 4. An OBSS PPDU at 1.2 times the energy threshold starts after
+       the window's first symbol and its U-SIG arrives in the fourth. The
+       window sums to 0.9 of the threshold and its report clears OBSS for
+       the rest of the PPDU; the U-SIG record permits reuse from an idle
+       window's energy.
+     - high
+     - A U-SIG marks its subchannels old until a window that started after
+       it reports; old reports neither clear OBSS nor permit reuse (6.1,
+       6.2).
+     - ``obss``
+   * - S2
+     - Two offset 50 um lattices put a bump every 35.4 um, twice the bumps
+       that a 50 um pitch allows, so each bump carries about 22 mA, not 11.
+     - high
+     - One 50 um lattice, VDD and VSS alternating; the grid is sized on
+       that map.
+     - flow run ``ir`` (Pademelon-SCCA floorplan, Section 4)
+   * - S3
+     - A window record waits with ``flag_ready`` low; the MAC copies it and
+       raises ``flag_ready`` a cycle later, after a U-SIG record replaced
+       it. The OBSS record is lost and the window record arrives twice.
+     - high
+     - A waiting record never changes; U-SIG records go next and carry the
+       whole state; ``flag_obss`` and ``flag_reuse`` keep the five-cycle
+       bound (6.3).
+     - ``backpressure``
+   * - S4
+     - Chain 0 holds a spur (I = 100 on tone 0), chains 1 to 7 one common
+       signal (I = 17 on tones 1 to 31). The start column 0 is orthogonal
+       to the dominant eigenvector, and the estimate is 0.14 of the trace
+       instead of 0.86.
+     - high
+     - Start vector of signs chosen so that x0^H R x0 >= tr(R) (5.3).
+     - ``directed``; reference model checks against exact eigenvalues
+   * - S5
+     - A commit flips the request toggle on the AXI edge at which the
+       synchronized AXI reset rises; the toggle crosses before the reset
+       status and the core captures the held set as it clears.
+     - medium
+     - The AXI side raises its status first and clears the toggle and the
+       held set eight cycles later; the minimum reset length covers it
+       (8.2, 8.3).
+     - ``axi_reset``

@@ -1,0 +1,150 @@
+.. ============================================================================
+.. interface.rst         Port and register behaviour of Pademelon-SCCA
+.. ============================================================================
+
+=============================
+Pademelon-SCCA interface
+=============================
+
+1 Overview
+==========
+
+This document states what is seen at the ports and registers of
+``scca_top``, cycle by cycle, so that the block can be verified from it. The
+function behind the ports (group matrices, detector, decision rules, record
+fields and register map) is in the Pademelon-SCCA specification, Sections 3
+to 7, and is not repeated here.
+
+2 Streams
+=========
+
+2.1 Common rules
+----------------
+
+Every stream is valid/ready. A transfer happens at a rising edge of ``clk``
+at which valid and ready are both high. The source may raise valid at any
+time and must hold its payload until the transfer. The block's ready outputs
+are registered and do not depend on the valid input of the same cycle. The
+block's ``flag_valid`` and ``flag_data`` do not change while a record waits.
+
+2.2 Tone stream
+---------------
+
+The interface behaviour is listed below.
+
+==============================  =============================================
+Condition                       ``tone_ready``
+==============================  =============================================
+Core in reset                   0
+Core out of reset, no           0
+configuration applied yet
+Within ``C - 1`` cycles after   0 (one beat every ``C`` cycles; ``C = 2``)
+a transfer
+A close waits for an earlier    0 until the earlier close is stored
+close, or for the detector
+Otherwise                       1
+==============================  =============================================
+
+A beat of a disabled radio is transferred and dropped. A sustained stream of
+32-tone groups with one-symbol windows is accepted at one beat every two
+cycles, 705 M tones/s at 1.41 GHz.
+
+2.3 U-SIG stream
+----------------
+
+``usig_ready`` is 1 whenever the core is out of reset and configured, so a
+U-SIG can be transferred in every cycle. A U-SIG transferred at edge ``n``
+shows in ``flag_obss`` and ``flag_reuse`` from edge ``n+4`` (sampled at
+``n+5``). Two U-SIGs transferred at consecutive edges show at consecutive
+edges.
+
+2.4 Flag stream
+---------------
+
+The flag port register loads a new record only when it is empty or its
+record is transferred at the same edge; otherwise ``flag_valid`` and
+``flag_data`` hold. The sequence field increases by one (modulo 256) from
+each loaded record to the next, so a lost or repeated record shows as a gap
+or a repeat. A U-SIG record is loaded ahead of a waiting window record. One
+U-SIG record can stand for several U-SIGs; it carries the state after all of
+them. With ``flag_ready`` held high a U-SIG transferred at edge ``n`` gives a
+U-SIG record that is transferred at edge ``n+5``.
+
+2.5 AXI4-Lite
+-------------
+
+The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+high and no write response is waiting, and raises ``s_axi_bvalid`` in the
+next cycle. It takes a read when ``s_axi_arvalid`` is high and no read
+response is waiting, and raises ``s_axi_rvalid`` in the next cycle. Responses
+are OKAY (0) or SLVERR (2) as the specification's register map states.
+
+3 Requests that meet
+====================
+
+Where two requests meet on one address or resource, the outcome is as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A read and a write of one register accepted at the same edge
+     - The read returns the value from before the write.
+   * - Two writes of one register
+     - They are taken one at a time in the order accepted.
+   * - A COMMIT while a transfer is pending or the core is in reset
+     - STATUS[4] is set; the staged set at the end of the pending transfer
+       (or at the end of the core reset) is sent. No set is ever applied in
+       part.
+   * - A SNAPSHOT while one is pending
+     - Ignored.
+   * - A store of one radio and a detector read of the other radio on one
+       SRAM copy in the same cycle
+     - The store goes first and the read one cycle later. They touch
+       different words, so the results do not depend on the order.
+   * - Two closes to one word in one window
+     - Stored in the order of closing; the second adds to the first's sum.
+       Never read stale.
+   * - A U-SIG record against a waiting window record
+     - The waiting record is transferred unchanged; the U-SIG record is
+       loaded next, ahead of any other waiting window record.
+   * - A window report and a U-SIG decided in the same cycle
+     - The report is applied first and the U-SIG second, so the U-SIG wins
+       on the subchannels that it covers.
+   * - A configuration transfer and a radio's window start in the same cycle
+     - The window takes the newly applied values.
+   * - The ends of both radios' windows while the detector is busy
+     - Jobs run in the order that the windows ended.
+
+4 Resets at the ports
+=====================
+
+The port behaviour during and after each reset is listed below; the minimum
+lengths are in the specification, Section 8.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port group
+     - ``rst_n`` low (core reset)
+     - ``axi_aresetn`` low (AXI reset)
+   * - ``tone_ready``, ``usig_ready``
+     - 0, and 0 after the reset until a configuration is applied
+     - unchanged
+   * - ``flag_valid``, ``flag_obss``, ``flag_reuse``
+     - 0
+     - unchanged
+   * - AXI ready and valid outputs
+     - unchanged; STATUS[2] reads 1 and STATUS[3] 0
+     - 0
+   * - Applied configuration
+     - cleared; the held set is sent again after the reset
+     - kept by the core
+
+Both resets may be asserted at any time. Two resets that overlap act as one
+reset of both domains: the core takes the reset values of the register file
+after both have ended.
