@@ -123,7 +123,9 @@ and the 28 complex entries above the diagonal. Entry ``e`` is numbered as
 follows: ``e = 0`` to ``7`` is ``R[e][e]``; ``e = 8`` to ``35`` runs through
 ``(i, j)`` with ``i < j`` in row order, (0,1), (0,2), ..., (0,7), (1,2), ...,
 (6,7). Each component is a 24-bit two's complement number, so four symbols of
-full-scale tones cannot overflow (a tone adds at most 2^15 to a component).
+full-scale tones cannot overflow (a tone adds at most 2^15 to a component). A word that takes more than
+128 full-scale tones in one window (repeated broken groups) can wrap, and its
+detector result is then not specified.
 
 The 1536-bit word is laid out as follows: real entry ``e < 8`` in bits
 ``[24e+23:24e]``; complex entry ``e >= 8`` with ``b = 192 + 48(e-8)``, real
@@ -177,7 +179,8 @@ and is not read. The next window of radio ``r`` writes the other copy. A radio
 waits at the start of a window only while the detector still has to read that
 radio's words in the copy that the new window will write: its first close in
 the new window then holds the tone stream, and the statistic
-``STAT_SWAP_HOLD`` counts the cycles. A job starts only when the previous
+``STAT_SWAP_HOLD`` counts the cycles. Jobs run one at a time, in the order
+that their windows ended. A job starts only when the previous
 window record of the same radio has been loaded into the flag port
 (Section 6.3), so a stopped flag stream finally holds the tone stream, and
 nothing is lost.
@@ -226,7 +229,11 @@ The start vector ``x0`` is real, with entries ``sgn_k * 2^14``. ``sgn_0 = +1``,
 and for ``k = 1`` to ``7``, ``sgn_k = +1`` where
 ``sum over m < k of sgn_m * Re(R'[m][k]) >= 0`` and ``-1`` otherwise, with
 ``R'`` the normalized matrix. This makes ``x0^H R' x0 >= tr_n``, so the start
-vector cannot be orthogonal to the dominant eigenvector.
+vector carries at least the average eigenvalue. It can still be orthogonal to
+the dominant eigenvector when that vector is orthogonal to every such sign
+vector (for example a source on two chains with opposite signs beside a
+weaker source on all chains); the word is then judged by the next
+eigenvalue. This case is a known limitation of the method.
 
 5.4 Iterations
 --------------
@@ -265,8 +272,8 @@ traces of its 8 words into the energy ``E_s`` and counts its dominant words
 with no interaction between subchannels.
 
 * busy: ``E_s > ENERGY_THR``, or ``NDOM != 0`` and ``D_s >= NDOM``.
-* A subchannel is marked old for this report when a U-SIG updated it after
-  the start of the reported window (Section 6.2). If it is not marked old and
+* A subchannel is marked old for this report while its old-window count
+  (Section 6.2) is above zero. If it is not marked old and
   ``E_s < ENERGY_THR``, its OBSS state and reuse permission clear.
 * ``low_s`` (the energy is below the OBSS-PD threshold) becomes
   ``E_s < OBSS_PD_THR`` if the subchannel is not marked old, and is left as it
@@ -290,6 +297,9 @@ own           0                0                                        0
 SRG           1                1                                        windows open
 foreign       1                ``usig_sr != 15``                        windows open
 ============  ===============  =======================================  ===============
+
+Every U-SIG also clears ``low_s`` on the subchannels that it covers, so
+energy measured before the PPDU never permits reuse over it.
 
 "Windows open" is the number of the radio's windows that have started and not
 yet been reported or abandoned, at the U-SIG's decision stage. Each later
@@ -409,7 +419,7 @@ Offset  Name              Access  Reset        Fields
 0x00C   SRG_BITMAP_LO     RW      0x00000000   SRG colors 0 to 31
 0x010   SRG_BITMAP_HI     RW      0x00000000   SRG colors 32 to 63
 0x014   ENERGY_THR        RW      0x00010000   Energy threshold
-0x018   OBSS_PD_THR       RW      0x00004000   OBSS-PD threshold
+0x018   OBSS_PD_THR       RW      0x00040000   OBSS-PD threshold
 0x01C   TAU               RW      0x00008000   [15:0] dominance fraction of the trace
 0x020   TR_MIN            RW      0x00000100   Minimum raw trace of a dominant word
 0x024   NDOM              RW      0x00000004   [3:0] dominant words for busy, 0 off
