@@ -94,7 +94,8 @@ The block accepts at most one beat every ``C`` cycles (two cycles at 18 lanes).
 ``tone_ready`` is also low while the core is in reset, until the core has
 applied a configuration after its reset (Section 8.4), while a group close
 waits for the bank controller (Section 4.3), and while a swap waits for the
-detector (Section 4.4). A beat of a disabled radio is accepted and dropped.
+detector (Section 4.4). A beat of a disabled radio is accepted and dropped. A beat accepted within a
+few cycles of an enable change can be taken under either setting.
 
 3.3 Groups
 ----------
@@ -400,9 +401,11 @@ The AXI4-Lite slave runs on ``axi_aclk`` with 12-bit byte addresses and
 32-bit data. It accepts one write (address and data together) and one read at
 a time and answers each in the cycle after acceptance. A read accepted in the
 same cycle as a write returns the register's value from before the write.
-Byte strobes are honored on read-write registers. A read or write of an
-address outside the map answers SLVERR (read data 0); a write to a read-only
-register is ignored and answers OKAY.
+Byte strobes are honored on read-write registers, and address bits 1:0
+are ignored. A read or write of an address outside the map answers SLVERR
+(read data 0); a write to a read-only register is ignored and answers OKAY.
+COMMIT and SNAPSHOT read as 0 and act only on a write whose byte strobe 0 is
+set.
 
 7.2 Register map
 ----------------
@@ -428,7 +431,7 @@ Offset  Name              Access  Reset        Fields
 0x038   STATUS            RO      0x00000004   [0] commit pending, [1] snapshot pending,
                                                [2] core in reset, [3] core configured,
                                                [4] commit deferred
-0x040   STAT_TONES        RO      0            Beats accepted
+0x040   STAT_TONES        RO      0            Beats accepted, dropped ones included
 0x044   STAT_DROPPED      RO      0            Beats dropped for a disabled radio
 0x048   STAT_USIG         RO      0            U-SIGs accepted
 0x04C   STAT_USIG_OBSS    RO      0            U-SIGs of class SRG or foreign
@@ -463,7 +466,8 @@ both resets the reset values. A repeated send of the same set is harmless.
 A write of 1 to SNAPSHOT asks the core to copy all statistics at one clock
 edge; the STAT registers take the copy when the acknowledgement returns, and
 STATUS[1] is high until then. A snapshot request while one is pending is
-ignored.
+ignored, and a snapshot taken while the core is in reset reads zeros.
+STATUS[0] is also high while an automatic send is in flight.
 
 8 Clocks, resets and test
 =========================
@@ -513,7 +517,11 @@ through a synchronized status bit.
 * During either reset no port accepts a transfer behind it: ``tone_ready``,
   ``usig_ready`` and ``flag_valid`` are low while the core is in reset, and
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are low while the AXI side is in reset.
+  ``s_axi_rvalid`` are low while the AXI side is in reset. The reset reaches
+  the logic through its synchronizer, so these outputs fall at the third
+  rising edge after the pin falls at the latest. A transfer in the cycles
+  before is taken by logic that is not yet in reset and is then cleared with
+  it.
 
 8.4 After a core reset
 ----------------------
