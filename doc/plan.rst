@@ -484,8 +484,10 @@ toggle handshake with held data (``scca_cdc_handshake``).
 ----------
 
 Both resets are asynchronous at the pins and enter through a two-flop
-synchronizer in their own domain. Every register resets synchronously, because
-ASAP7's scan flops have no asynchronous reset. The minimum lengths cover the
+synchronizer in their own domain. Registers reset synchronously, because
+ASAP7's scan flops have no asynchronous reset. Data registers whose contents
+are always qualified by a valid bit (lane results, slice data, record
+payloads) have no reset. The minimum lengths cover the
 synchronizers and the status crossings below.
 
 ============  ====================================  ==============================
