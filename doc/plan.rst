@@ -13,7 +13,8 @@ Pademelon-SCCA is the spatial clear-channel assessment (CCA) and overlapping-BSS
 (OBSS) detector of a Wi-Fi 7 access point. One flat ASAP7 block serves radio 0
 (320 MHz at 6 GHz, 16 subchannels of 20 MHz) and radio 1 (160 MHz at 5 GHz,
 8 subchannels), with eight receive chains each. It runs at 1.41 GHz and holds
-about 85,000 standard cells and 24 single-port 256x128 SRAMs.
+about 103,000 synthesized cells and 24 single-port 256x128 SRAMs. The plan's
+first estimate was 85,000 cells, and Section 13 gives the corrected size.
 
 For every tone the block forms the 8x8 Hermitian outer product of the
 eight-chain vector and sums it over a group of 32 tones. Each group's matrix is
@@ -542,3 +543,502 @@ no chain ends on a synchronizer's first stage. Clock gates (``scca_clock_gate``)
 take ``scan_en`` on their test enable. SRAM chip enables are held off while
 ``scan_en`` is high. In shift mode ``scan_in[c]`` enters chain ``c`` and
 chain ``c`` leaves on ``scan_out[c]``.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is a rectangle 1.4 times as wide as it is tall, filled to 63%.
+Utilization counts standard cells, tap cells and SRAMs over the core area. The
+floorplan sizes the core from the synthesized netlist. It adds the area of the
+cells, the growth of every flip-flop into its scan twin, an allowance of 8,000
+BUFx4 buffers for the clock trees and hold repair, the tap cells and the
+24 SRAMs, divides the sum by 0.63 and rounds the sides to the placement site
+and the row height. The die adds 2.16 um (eight rows) on every side. The
+outline is fixed at RTL freeze.
+
+The terms of the first full synthesis are listed below.
+
+================================  ==========
+Term                              Area (um2)
+================================  ==========
+Standard cells                        15,426
+Growth into scan flip-flops            1,603
+Clock and hold buffers (8,000)           816
+Tap cells                                230
+SRAMs (24 of 16.72 x 84 um)           33,708
+Placed area                           51,783
+Core (placed area / 0.63)             82,158
+================================  ==========
+
+This gives a core of 339.228 x 242.190 um and a die of 343.548 x 246.510 um.
+Global placement runs at a target density of 0.60. The placed area, with the
+buffer allowance added, must stay within 1.5 percentage points of 63% of the
+core.
+
+9.2 SRAM rows
+-------------
+
+The SRAM (``fakeram_256x128``) is 16.72 um wide and 84 um tall, with all its
+pins on M4 along one long edge. In R0 the pins lie on the west edge, with the
+clock, chip enable, write enable and address pins at the north end and the
+data pins below them.
+
+Copy A forms the south row, flush with the south core edge, and copy B the
+north row, flush with the north core edge. Bank ``k`` of both copies stands at
+the same x, and both rows start at the west core edge. Banks ``2j`` and
+``2j+1`` face each other across a 10 um channel, and banks ``2j+1`` and
+``2j+2`` abut back to back, so a row is 6 x (2 x 16.72 + 10) = 260.64 um long.
+The floorplan stops with an error when the core is not at least 20 um longer
+and 20 um taller than the rows need. Each macro is then moved off its core
+edge by less than one M4 track, so that its pins lie on the M4 tracks.
+
+The orientations below put every pin edge on a channel and the clock and
+address pins of both rows next to the band.
+
+=====  ===========  ===========  ========  ==================
+Copy   Banks        Orientation  Pin edge  Clock pin
+=====  ===========  ===========  ========  ==================
+A      even         MY           east      north end (band)
+A      odd          R0           west      north end (band)
+B      even         R180         east      south end (band)
+B      odd          MX           west      south end (band)
+=====  ===========  ===========  ========  ==================
+
+9.3 Channels and keep-outs
+--------------------------
+
+Each channel carries a placement blockage as tall as the macros beside it, and
+the grid keeps M5 to M7 out of it (Section 10.2), so the channels hold the pin
+escapes alone. Rows are cut around every SRAM with a halo of 1.08 um at its
+sides and 0.54 um above and below it. Rows shorter than 14 um get no tap cells
+and are removed, so no cell stands in a channel. Tap cells stand every 25 um
+along each row, with an end cap at each row end. No other blockage is placed.
+
+9.4 Band and east strip
+-----------------------
+
+Standard cells stand only in the band between the two rows and in the east
+strip beside them. The band spans the core's full width and its east end is
+part of the east strip. Their sizes at the first full synthesis and the
+arrangement intended for them are listed below.
+
+===========  ====================  ==============================================
+Region       Size (um)             Contents
+===========  ====================  ==============================================
+South row    260.64 x 84           Copy A, banks A0 to A11 west to east
+North row    260.64 x 84           Copy B, bank B\ :sub:`k` above A\ :sub:`k`
+Band         339.23 x 74.18        Tone input at the west end, lanes and bank
+                                   slices in bank order, U-SIG transport stage
+East strip   78.59 x 242.19        Detector and decision unit next to the band,
+                                   register file to the north, flag port
+                                   registers at mid-height of the east edge
+===========  ====================  ==============================================
+
+Bank ``k``'s slice (port arbitration, read select, adder, write register and
+detector read register) and its hold buffers belong between A\ :sub:`k` and
+B\ :sub:`k`, and each lane beside the banks that its sums reach
+(Section 9.5), so the 1536-bit read-modify-write path stays local. Only the
+384-bit detector bus and the 128-bit tone broadcast run along the band. The
+tone and U-SIG port registers belong within 40 um of the west edge and the
+flag port registers within 60 um of the east edge (Section 11.6).
+
+The flow sets no placement regions. Global placement arranges the logic by
+timing and routability alone, so the arrangement above is the intent that the
+placed design is to be compared with.
+
+9.5 Bank and lane tables
+------------------------
+
+The flow finds each SRAM by its master and takes the copy and the bank from
+its instance name (``g_copy[c].g_bank[k].u_sram.u_macro``). It stops unless it
+finds exactly one SRAM for each copy and bank. The bank table below gives each
+bank's offset from the west core edge, its pin edge and its bits of the matrix
+word (Section 3.4).
+
+====  ===========  ========  ==============
+Bank  Offset (um)  Pin edge  Word bits
+====  ===========  ========  ==============
+0       0.00       east      127:0
+1      26.72       west      255:128
+2      43.44       east      383:256
+3      70.16       west      511:384
+4      86.88       east      639:512
+5     113.60       west      767:640
+6     130.32       east      895:768
+7     157.04       west      1023:896
+8     173.76       east      1151:1024
+9     200.48       west      1279:1152
+10    217.20       east      1407:1280
+11    243.92       west      1535:1408
+====  ===========  ========  ==============
+
+At ``LANES = 18`` lane ``l`` sums entries ``2l`` and ``2l+1``, and the layout
+of Section 3.4 sends its sums to the banks listed below. The flow holds no
+lane table yet, so the lanes are placed by their connections alone.
+
+=========  ========  =======
+Lanes      Entries   Banks
+=========  ========  =======
+0, 1       0 to 3    0
+2          4, 5      0, 1
+3          6, 7      1
+4          8, 9      1, 2
+5          10, 11    2
+6          12, 13    3
+7          14, 15    3, 4
+8          16, 17    4, 5
+9          18, 19    5
+10         20, 21    6
+11         22, 23    6, 7
+12         24, 25    7, 8
+13         26, 27    8
+14         28, 29    9
+15         30, 31    9, 10
+16         32, 33    10, 11
+17         34, 35    11
+=========  ========  =======
+
+9.6 Pins
+--------
+
+Pins are placed at the floorplan and again after the scan chains are
+stitched (Section 12.2), inside the spans below. Pins on the west and east
+edges are on M4, those on the north and south edges on M5. The spans are
+given in die coordinates for the first full synthesis.
+
+======================================  =====  ==========================================
+Ports                                   Edge   Span (um)
+======================================  =====  ==========================================
+``clk``                                 west   2.16 to 6.16, at the southwest corner
+``axi_aclk``                            south  2.16 to 6.16, at the southwest corner
+``rst_n``, ``axi_aresetn``              south  2.16 to 14.16, at the southwest corner
+``tone_*``, ``usig_*``                  west   86.16 to 160.34, the band's height
+``flag_*``                              east   83.25 to 163.25, 80 um about mid-height
+``s_axi_*``                             north  262.80 to 341.39, the east strip's width
+``scan_en``, ``scan_in``, ``scan_out``  south  262.80 to 341.39, the east strip's width
+======================================  =====  ==========================================
+
+9.7 Layers
+----------
+
+Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry
+the row rails, and M8 and M9 carry the grid alone.
+
+10 Power grid
+=============
+
+10.1 Bumps
+----------
+
+VDD and VSS bumps share one lattice of 50 um pitch over the whole die, VDD and
+VSS alternating in both directions with VDD on the corners. Bumps of one rail
+are therefore 70.7 um apart on the diagonals and 100 um apart along a row or
+column. Each pad is a 16 um square landing on M9. Along each side the lattice
+has the fewest sites that leave no point of the die more than half a pitch
+from a site, and it is centered, so the corner sites sit inside the corners'
+half-pitch squares. Where the site count is odd, one VDD site is left empty,
+the one over the SRAM rows nearest the middle of the die, so that both rails
+have equal counts and the band and the east strip keep all their sites.
+
+The lattice of the first full synthesis is listed below.
+
+======================  =================================
+Item                    Value
+======================  =================================
+Sites                   7 x 5
+First site              (21.774, 23.255) um
+Empty site              (171.774, 73.255) um, over copy A
+Bumps                   17 VDD, 17 VSS
+======================  =================================
+
+The flow writes the bump map (rail, position and size of every bump) from the
+outline, and with it the feed points for the grid analysis, 24 under every
+pad (four along each M9 finger).
+
+10.2 Straps
+-----------
+
+The straps are listed below. The pitch is that of one VDD and VSS pair, and
+the VSS strap sits half a pitch from the VDD strap.
+
+======  ==========  ===========  ==========  ===========================================
+Layer   Direction   Width (um)   Pitch (um)  Where
+======  ==========  ===========  ==========  ===========================================
+M1, M2  along rows  0.018        row         Row rails
+M5      vertical    0.120        2.160       Band and east strip
+M6      horizontal  0.288        4.320       Band and east strip
+M7      vertical    0.288        4.320       Band and east strip
+M5      vertical    0.216        1.536       Each SRAM, 9 pairs, none within 2.5 um of
+                                             the pin edge
+M6      horizontal  0.288        1.536       Each SRAM
+M7      vertical    0.288        1.536       Each SRAM
+M8      horizontal  2.0          6.0         Whole die
+M9      vertical    6 x 1.8      50          Under each bump column
+======  ==========  ===========  ==========  ===========================================
+
+In the band and the east strip a VDD and VSS pair of M5 straps, with its
+spacing, covers 8 of the 45 M5 tracks in its pitch, and a pair on M6 or M7
+covers 12 of 67.5 tracks, so the grid takes about 18% of the tracks of each
+layer, under the 20% that the band allows. Over the SRAMs the M5 to M7 straps
+are denser and reach the SRAM's M4 rails through M5. The core grid keeps
+0.5 um clear of each SRAM, where the SRAM's own grid takes over, and keeps M5
+to M7 out of the channels. M8 runs at the layer's maximum width.
+
+M9 carries six fingers 1.8 um wide at a 2.84 um pitch under each bump column,
+16 um across like the pad, because the rule deck allows M9 wires of at most
+2 um. Along the column the fingers are cut into one piece for each bump, which
+reaches half way to the next bump less 1 um and ends at the die edge at the
+ends of the column. The pieces thus alternate VDD and VSS like the bumps, and
+the empty site's piece is VDD. Via arrays (V8 cuts of 0.04 um at a 0.114 um
+pitch) join each finger to every M8 strap of its own rail under its piece. The
+V6 cuts stand in a single column, on a 0.34 x 0.08 um pitch, to keep the cut
+spacing rule.
+
+10.3 Load and IR drop
+---------------------
+
+The peak workload draws 144 mW in the SRAMs (24 at 6 mW) and about 50 mW in
+the logic, 194 mW in all. At 0.63 V (SS) that is about 308 mA on each rail, or
+about 18 mA per bump. The specification's limit is a static drop of 3% per
+rail at 1.25 times this power, which is 2.4% (15.1 mV) at the workload's own
+power, the figure that sign-off measures. The design target is 2.0%.
+
+The grid analysis loads each SRAM with its 6 mW and shares the logic's 50 mW
+by area over the placed cells, or before placement over the tap cells, each
+weighted by the length of row that it stands for. The grid is sized for this
+load and is not thinned later for routing. The results are listed below.
+
+======================  ======  ==============
+Figure                  Limit   Measured
+======================  ======  ==============
+Static drop on VDD      2.4%    to be recorded
+Static drop on VSS      2.4%    to be recorded
+======================  ======  ==============
+
+11 Clock tree
+=============
+
+11.1 Core clock
+---------------
+
+``clk`` enters on the west edge at the southwest corner. The tree is built on
+M4 to M7 from LVT buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx16f
+root) and sized with M5 wire parasitics. The tree builder clusters the leaf
+sinks and balances the branches to a skew target of 35 ps.
+
+The trunk is the chain of single-load buffers from the ``clk`` port to the
+first buffer that branches. It crosses the SRAM row and runs along the band.
+Its buffers are swapped for their SLVT versions, which takes the same time off
+every sink, and its nets are routed with double spacing on M4 to M7 at the
+least width, because the width tables of M6 and M7 allow no double width.
+
+The 25 clock gates of the first full synthesis (``scca_clock_gate``, an ICGx2
+cell) stand below the buffers, one in each lane and seven in the detector.
+
+11.2 SRAM clock pins
+--------------------
+
+The SRAM clock pins are taken off ``clk`` before the tree is built, since the
+tree builder would give them a tree of their own far ahead of the registers.
+Once the tree stands, each SRAM gets its own BUFx12f buffer, placed 1 um into
+the band from its clock pin. The buffer is fed from the tree net within 40 um
+whose arrival, plus the buffer's delay, comes closest to 20 ps before the mean
+arrival at the registers at SS. The choice is made with a first guess of
+35 ps for the buffer and made again with its measured delay. The early
+arrival lets the SRAM inputs meet their 50 ps hold with fewer delay cells, and
+the 20 ps lead counts within the skew target.
+
+11.3 AXI clock
+--------------
+
+``axi_aclk`` enters on the south edge at the southwest corner and has a tree
+of its own. In shift mode both clock ports carry the tester's one clock, so
+paths between the two trees are timed as synchronous there. BUFx4 delay
+buffers are added at the root of the ``axi_aclk`` tree, one at a time, while
+each narrows the gap between the two clocks' mean register arrivals at the
+worse of SS and FF. After the trees, setup and hold are repaired at SS and FF
+together with a 15 ps hold margin.
+
+11.4 Limits and targets
+-----------------------
+
+The limits and targets of ``clk`` at SS are listed below. Insertion delay and
+skew count over every sink, SRAM clock pins included. The insertion limit lets
+the MAC balance its own tree against the block.
+
+==========================================  ===========  ===========  ==============
+Figure                                      Limit (ps)   Target (ps)  Measured
+==========================================  ===========  ===========  ==============
+Insertion delay to the latest sink          380          340          to be recorded
+Skew over every sink                        60           45           to be recorded
+SRAM clock pins ahead of the register mean               20           to be recorded
+==========================================  ===========  ===========  ==============
+
+11.5 Core cycle
+---------------
+
+Every register is a scan flip-flop, budgeted at 92 ps from clock to output and
+24 ps of setup at SS. The 5% variation is applied late to the launch clock and
+the data path and early to the capture clock, and counts on the clock only
+below the last buffer that both share, taken here as about 120 ps, which costs
+about 12 ps. The budget of one core cycle is derived below.
+
+================================================  ===========
+Term                                              Time (ps)
+================================================  ===========
+Period                                            709
+Setup uncertainty                                 -21
+Setup of the capture flip-flop                    -24
+Variation on the unshared clock branches          -12
+Left for the launch flip-flop and the path        652
+Divided by the 1.05 late derate                   621
+Clock to output of the launch flip-flop           -92
+Logic and wire                                    about 530
+================================================  ===========
+
+Every pipeline stage is sized to about 530 ps of logic and wire. The lanes'
+22-bit add and select loop, which no pipelining splits, must fit in 400 ps.
+The SRAM read takes 218 ps from clock to data in its typical-only view, 240 ps
+with its 10% derate, and is captured in the next cycle. With the SRAM clock
+20 ps early this leaves about 410 ps for the read select and the wires to the
+slice register. Figures that rest on the SRAM view are estimates.
+
+11.6 Port budgets
+-----------------
+
+The port budgets are the specification's locked limits, given as the share of
+the cycle outside the block, with 0 ps as the least outside delay. They count
+from the mean clock arrival at the registers of the port's clock, which the
+constraints read from the built tree, so the tree's insertion delay takes
+nothing from them. The inside share is the period less the outside share. The
+last column also takes off the uncertainty and the port register's setup
+(inputs) or clock to output (outputs), before the 5% late derate.
+
+==============================  ========  ============  ===========  =============
+Ports                           Clock     Outside (ps)  Inside (ps)  For wire (ps)
+==============================  ========  ============  ===========  =============
+Tone and U-SIG inputs           clk       285           424          379
+``tone_ready``, ``usig_ready``  clk       285           424          311
+``flag_ready``                  clk       355           354          309
+Flag outputs                    clk       355           354          241
+AXI4-Lite inputs                axi_aclk  710           708          663
+AXI4-Lite outputs               axi_aclk  710           708          595
+==============================  ========  ============  ===========  =============
+
+Every input is driven by a BUFx4 (LVT) cell and every output drives 5 fF. The
+reset inputs are asynchronous and bounded to 709 ps from the pin, and every
+path between ``clk`` and ``axi_aclk`` is bounded to 709 ps in each direction.
+Hold is not checked on either.
+
+12 Scan
+=======
+
+12.1 Scan flip-flops
+--------------------
+
+Synthesis maps registers to plain flip-flops. After the floorplan every
+flip-flop is swapped for its scan twin under the same name, with its scan
+enable on ``scan_en``. The twins are listed below. A twin of a flip-flop with
+a Q output alone drives its loads through an inverter from QN.
+
+==============================  ===========================
+Flip-flop                       Scan twin
+==============================  ===========================
+DFFHQNx1, DFFHQNx2, DFFHQNx3    SDFHx1, SDFHx2, SDFHx3
+DFFHQx4                         SDFHx4 and an inverter
+DFFLQNx1, DFFLQNx2, DFFLQNx3    SDFLx1, SDFLx2, SDFLx3
+DFFLQx4                         SDFLx4 and an inverter
+==============================  ===========================
+
+The first full synthesis has 21,995 flip-flops, all swapped without an
+inverter. The floorplan stops with an error on a flip-flop that has no twin.
+
+12.2 Chains
+-----------
+
+The 16 chains are stitched after a first global placement with the pins
+still free, and the pins and cells are then placed again. Every chain stays
+inside one clock domain, so no lockup latch is needed. Chains are shared out
+between the domains in proportion to their flip-flops, one at least, and
+numbered in the order ``clk``, ``axi_aclk``. Chains 0 to 14 therefore hold
+``clk`` flip-flops and chain 15 the ``axi_aclk`` flip-flops, which is how the
+constraints time the scan ports. Within a domain the flip-flops are cut into
+stripes by x, one stripe a chain. Each chain runs up the west half of its
+stripe and down the east half in bins 2.7 um tall, so both its ends lie at its
+south end.
+
+A flip-flop whose data comes from a flip-flop of the other clock, or from a
+reset port, is a synchronizer's first stage. It never ends a chain. Where the
+last flip-flop of a chain is one, it is swapped with the one before it, and
+the stitch stops with an error if the chain would still end on one.
+
+At the first full synthesis chains 0 to 14 hold 1,415 to 1,420 flip-flops
+each and chain 15 holds 700.
+
+12.3 Test mode
+--------------
+
+Every clock gate takes ``scan_en`` on its test enable, so every gated clock
+runs during shift. Each SRAM wrapper holds the chip enable off while
+``scan_en`` is high, so shift neither reads nor writes the arrays. In shift
+mode both clocks run at 200 MHz from one tester clock, in phase, and both
+resets are held high.
+
+``scan_en`` drives the scan enable of every flip-flop (21,995 at the first
+full synthesis), the 25 clock gates and the 24 SRAM wrappers. The flow builds
+no tree of its own for it. The design repair after placement buffers the net
+to the slew and capacitance limits of the libraries. ``scan_en`` is a
+constant in both timed modes, so its delay to the flip-flops is not timed.
+
+The scan ports get a fifth of the period of their chain's clock on each
+side, which is 1000 ps in shift mode, and 142 ps (``clk``) and 284 ps
+(``axi_aclk``) in the functional mode, where they carry nothing.
+
+13 Size
+=======
+
+13.1 Synthesized size
+---------------------
+
+The first full synthesis at ``LANES = 18`` gives 102,712 cells, 24 of them
+SRAMs and 25 clock gates, against about 85,000 planned. Its SLVT share is
+12.8%, against the 28% limit. The larger units, synthesized alone in the same
+run record (R01), are listed below next to the plan's estimates.
+
+=================  ==================  ========  ==========
+Unit               Module              Planned   Synthesis
+=================  ==================  ========  ==========
+Detector           ``scca_detector``   28,000    43,508
+Bank controller    ``scca_bank_ctrl``  17,000    26,756
+Register file      ``scca_axi_regs``   4,500     4,995
+Decision unit      ``scca_decision``   3,000     2,775
+Tone input         ``scca_tone_in``    2,000     1,237
+Color unit         ``scca_color``      600       377
+=================  ==================  ========  ==========
+
+The detector and the bank controller account for the growth, about 25,000
+cells together, while the other units came close to their estimates or under
+them. The planned size is corrected to about 103,000 synthesized cells. Layout adds the clock tree and hold
+buffers, for which the floorplan allows 8,000 (Section 9.1).
+
+13.2 Lane count
+---------------
+
+A tone takes ``36 / LANES`` cycles. The block's size at three allowed lane
+counts, from the same run record, is listed below with the tone rate at
+1.41 GHz.
+
+=====  =============  ========  ================
+LANES  Cycles a tone  Block     Tone rate (M/s)
+=====  =============  ========  ================
+18     2              102,712   705
+12     3              97,898    470
+9      4              96,806    353
+=====  =============  ========  ================
+
+Fewer lanes save at most 5,906 cells (5.7%), and they drop the tone rate
+under the 705 M tones/s goal and under the 480 M tones/s that both radios
+need. ``LANES = 18`` is kept.
