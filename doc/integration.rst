@@ -24,8 +24,8 @@ sign-off, and the open items are listed in Section 8.
 ==================
 
 The outline is a rectangle whose size follows from the synthesized netlist
-(Pademelon-SCCA specification, Section 9.1). At the first full synthesis the
-die is 343.548 x 246.510 um. The outline becomes final at RTL freeze, when it
+(Pademelon-SCCA specification, Section 9.1). In the placement run R02 the
+die is 343.872 x 246.780 um. The outline becomes final at RTL freeze, when it
 joins the specification's locked limits.
 
 The ports sit on the edges listed below. The spans along each edge are given

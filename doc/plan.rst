@@ -13,7 +13,7 @@ Pademelon-SCCA is the spatial clear-channel assessment (CCA) and overlapping-BSS
 (OBSS) detector of a Wi-Fi 7 access point. One flat ASAP7 block serves radio 0
 (320 MHz at 6 GHz, 16 subchannels of 20 MHz) and radio 1 (160 MHz at 5 GHz,
 8 subchannels), with eight receive chains each. It runs at 1.41 GHz and holds
-about 103,000 synthesized cells and 24 single-port 256x128 SRAMs. The plan's
+about 104,000 synthesized cells and 24 single-port 256x128 SRAMs. The plan's
 first estimate was 85,000 cells, and Section 13 gives the corrected size.
 
 For every tone the block forms the 8x8 Hermitian outer product of the
@@ -559,21 +559,21 @@ BUFx4 buffers for the clock trees and hold repair, the tap cells and the
 and the row height. The die adds 2.16 um (eight rows) on every side. The
 outline is fixed at RTL freeze.
 
-The terms of the first full synthesis are listed below.
+The terms of the placement run R02 are listed below.
 
 ================================  ==========
 Term                              Area (um2)
 ================================  ==========
-Standard cells                        15,426
+Standard cells                        15,530
 Growth into scan flip-flops            1,603
 Clock and hold buffers (8,000)           816
 Tap cells                                230
 SRAMs (24 of 16.72 x 84 um)           33,708
-Placed area                           51,783
-Core (placed area / 0.63)             82,158
+Placed area                           51,887
+Core (placed area / 0.63)             82,328
 ================================  ==========
 
-This gives a core of 339.228 x 242.190 um and a die of 343.548 x 246.510 um.
+This gives a core of 339.552 x 242.460 um and a die of 343.872 x 246.780 um.
 Global placement runs at a target density of 0.60. The placed area, with the
 buffer allowance added, must stay within 1.5 percentage points of 63% of the
 core.
@@ -1003,25 +1003,25 @@ side, which is 1000 ps in shift mode, and 142 ps (``clk``) and 284 ps
 13.1 Synthesized size
 ---------------------
 
-The first full synthesis at ``LANES = 18`` gives 102,712 cells, 24 of them
+The first full synthesis at ``LANES = 18`` gives 103,678 cells, 24 of them
 SRAMs and 25 clock gates, against about 85,000 planned. Its SLVT share is
-12.8%, against the 28% limit. The larger units, synthesized alone in the same
+10.4%, against the 28% limit. The larger units, synthesized alone in the same
 run record (R01), are listed below next to the plan's estimates.
 
 =================  ==================  ========  ==========
 Unit               Module              Planned   Synthesis
 =================  ==================  ========  ==========
-Detector           ``scca_detector``   28,000    43,508
-Bank controller    ``scca_bank_ctrl``  17,000    26,756
+Detector           ``scca_detector``   28,000    41,536
+Bank controller    ``scca_bank_ctrl``  17,000    27,630
 Register file      ``scca_axi_regs``   4,500     4,995
 Decision unit      ``scca_decision``   3,000     2,775
-Tone input         ``scca_tone_in``    2,000     1,237
+Tone input         ``scca_tone_in``    2,000     1,235
 Color unit         ``scca_color``      600       377
 =================  ==================  ========  ==========
 
-The detector and the bank controller account for the growth, about 25,000
+The detector and the bank controller account for the growth, about 24,000
 cells together, while the other units came close to their estimates or under
-them. The planned size is corrected to about 103,000 synthesized cells. Layout adds the clock tree and hold
+them. The planned size is corrected to about 104,000 synthesized cells. Layout adds the clock tree and hold
 buffers, for which the floorplan allows 8,000 (Section 9.1).
 
 13.2 Lane count
@@ -1034,11 +1034,11 @@ counts, from the same run record, is listed below with the tone rate at
 =====  =============  ========  ================
 LANES  Cycles a tone  Block     Tone rate (M/s)
 =====  =============  ========  ================
-18     2              102,712   705
-12     3              97,898    470
-9      4              96,806    353
+18     2              103,678   705
+12     3              99,905    470
+9      4              97,624    353
 =====  =============  ========  ================
 
-Fewer lanes save at most 5,906 cells (5.7%), and they drop the tone rate
+Fewer lanes save at most 6,054 cells (5.8%), and they drop the tone rate
 under the 705 M tones/s goal and under the 480 M tones/s that both radios
 need. ``LANES = 18`` is kept.

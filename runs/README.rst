@@ -14,6 +14,6 @@ tree is with ideal clocks and is not judged.
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
 Run     Commit   Stage        WNS       TNS        Hold     Overflow   DRC    Area                 Record
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
-R01     81877e4  synthesis    -339 est  -          -        -          -      102,712 cells        r01_first_synthesis.rst
-R02     3b58f2a  placement    -1.9      -4.3       -7.2     -          -      62.9% of 82,446 um2  r02_first_placement.rst
+R01     2cdb999  synthesis    -199 est  -          -        -          -      103,678 cells        r01_first_synthesis.rst
+R02     2cdb999  placement    +22.4     0          -6.9     -          -      62.7% of 82,328 um2  r02_first_placement.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
