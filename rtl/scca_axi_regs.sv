@@ -485,12 +485,24 @@ module scca_axi_regs (
     end
   end
 
+  // Each counter counts in two halves. low_full marks a low half of all
+  // ones, prepared a cycle ahead, so the high half steps without waiting
+  // for the carry through the low one.
+  logic [STATS-1:0] low_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stat_count <= '0;
+      low_full <= '0;
     end else begin
       for (int i = 0; i < STATS; i++) begin
-        stat_count[i] <= stat_count[i] + 32'(stat_event[i]);
+        if (stat_event[i]) begin
+          stat_count[i][15:0] <= stat_count[i][15:0] + 16'd1;
+        end
+        if (stat_event[i] & low_full[i]) begin
+          stat_count[i][31:16] <= stat_count[i][31:16] + 16'd1;
+        end
+        low_full[i] <= stat_event[i] ? (stat_count[i][15:0] == 16'hFFFE) : (stat_count[i][15:0] == 16'hFFFF);
       end
     end
   end

@@ -13,6 +13,7 @@ module scca_bank_ctrl (
   input  logic                   close_last,
   input  logic                   close_discard,
   output logic                   close_busy,
+  output logic                   tone_hold,
 
   // Lane results
   input  logic                   grp_valid,
@@ -73,6 +74,7 @@ module scca_bank_ctrl (
   localparam logic [2:0] STORE_READ  = 3'd4;
   localparam logic [2:0] STORE_DATA  = 3'd5;
   localparam logic [2:0] STORE_ADD   = 3'd6;
+  localparam logic [2:0] STORE_CARRY = 3'd7;
 
   localparam logic [2:0] FETCH_IDLE  = 3'd0;
   localparam logic [2:0] FETCH_LOOK  = 3'd1;
@@ -103,10 +105,10 @@ module scca_bank_ctrl (
   logic [1:0]          abandon;
   logic [1:0]          window_end;
   logic [1:0]          window_begin;
-  logic [1:0]          clear_now;
+  logic [1:0]          window_fresh;
   logic [1:0]          copy_sel;
   logic [1:0][1:0]     close_count;
-  logic [1:0]          clear_pending;
+  logic [1:0][1:0]     clear_now;
   logic [1:0][1:0]     job_pending;
 
   logic [1:0][1:0]     snapshot_wlen;
@@ -116,26 +118,39 @@ module scca_bank_ctrl (
   logic [1:0][31:0]    snapshot_tr_min;
   logic [1:0][3:0]     snapshot_ndom;
 
-  logic [1:0]          fifo_count;
-  logic [1:0]          fifo_next;
-  logic [1:0]          fifo_fill;
-  logic [1:0]          fifo_radio;
-  logic [1:0][7:0]     fifo_word;
-  logic [1:0]          fifo_last;
-  logic [1:0]          fifo_drop;
-  logic                fifo_push;
-  logic                fifo_pop;
-  logic                head_drop;
+  logic                arrive_valid;
+  logic                arrive_radio;
+  logic [7:0]          arrive_word;
+  logic                arrive_last;
+  logic                arrive_discard;
+  logic                arrive_drop;
+  logic                arrive_counts;
+  job_t                arrive_job;
+
+  logic                queue_valid;
+  logic                queue_radio;
+  logic [7:0]          queue_word;
+  logic                queue_copy;
+  logic                queue_end;
+  logic                queue_first;
+  logic                queue_drop;
+  job_t                queue_job;
+  logic                result_held;
+  logic                queue_ready;
+  logic                queue_pop;
 
   logic [2:0]          store_state;
   logic [2:0]          store_next;
   logic                store_radio;
   logic [7:0]          store_word;
-  logic                store_last;
+  logic                store_copy;
+  logic                store_end;
+  logic                store_first;
+  job_t                store_job;
   logic [15:0]         store_row;
   logic                store_hit;
-  logic                store_copy;
   logic                store_killed;
+  logic                store_swap_wait;
   logic                store_load;
   logic                store_read;
   logic                store_write;
@@ -144,7 +159,6 @@ module scca_bank_ctrl (
   logic [1:0]          job_head;
   logic [1:0]          job_tail;
   logic [2:0]          job_count;
-  job_t                job_entry;
   job_t                job_first;
   logic                job_push;
 
@@ -173,7 +187,10 @@ module scca_bank_ctrl (
   logic [1535:0]       store_flat;
   logic [1535:0]       read_flat;
   logic [11:0][127:0]  beat_part;
-  logic [1535:0]       sum_word;
+  logic [1535:0]       part_word;
+  logic [1535:0]       final_word;
+  logic [2*FIELDS-1:0] carry_next;
+  logic [2*FIELDS-1:0] field_carry;
 
   // --------------------------------------------------------------------------
   // Window events
@@ -194,11 +211,15 @@ module scca_bank_ctrl (
   assign start_enable = enabled & ~win_active;
   assign abandon = win_active & ~enabled;
 
+  // A window ends at the arrival of the close that follows its last
+  // tone_last beat, whatever the stores ahead of that close still wait for.
+  assign arrive_drop = arrive_discard | ~live[arrive_radio];
+  assign arrive_counts = arrive_valid & ~arrive_drop & arrive_last;
+
   always_comb begin
     for (int r = 0; r < 2; r++) begin
-      window_end[r] = store_write & (store_radio == r[0]) & store_last & (close_count[r] == snapshot_wlen[r]);
+      window_end[r] = arrive_counts & (arrive_radio == r[0]) & (close_count[r] == snapshot_wlen[r]);
       window_begin[r] = start_enable[r] | window_end[r];
-      clear_now[r] = clear_pending[r] & ~job_pending[r][copy_sel[r]];
     end
   end
 
@@ -206,12 +227,15 @@ module scca_bank_ctrl (
   // Radio state
   // --------------------------------------------------------------------------
 
+  // window_fresh marks a window that has not stored yet. Its first store
+  // clears the radio's valid bits in the copy, once the detector has read
+  // that copy.
   always_ff @(posedge clk) begin
     if (rst) begin
       win_active <= 2'b00;
       copy_sel <= 2'b00;
       close_count <= '0;
-      clear_pending <= 2'b00;
+      window_fresh <= 2'b00;
       win_start <= 2'b00;
       win_abandon <= 2'b00;
     end else begin
@@ -225,14 +249,14 @@ module scca_bank_ctrl (
 
         if (window_begin[r]) begin
           close_count[r] <= 2'd0;
-        end else if (store_write & (store_radio == r[0]) & store_last) begin
+        end else if (arrive_counts & (arrive_radio == r[0])) begin
           close_count[r] <= close_count[r] + 2'd1;
         end
 
         if (window_begin[r]) begin
-          clear_pending[r] <= 1'b1;
-        end else if (clear_now[r]) begin
-          clear_pending[r] <= 1'b0;
+          window_fresh[r] <= 1'b1;
+        end else if (arrive_valid & ~arrive_drop & (arrive_radio == r[0])) begin
+          window_fresh[r] <= 1'b0;
         end
       end
     end
@@ -256,15 +280,14 @@ module scca_bank_ctrl (
   // Valid maps
   // --------------------------------------------------------------------------
 
-  // A radio's bits clear at its window start once no job of that copy is
-  // left, and a store sets its word's bit when the write is issued.
+  // A store sets its word's bit when the write is issued.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_map <= '0;
     end else begin
       for (int c = 0; c < 2; c++) begin
         for (int w = 0; w < 192; w++) begin
-          if (clear_now[w / 128] & (copy_sel[w / 128] == c[0])) begin
+          if (clear_now[w / 128][c]) begin
             valid_map[c][w] <= 1'b0;
           end else if (store_write & (store_copy == c[0]) & (store_word == w[7:0])) begin
             valid_map[c][w] <= 1'b1;
@@ -282,42 +305,59 @@ module scca_bank_ctrl (
   // Close descriptors
   // --------------------------------------------------------------------------
 
-  // Every descriptor waits here for its lane result. A discard, or a close
-  // whose radio is not live on arrival, is dropped at the result. The store
-  // checks the radio again in every cycle up to its write.
-  assign fifo_push = close_valid;
-  assign fifo_pop = grp_valid;
-  assign fifo_fill = fifo_count - {1'b0, fifo_pop};
-  assign head_drop = fifo_drop[0];
-
-  assign fifo_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
-
+  // Arrival register
   always_ff @(posedge clk) begin
     if (rst) begin
-      fifo_count <= 2'd0;
+      arrive_valid <= 1'b0;
     end else begin
-      fifo_count <= fifo_next;
+      arrive_valid <= close_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fifo_push & (fifo_fill == 2'd0)) begin
-      fifo_radio[0] <= close_radio;
-      fifo_word[0] <= close_word;
-      fifo_last[0] <= close_last;
-      fifo_drop[0] <= close_discard | ~live[close_radio];
-    end else if (fifo_pop) begin
-      fifo_radio[0] <= fifo_radio[1];
-      fifo_word[0] <= fifo_word[1];
-      fifo_last[0] <= fifo_last[1];
-      fifo_drop[0] <= fifo_drop[1];
-    end
+    arrive_radio <= close_radio;
+    arrive_word <= close_word;
+    arrive_last <= close_last;
+    arrive_discard <= close_discard;
+  end
 
-    if (fifo_push & (fifo_fill == 2'd1)) begin
-      fifo_radio[1] <= close_radio;
-      fifo_word[1] <= close_word;
-      fifo_last[1] <= close_last;
-      fifo_drop[1] <= close_discard | ~live[close_radio];
+  // The job of a window that ends here keeps the snapshot from before the
+  // swap.
+  assign arrive_job.radio = arrive_radio;
+  assign arrive_job.copy = copy_sel[arrive_radio];
+  assign arrive_job.tau = snapshot_tau[arrive_radio];
+  assign arrive_job.tr_min = snapshot_tr_min[arrive_radio];
+  assign arrive_job.energy_thr = snapshot_energy_thr[arrive_radio];
+  assign arrive_job.obss_pd_thr = snapshot_obss_pd_thr[arrive_radio];
+  assign arrive_job.ndom = snapshot_ndom[arrive_radio];
+
+  // A descriptor waits in the queue register until the store is free and
+  // its lane result has come, which then stays in the lanes. The tone port
+  // issues no further close while one waits here, so the lanes never hold a
+  // second result. A discard, or a close whose radio is not live on arrival,
+  // leaves at its result.
+  assign queue_ready = queue_valid & (grp_valid | result_held);
+  assign queue_pop = queue_ready & (queue_drop | (store_state == STORE_IDLE));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= 1'b0;
+      result_held <= 1'b0;
+    end else begin
+      queue_valid <= arrive_valid | (queue_valid & ~queue_pop);
+      result_held <= (grp_valid | result_held) & ~queue_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_valid) begin
+      queue_radio <= arrive_radio;
+      queue_word <= arrive_word;
+      queue_copy <= arrive_job.copy;
+      queue_end <= |window_end;
+      queue_first <= window_fresh[arrive_radio];
+      queue_drop <= arrive_drop;
+      queue_job <= arrive_job;
     end
   end
 
@@ -326,15 +366,29 @@ module scca_bank_ctrl (
   // --------------------------------------------------------------------------
 
   // A read-modify-write runs GO (read issued), READ (array read), DATA
-  // (capture) and ADD (sum and write issued). A plain write is issued in GO.
-  // A store whose radio is not live issues no request and so never writes.
-  // The slices load the group word in the WAIT cycle that follows, while
-  // the lane result is still held.
-  assign store_load = fifo_pop & ~head_drop;
-  assign store_copy = copy_sel[store_radio];
-  assign store_killed = ~live[store_radio];
-  assign store_read = (store_state == STORE_GO) & store_hit & ~store_killed;
-  assign store_write = (((store_state == STORE_GO) & ~store_hit) | (store_state == STORE_ADD)) & ~store_killed;
+  // (capture), ADD (byte sums) and CARRY (carries added, write issued). A
+  // plain write is issued in GO. The slices load the group word in the WAIT
+  // cycle that follows, while the lane result is still held.
+  //
+  // The first store of a window waits in WAIT until the detector has read
+  // the copy, then clears the radio's valid bits there and writes plainly.
+  // A store whose radio is no longer live issues no request and so never
+  // writes, because its window is abandoned. The close that ended a window
+  // is stored all the same, since that window's job is owed.
+  assign store_load = queue_pop & ~queue_drop;
+  assign store_killed = ~live[store_radio] & ~store_end;
+  assign store_swap_wait = store_first & job_pending[store_radio][store_copy];
+  assign store_read = (store_state == STORE_GO) & store_hit & ~store_first & ~store_killed;
+  assign store_write = (((store_state == STORE_GO) & (~store_hit | store_first)) | (store_state == STORE_CARRY)) & ~store_killed;
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int c = 0; c < 2; c++) begin
+        clear_now[r][c] = (store_state == STORE_WAIT) & store_first & ~store_swap_wait & ~store_killed
+                        & (store_radio == r[0]) & (store_copy == c[0]);
+      end
+    end
+  end
 
   always_comb begin
     store_next = store_state;
@@ -347,7 +401,7 @@ module scca_bank_ctrl (
       STORE_WAIT: begin
         if (store_killed) begin
           store_next = STORE_IDLE;
-        end else if (~clear_pending[store_radio]) begin
+        end else if (~store_swap_wait) begin
           store_next = STORE_LOOK;
         end
       end
@@ -355,7 +409,7 @@ module scca_bank_ctrl (
         store_next = STORE_GO;
       end
       STORE_GO: begin
-        if (store_hit) begin
+        if (store_hit & ~store_first) begin
           store_next = STORE_READ;
         end else begin
           store_next = STORE_IDLE;
@@ -366,6 +420,9 @@ module scca_bank_ctrl (
       end
       STORE_DATA: begin
         store_next = STORE_ADD;
+      end
+      STORE_ADD: begin
+        store_next = STORE_CARRY;
       end
       default: begin
         store_next = STORE_IDLE;
@@ -382,25 +439,35 @@ module scca_bank_ctrl (
   end
 
   // The two-stage lookup runs in every cycle: the row from the last WAIT
-  // cycle, which already sees a clear of that cycle's edge, and the bit in
-  // LOOK.
+  // cycle and the bit in LOOK. A first store ignores it, because its clear
+  // lands at the same edge as that row.
   always_ff @(posedge clk) begin
     if (store_load) begin
-      store_radio <= fifo_radio[0];
-      store_word <= fifo_word[0];
-      store_last <= fifo_last[0];
+      store_radio <= queue_radio;
+      store_word <= queue_word;
+      store_copy <= queue_copy;
+      store_end <= queue_end;
+      store_first <= queue_first;
+      store_job <= queue_job;
     end
     store_row <= valid_rows[store_copy][store_word[7:4]];
     store_hit <= store_row[store_word[3:0]];
   end
 
+  // close_busy covers a close from close_valid until the store takes it, so
+  // the tone port issues the next close only then. The stream holds while
+  // the store waits for the detector, and while a close waits behind a
+  // store.
   always_ff @(posedge clk) begin
     if (rst) begin
       close_busy <= 1'b0;
+      tone_hold <= 1'b0;
       stat_swap_hold <= 1'b0;
     end else begin
-      close_busy <= (fifo_next != 2'd0) | (store_next != STORE_IDLE);
-      stat_swap_hold <= (store_state == STORE_WAIT) & ~store_killed & clear_pending[store_radio];
+      close_busy <= close_valid | arrive_valid | (queue_valid & ~queue_pop);
+      tone_hold <= ((store_state != STORE_IDLE) & (close_valid | arrive_valid | queue_valid))
+                 | ((store_state == STORE_WAIT) & store_swap_wait);
+      stat_swap_hold <= (store_state == STORE_WAIT) & store_swap_wait & ~store_killed;
     end
   end
 
@@ -408,14 +475,9 @@ module scca_bank_ctrl (
   // Job queue
   // --------------------------------------------------------------------------
 
-  assign job_push = |window_end;
-  assign job_entry.radio = store_radio;
-  assign job_entry.copy = store_copy;
-  assign job_entry.tau = snapshot_tau[store_radio];
-  assign job_entry.tr_min = snapshot_tr_min[store_radio];
-  assign job_entry.energy_thr = snapshot_energy_thr[store_radio];
-  assign job_entry.obss_pd_thr = snapshot_obss_pd_thr[store_radio];
-  assign job_entry.ndom = snapshot_ndom[store_radio];
+  // A job enters the queue when the write of its window's last close is
+  // issued, so the detector never reads a word ahead of its last store.
+  assign job_push = store_write & store_end;
   assign job_first = job_queue[job_head];
 
   always_ff @(posedge clk) begin
@@ -436,12 +498,12 @@ module scca_bank_ctrl (
 
   always_ff @(posedge clk) begin
     if (job_push) begin
-      job_queue[job_tail] <= job_entry;
+      job_queue[job_tail] <= store_job;
     end
   end
 
   // A copy stays reserved for its job until the last word has left the
-  // array, so the window that reuses it clears and stores only after that.
+  // array, so the next window on that copy clears and stores only after it.
   always_ff @(posedge clk) begin
     if (rst) begin
       job_pending <= '0;
@@ -605,9 +667,52 @@ module scca_bank_ctrl (
   // --------------------------------------------------------------------------
 
   // Fields do not carry into each other, and two of every three bank
-  // boundaries fall inside a field.
+  // boundaries fall inside a field, 8 or 16 bits into it. Every field is
+  // added as three bytes: ADD registers the byte sums and the carries out of
+  // the two low bytes, and CARRY adds those carries in, so no carry chain is
+  // longer than a byte or crosses a slice within one cycle.
+  function automatic logic [7:0] increment(input logic [7:0] value, input logic carry);
+    logic [7:0] result;
+    logic       run;
+    run = carry;
+    for (int b = 0; b < 8; b++) begin
+      result[b] = value[b] ^ run;
+      run = run & value[b];
+    end
+    return result;
+  endfunction
+
   for (genvar f = 0; f < FIELDS; f++) begin : g_field
-    assign sum_word[24 * f +: 24] = store_flat[24 * f +: 24] + read_flat[24 * f +: 24];
+    logic [2:0][7:0] part_a;
+    logic [2:0][7:0] part_b;
+    logic [8:0]      sum_low;
+    logic [8:0]      sum_mid;
+    logic [7:0]      sum_high;
+    logic [2:0][7:0] held;
+    logic            carry_mid;
+
+    assign part_a = store_flat[24 * f +: 24];
+    assign part_b = read_flat[24 * f +: 24];
+
+    assign sum_low = {1'b0, part_a[0]} + {1'b0, part_b[0]};
+    assign sum_mid = {1'b0, part_a[1]} + {1'b0, part_b[1]};
+    assign sum_high = part_a[2] + part_b[2];
+
+    assign carry_next[2 * f] = sum_low[8];
+    assign carry_next[2 * f + 1] = sum_mid[8];
+    assign part_word[24 * f +: 24] = {sum_high, sum_mid[7:0], sum_low[7:0]};
+
+    // The middle byte overflows on its carry only if the byte sum itself
+    // did not, so the two carries into the high byte never meet.
+    assign held = store_flat[24 * f +: 24];
+    assign carry_mid = field_carry[2 * f + 1] | (field_carry[2 * f] & (&held[1]));
+    assign final_word[24 * f +: 24] = {increment(held[2], carry_mid), increment(held[1], field_carry[2 * f]), held[0]};
+  end
+
+  always_ff @(posedge clk) begin
+    if (store_state == STORE_ADD) begin
+      field_carry <= carry_next;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -619,6 +724,7 @@ module scca_bank_ctrl (
   for (genvar k = 0; k < BANKS; k++) begin : g_bank
     logic         load;
     logic         add;
+    logic         carry;
     logic         capture;
     logic         read_copy;
     logic         hold_copy;
@@ -632,10 +738,12 @@ module scca_bank_ctrl (
       if (rst) begin
         load <= 1'b0;
         add <= 1'b0;
+        carry <= 1'b0;
         capture <= 1'b0;
       end else begin
         load <= store_load;
         add <= store_state == STORE_DATA;
+        carry <= store_state == STORE_ADD;
         capture <= fetch_state == FETCH_READ;
       end
     end
@@ -651,7 +759,9 @@ module scca_bank_ctrl (
       if (load) begin
         store_data <= group_word[128 * k +: 128];
       end else if (add) begin
-        store_data <= sum_word[128 * k +: 128];
+        store_data <= part_word[128 * k +: 128];
+      end else if (carry) begin
+        store_data <= final_word[128 * k +: 128];
       end
     end
 
@@ -710,12 +820,13 @@ module scca_bank_ctrl (
   // Protocol checks
   // --------------------------------------------------------------------------
 
-  // Results pair with descriptors, one store at a time, and the queues never
-  // overflow. Diagonal entries have no imaginary part.
+  // Results pair with descriptors, one descriptor waits at a time, and the
+  // job queue never overflows. Diagonal entries have no imaginary part.
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (!(fifo_push & ~fifo_pop & (fifo_count == 2'd2)));
-      assert (!(fifo_pop & (fifo_count == 2'd0)));
+      assert (!(arrive_valid & queue_valid & ~queue_pop));
+      assert (!(grp_valid & ~queue_valid));
+      assert (!(grp_valid & result_held));
       assert (!(store_load & (store_state != STORE_IDLE)));
       assert (!(job_push & ~fetch_take & (job_count == 3'd4)));
       assert (!(grp_valid & (grp_im[7:0] != '0)));

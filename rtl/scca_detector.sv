@@ -32,12 +32,15 @@ module scca_detector (
   //   0..6    sign chain, slot 0          7..13   sign chain, slot 1
   //   14..77  four rounds of 16: slot 0 rows 0-7, then slot 1 rows 0-7
   //   78..81  slot 0: q, then p pieces 0-2  82..85  slot 1: the same
+  // The test units load at 44. A unit needs 35 cycles for K before its q
+  // arrives (83 or 87) and is free from 40 of the next pair, so any load
+  // phase from 40 to 48 works.
   localparam logic [6:0] PH_CHAIN_B   = 7'd7;
   localparam logic [6:0] PH_ROUNDS    = 7'd14;
   localparam logic [6:0] PH_TEST_A    = 7'd78;
   localparam logic [6:0] PH_TEST_B    = 7'd82;
   localparam logic [6:0] PH_LAST      = 7'd85;
-  localparam logic [6:0] PH_TEST_LOAD = 7'd46;
+  localparam logic [6:0] PH_TEST_LOAD = 7'd44;
   localparam logic [6:0] PH_FREE_A    = 7'd70;
   localparam logic [6:0] PH_FREE_B    = 7'd78;
 
@@ -96,6 +99,14 @@ module scca_detector (
     logic [53:0] wide;
     wide = {{16{v[23]}}, v, 14'd0};
     return wide[6'(position) +: 16];
+  endfunction
+
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    logic [27:0] s;
+    logic [27:0] y;
+    s = a ^ b ^ c;
+    y = ((a & b) | (a & c) | (b & c)) << 1;
+    return {y, s};
   endfunction
 
   function automatic logic [35:0] magnitude36(input logic [35:0] v);
@@ -348,25 +359,19 @@ module scca_detector (
   end
 
   // --------------------------------------------------------------------------
-  // Shift, raw trace and normalized trace
+  // Shift and beat normalization
   // --------------------------------------------------------------------------
 
   logic [4:0]         load_shift;
-  logic [31:0]        load_tr_min;
   logic [23:0]        diag_or;
-  logic [26:0]        diag_sum;
   logic [255:0]       beat_norm;
   logic [1:0][1023:0] matrix;
-  logic [17:0]        beat_trace;
-  logic               trace_pending;
   logic               fire_slot;
 
   always_comb begin
-    diag_or  = '0;
-    diag_sum = '0;
+    diag_or = '0;
     for (int e = 0; e < 8; e++) begin
-      diag_or  = diag_or | det_data[24 * e +: 24];
-      diag_sum = diag_sum + 27'(det_data[24 * e +: 24]);
+      diag_or = diag_or | det_data[24 * e +: 24];
     end
   end
 
@@ -376,20 +381,142 @@ module scca_detector (
     end
   end
 
-  // Beat 0 sits in the first slot stage in the cycle after it was shifted in
-  always_comb begin
-    beat_trace = '0;
+  always_ff @(posedge clk) begin
+    if (peek) begin
+      load_shift <= (diag_or == '0) ? 5'd14 : leading_one24(diag_or);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Raw and normalized traces
+  // --------------------------------------------------------------------------
+
+  // Both traces are pipelined behind the take of beat 0, so that no stage
+  // has a long carry chain. The data bus comes late from the bank slices,
+  // so the raw diagonal is compressed over the peek and the take, which see
+  // the same beat. The slot is written in the cycle after beat 3 at the
+  // earliest, so before its pair can start, and in_slot holds until the
+  // next word's beat 0 is taken.
+  //   peek         entries 0-5 to three words
+  //   take         entries 6-7 added, raw trace as sum and carry words
+  //   stage 0      low half of the raw trace, normalized diagonal as sum
+  //                and carry words
+  //   stage 1      raw trace, low half of the normalized trace
+  //   stage 2      TR_MIN compare by chunks
+  //   trace_write  slot trace, TR_MIN flag and normalized trace written
+  logic [26:0] peek_sum;
+  logic [26:0] peek_carry;
+  logic [26:0] peek_rest;
+  logic [26:0] raw_sum;
+  logic [26:0] raw_carry;
+  logic [14:0] trace_low;
+  logic        load_empty;
+  logic [31:0] load_tr_min;
+  logic [26:0] load_trace;
+  logic [2:0]  trace_stage;
+  logic [1:0]  trace_write;
+  logic [17:0] norm_sum;
+  logic [17:0] norm_carry;
+  logic [9:0]  norm_low;
+  logic [2:0]  trace_above;
+  logic [2:0]  trace_equal;
+  logic        tr_min_high;
+  logic        trace_ok;
+
+  always_ff @(posedge clk) begin
+    logic [7:0][27:0] d;
+    logic [27:0]      s0;
+    logic [27:0]      c0;
+    logic [27:0]      s1;
+    logic [27:0]      c1;
+    logic [27:0]      s2;
+    logic [27:0]      c2;
     for (int e = 0; e < 8; e++) begin
-      beat_trace = beat_trace + 18'(matrix[in_slot][16 * e +: 16]);
+      d[e] = 28'(det_data[24 * e +: 24]);
+    end
+    if (peek) begin
+      {c0, s0}   = compress(d[0], d[1], d[2]);
+      {c1, s1}   = compress(d[3], d[4], d[5]);
+      {c2, s2}   = compress(s0, c0, s1);
+      peek_sum   <= s2[26:0];
+      peek_carry <= c2[26:0];
+      peek_rest  <= c1[26:0];
+    end
+    if (take && det_beat == 2'd0) begin
+      {c0, s0}  = compress(28'(peek_sum), 28'(peek_carry), 28'(peek_rest));
+      {c1, s1}  = compress(s0, c0, d[6]);
+      {c2, s2}  = compress(s1, c1, d[7]);
+      raw_sum   <= s2[26:0];
+      raw_carry <= c2[26:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trace_stage <= '0;
+      trace_write <= '0;
+    end else begin
+      trace_stage <= {trace_stage[1:0], take && det_beat == 2'd0};
+      trace_write <= {trace_stage[2] && in_slot, trace_stage[2] && !in_slot};
     end
   end
 
   always_ff @(posedge clk) begin
     if (take && det_beat == 2'd0) begin
       load_tr_min <= det_tr_min;
+      load_empty  <= det_empty;
     end
-    if (peek) begin
-      load_shift <= (diag_or == '0) ? 5'd14 : leading_one24(diag_or);
+    if (trace_stage[0]) begin
+      trace_low <= 15'(raw_sum[13:0]) + 15'(raw_carry[13:0]);
+    end
+    if (trace_stage[1]) begin
+      load_trace <= load_empty ? 27'd0
+                  : {13'(raw_sum[26:14] + raw_carry[26:14] + 13'(trace_low[14])), trace_low[13:0]};
+    end
+    if (trace_stage[2]) begin
+      for (int k = 0; k < 3; k++) begin
+        trace_above[k] <= load_trace[9 * k +: 9] > load_tr_min[9 * k +: 9];
+        trace_equal[k] <= load_trace[9 * k +: 9] == load_tr_min[9 * k +: 9];
+      end
+      tr_min_high <= load_tr_min[31:27] != '0;
+    end
+  end
+
+  assign trace_ok = !tr_min_high
+                 && (trace_above[2] || (trace_equal[2]
+                 && (trace_above[1] || (trace_equal[1]
+                 && (trace_above[0] || trace_equal[0])))));
+
+  // Beat 0 sits in the first slot stage in the cycle after it was shifted in
+  always_ff @(posedge clk) begin
+    if (trace_stage[0]) begin
+      logic [7:0][27:0] d;
+      logic [27:0]      s0;
+      logic [27:0]      c0;
+      logic [27:0]      s1;
+      logic [27:0]      c1;
+      logic [27:0]      s2;
+      logic [27:0]      c2;
+      logic [27:0]      s3;
+      logic [27:0]      c3;
+      logic [27:0]      s4;
+      logic [27:0]      c4;
+      logic [27:0]      s5;
+      logic [27:0]      c5;
+      for (int e = 0; e < 8; e++) begin
+        d[e] = 28'(matrix[in_slot][16 * e +: 16]);
+      end
+      {c0, s0}   = compress(d[0], d[1], d[2]);
+      {c1, s1}   = compress(d[3], d[4], d[5]);
+      {c2, s2}   = compress(s0, c0, s1);
+      {c3, s3}   = compress(c1, d[6], d[7]);
+      {c4, s4}   = compress(s2, c2, s3);
+      {c5, s5}   = compress(s4, c4, c3);
+      norm_sum   <= s5[17:0];
+      norm_carry <= c5[17:0];
+    end
+    if (trace_stage[1]) begin
+      norm_low <= 10'(norm_sum[8:0]) + 10'(norm_carry[8:0]);
     end
   end
 
@@ -413,23 +540,17 @@ module scca_detector (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      trace_pending <= 1'b0;
-    end else begin
-      trace_pending <= take && det_beat == 2'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
     if (take && det_beat == 2'd0) begin
       slot_radio[target] <= det_radio;
       slot_word[target]  <= det_word;
       slot_tau[target]   <= det_tau;
-      slot_trace[target] <= det_empty ? 27'd0 : diag_sum;
     end
-    if (trace_pending) begin
-      slot_trace_norm[in_slot] <= beat_trace;
-      slot_trace_ok[in_slot]   <= {5'd0, slot_trace[in_slot]} >= load_tr_min;
+    for (int s = 0; s < 2; s++) begin
+      if (trace_write[s]) begin
+        slot_trace[s]      <= load_trace;
+        slot_trace_ok[s]   <= trace_ok;
+        slot_trace_norm[s] <= {9'(norm_sum[17:9] + norm_carry[17:9] + 9'(norm_low[9])), norm_low[8:0]};
+      end
     end
   end
 
@@ -682,14 +803,6 @@ module scca_detector (
     );
   end
 
-  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
-    logic [27:0] s;
-    logic [27:0] y;
-    s = a ^ b ^ c;
-    y = ((a & b) | (a & c) | (b & c)) << 1;
-    return {y, s};
-  endfunction
-
   // Each value over four lanes, eight rows to two
   logic [1:0][3:0][27:0] group_sum;
   logic [1:0][3:0][27:1] group_carry;
@@ -908,38 +1021,61 @@ module scca_detector (
   // ==========================================================================
 
   logic       test_load;
+  logic       test_load_b;
   logic [1:0] test_done;
   logic [1:0] test_dominant;
   logic [1:0] test_radio;
   logic [1:0] test_last;
   logic [1:0][7:0]  test_word;
   logic [1:0][26:0] test_trace;
-  logic       t3_test_valid;
+  logic [1:0]      test_q;
+  logic [1:0][2:0] test_piece;
 
-  assign test_load     = running && phase == PH_TEST_LOAD;
-  assign t3_test_valid = t3_valid && (t3_mode == MODE_PIECE || t3_mode == MODE_SQUARE);
+  // Strobes of q and the p pieces for each slot, decoded from stage t2
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_q     <= '0;
+      test_piece <= '0;
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        test_q[s]     <= t2_valid && t2_mode == MODE_SQUARE && 32'(t2_slot) == s;
+        test_piece[s] <= (t2_valid && t2_mode == MODE_PIECE && 32'(t2_slot) == s) ? 3'b001 << t2_row[1:0] : 3'b000;
+      end
+    end
+  end
+
+  // Decoded a cycle ahead, as the issue is
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      test_load   <= 1'b0;
+      test_load_b <= 1'b0;
+    end else begin
+      test_load   <= running_next && phase_next == PH_TEST_LOAD;
+      test_load_b <= running_next && phase_next == PH_TEST_LOAD && pair_b_next;
+    end
+  end
 
   for (genvar s = 0; s < 2; s++) begin : g_test
     scca_detector_test u_test (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (test_load && (s == 0 || pair_b)),
-      .trace_norm (slot_trace_norm[s]),
-      .tau        (slot_tau[s]),
-      .trace      (slot_trace[s]),
-      .trace_ok   (slot_trace_ok[s]),
-      .radio      (slot_radio[s]),
-      .word       (slot_word[s]),
-      .last       (slot_last[s]),
-      .sum_valid  (t3_test_valid && t3_slot == s),
-      .sum_part   ((t3_mode == MODE_SQUARE) ? 2'd3 : t3_row[1:0]),
-      .sum_value  (t3_re),
-      .done       (test_done[s]),
-      .dominant   (test_dominant[s]),
-      .out_radio  (test_radio[s]),
-      .out_word   (test_word[s]),
-      .out_last   (test_last[s]),
-      .out_trace  (test_trace[s])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ((s == 0) ? test_load : test_load_b),
+      .trace_norm  (slot_trace_norm[s]),
+      .tau         (slot_tau[s]),
+      .trace       (slot_trace[s]),
+      .trace_ok    (slot_trace_ok[s]),
+      .radio       (slot_radio[s]),
+      .word        (slot_word[s]),
+      .last        (slot_last[s]),
+      .q_valid     (test_q[s]),
+      .piece_valid (test_piece[s]),
+      .sum_value   (t3_re),
+      .done        (test_done[s]),
+      .dominant    (test_dominant[s]),
+      .out_radio   (test_radio[s]),
+      .out_word    (test_word[s]),
+      .out_last    (test_last[s]),
+      .out_trace   (test_trace[s])
     );
   end
 

@@ -18,6 +18,7 @@ module scca_tone_in #(
   input  logic         cfg_configured,
   input  logic [1:0]   cfg_en,
   input  logic         close_busy,
+  input  logic         tone_hold,
 
   output logic [127:0] bc_data,
   output logic [1:0]   bc_phase,
@@ -95,8 +96,10 @@ module scca_tone_in #(
   logic         issue_beat;
   logic         port_leave;
 
-  // A close in the broadcast stages is not yet visible on close_busy, so
-  // close_wait covers it until the bank controller has seen close_valid.
+  // A close may be issued while the store is still busy with the one before,
+  // but not while another waits for the store. A close in the broadcast
+  // stages is not yet visible on close_busy, so close_wait covers it until
+  // the bank controller has seen close_valid.
   assign close_ok = ~close_busy & (close_wait == 2'd0);
 
   assign slot_free = ~slot_act | (slot_phase == 2'(C - 1));
@@ -130,7 +133,7 @@ module scca_tone_in #(
       end else if (spacing != 2'd0) begin
         spacing <= spacing - 2'd1;
       end
-      tone_ready <= cfg_configured & ~accept & (spacing <= 2'd1) & (~port_full | port_leave);
+      tone_ready <= cfg_configured & ~accept & (spacing <= 2'd1) & (~port_full | port_leave) & ~tone_hold;
     end
   end
 

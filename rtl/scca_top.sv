@@ -169,6 +169,7 @@ module scca_top #(
   logic         close_last;
   logic         close_discard;
   logic         close_busy;
+  logic         tone_hold;
 
   scca_tone_in #(
     .LANES (LANES)
@@ -184,6 +185,7 @@ module scca_top #(
     .cfg_configured (cfg_configured),
     .cfg_en         (cfg_en),
     .close_busy     (close_busy),
+    .tone_hold      (tone_hold),
     .bc_data        (bc_data),
     .bc_phase       (bc_phase),
     .bc_valid       (bc_valid),
@@ -275,6 +277,7 @@ module scca_top #(
     .close_last      (close_last),
     .close_discard   (close_discard),
     .close_busy      (close_busy),
+    .tone_hold       (tone_hold),
     .grp_valid       (grp_valid),
     .grp_re          (grp_re),
     .grp_im          (grp_im),
