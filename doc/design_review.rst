@@ -59,20 +59,21 @@ run that covers it. Runs marked *planned* are not in place yet.
      - high
      - Grid sized by static IR analysis of the first floorplan with each
        SRAM at 6 mW; not thinned later.
-     - flow run ``ir`` (Pademelon-SCCA floorplan, Section 4)
+     - ``make ir`` on the placed design, run record R03
+       (Pademelon-SCCA specification, Section 10.3)
    * - R6
      - 709 ps less 21 ps uncertainty, 92 ps clock to output, 24 ps setup
        and 12 ps derate leave about 530 ps, not 600.
      - high
      - Every stage is sized to about 530 ps.
-     - placed timing, runs table
+     - placed timing, run record R02
    * - R7
      - Operand select, four 8x8 products and a 17-bit add in one cycle need
        36 % SLVT and 57 % more area.
      - high
      - Operands, products and the complex sum are registered ahead of the
        accumulate loop.
-     - placed timing and SLVT share, runs table
+     - placed timing and SLVT share, run records R01 and R02
    * - R8
      - R = 0 gives 0 >= tau * 0 * 0, so an idle subchannel beside a strong
        one is busy.
@@ -104,7 +105,8 @@ run that covers it. Runs marked *planned* are not in place yet.
      - medium
      - Estimates corrected, about 8,000 buffers budgeted, SRAM clock pins
        scheduled about 20 ps early.
-     - first synthesis (runs table); hold at FF in sign-off, *planned*
+     - first synthesis, run record R01; hold at FF in sign-off,
+       *planned*
    * - R13
      - Holding new-window beats until the last write lands costs about 8
        cycles a window: 704.5 M tones/s.
@@ -135,7 +137,9 @@ and the specification now carries the fix.
        window's energy.
      - high
      - A U-SIG marks its subchannels old until a window that started after
-       it reports; old reports neither clear OBSS nor permit reuse (6.1,
+       it reports; old reports neither clear OBSS nor permit reuse. An
+       abandoned window counts down only if it was open at the U-SIG, and
+       the count holds the six windows that a radio can have open (6.1,
        6.2).
      - ``obss``
    * - S2
@@ -144,7 +148,8 @@ and the specification now carries the fix.
      - high
      - One 50 um lattice, VDD and VSS alternating; the grid is sized on
        that map.
-     - flow run ``ir`` (Pademelon-SCCA floorplan, Section 4)
+     - ``make ir`` on the placed design, run record R03
+       (Pademelon-SCCA specification, Sections 10.1 and 10.3)
    * - S3
      - A window record waits with ``flag_ready`` low; the MAC copies it and
        raises ``flag_ready`` a cycle later, after a U-SIG record replaced

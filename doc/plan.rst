@@ -304,10 +304,14 @@ Every U-SIG also clears ``low_s`` on the subchannels that it covers, so
 energy measured before the PPDU never permits reuse over it.
 
 "Windows open" is the number of the radio's windows that have started and not
-yet been reported or abandoned, at the U-SIG's decision stage. Each later
-report or abandonment of that radio's window counts it down, and a report
-finds the subchannel marked old while the count is above zero (the count
-falls after the report). In the same cycle a window report is applied before
+yet been reported or abandoned, at the U-SIG's decision stage. At most six can
+be open for one radio (one reported late while the detector reads it, two
+queued, two ended at their closes and one in progress). Each later report of
+that radio's window counts the old count down, and a report finds the
+subchannel marked old while the count is above zero (the count falls after
+the report). An abandonment counts it down only where the old count equals
+the radio's number of open windows, because only then was the abandoned window
+open at the U-SIG. A window that started after the U-SIG is never counted. In the same cycle a window report is applied before
 a U-SIG. The current reuse permission of a subchannel is
 ``OBSS_s and SR_s and low_s and (old count = 0)``, and ``low_s`` is 0 after
 reset.

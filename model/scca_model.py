@@ -420,14 +420,19 @@ class Model:
         self.window_count[radio] += 1
 
     def _abandon(self, radio):
+        # Only a window that was open at the U-SIG counts down, and that is
+        # the case exactly where every open window is counted.
+        open_before = self.windows_open(radio)
         if self.open_group and self.open_group["radio"] == radio:
             self.open_group = None
         self.windows[radio] = None
-        self._count_down(radio)
+        self._count_down(radio, only_count=open_before)
 
-    def _count_down(self, radio):
+    def _count_down(self, radio, only_count=None):
         first = RADIO_FIRST_BIT[radio]
         for g in range(first, first + RADIO_SUBCHANNELS[radio]):
+            if only_count is not None and self.old[g] != only_count:
+                continue
             if self.old[g] > 0:
                 self.old[g] -= 1
 

@@ -246,21 +246,27 @@ module scca_decision (
   // Open windows per radio
   // --------------------------------------------------------------------------
 
-  logic [1:0][2:0] open_count;
-  logic [1:0][2:0] open_next;
-  logic [1:0][1:0] open_sat;
-  logic [1:0][1:0] count_down;
+  // A radio has at most six windows open: one whose job runs in the
+  // detector, two queued jobs, two ended at closes still waiting for the
+  // store, and the one in progress. The counts are sized for that bound and
+  // the checks below fire beyond it, so a count never saturates unseen.
+  localparam int OPEN_MAX   = 6;
+  localparam int OPEN_WIDTH = $clog2(OPEN_MAX + 1);
+
+  logic [1:0][OPEN_WIDTH-1:0] open_count;
+  logic [1:0][OPEN_WIDTH:0]   open_up;
+  logic [1:0][OPEN_WIDTH-1:0] open_next;
+  logic [1:0][1:0]            count_down;
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       count_down[r] = 2'(report[r]) + 2'(win_abandon[r]);
-      open_next[r] = open_count[r] + 3'(win_start[r]);
-      if (open_next[r] > 3'(count_down[r])) begin
-        open_next[r] = open_next[r] - 3'(count_down[r]);
+      open_up[r] = {1'b0, open_count[r]} + (OPEN_WIDTH + 1)'(win_start[r]);
+      if (open_up[r] > (OPEN_WIDTH + 1)'(count_down[r])) begin
+        open_next[r] = OPEN_WIDTH'(open_up[r] - (OPEN_WIDTH + 1)'(count_down[r]));
       end else begin
-        open_next[r] = 3'd0;
+        open_next[r] = '0;
       end
-      open_sat[r] = (open_next[r] > 3'd3) ? 2'd3 : open_next[r][1:0];
     end
   end
 
@@ -272,20 +278,32 @@ module scca_decision (
     end
   end
 
+  // Count checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      for (int r = 0; r < 2; r++) begin
+        assert (open_up[r] <= (OPEN_WIDTH + 1)'(OPEN_MAX) + (OPEN_WIDTH + 1)'(count_down[r]))
+          else $error("open window count of radio %0d above %0d", r, OPEN_MAX);
+        assert (open_up[r] >= (OPEN_WIDTH + 1)'(count_down[r]))
+          else $error("window of radio %0d reported or abandoned while none is open", r);
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Report, then U-SIG
   // --------------------------------------------------------------------------
 
-  logic [23:0]      obss;
-  logic [23:0]      reuse_ok;
-  logic [23:0]      low;
-  logic [23:0][1:0] old_count;
-  logic [23:0]      obss_next;
-  logic [23:0]      reuse_ok_next;
-  logic [23:0]      low_next;
-  logic [23:0][1:0] old_count_next;
-  logic [23:0]      rep_obss;
-  logic [23:0]      rep_reuse;
+  logic [23:0]                 obss;
+  logic [23:0]                 reuse_ok;
+  logic [23:0]                 low;
+  logic [23:0][OPEN_WIDTH-1:0] old_count;
+  logic [23:0]                 obss_next;
+  logic [23:0]                 reuse_ok_next;
+  logic [23:0]                 low_next;
+  logic [23:0][OPEN_WIDTH-1:0] old_count_next;
+  logic [23:0]                 rep_obss;
+  logic [23:0]                 rep_reuse;
 
   always_comb begin
     for (int s = 0; s < 24; s++) begin
@@ -294,15 +312,15 @@ module scca_decision (
       logic       clear;
       logic [1:0] down;
       radio = (s >= 16);
-      old = old_count[s] != 2'd0;
+      old = old_count[s] != '0;
       clear = report[radio] & ~old & test_quiet[s];
-      down = count_down[radio];
+      down = 2'(report[radio]) + 2'(win_abandon[radio] && old_count[s] == open_count[radio]);
 
       // report
       obss_next[s] = obss[s] & ~clear;
       reuse_ok_next[s] = reuse_ok[s] & ~clear;
       low_next[s] = (report[radio] & ~old) ? test_low[s] : low[s];
-      old_count_next[s] = (old_count[s] > down) ? old_count[s] - down : 2'd0;
+      old_count_next[s] = (old_count[s] > OPEN_WIDTH'(down)) ? old_count[s] - OPEN_WIDTH'(down) : '0;
       rep_obss[s] = obss_next[s];
       rep_reuse[s] = ~old & obss_next[s] & reuse_ok_next[s] & low_next[s];
 
@@ -313,17 +331,17 @@ module scca_decision (
           2'd0: begin
             obss_next[s] = 1'b0;
             reuse_ok_next[s] = 1'b0;
-            old_count_next[s] = 2'd0;
+            old_count_next[s] = '0;
           end
           2'd1: begin
             obss_next[s] = 1'b1;
             reuse_ok_next[s] = 1'b1;
-            old_count_next[s] = open_sat[cu_radio];
+            old_count_next[s] = open_next[cu_radio];
           end
           default: begin
             obss_next[s] = 1'b1;
             reuse_ok_next[s] = cu_sr_ok;
-            old_count_next[s] = open_sat[cu_radio];
+            old_count_next[s] = open_next[cu_radio];
           end
         endcase
       end
@@ -431,7 +449,7 @@ module scca_decision (
 
   always_comb begin
     for (int s = 0; s < 24; s++) begin
-      is_old[s] = old_count[s] != 2'd0;
+      is_old[s] = old_count[s] != '0;
     end
   end
 
