@@ -4,9 +4,13 @@
 # ==============================================================================
 #
 # Usage: tools/eqcheck_job.sh NETLIST FOLDER
-# Environment: TOP, RTL_FILES, INC_DIRS, LIBERTY_FILES, THREADS, HINTS
+# Exit: 0 equal, 1 a difference, 2 no answer, 3 to 5 an input refused or a crash
+# Environment: TOP, RTL_FILES, INC_DIRS, LIBERTY_FILES, THREADS, HINTS, BUDGET_S
 
 set -euo pipefail
+
+# Any failure of the preparation is kept apart from a difference (exit 1).
+trap 'exit 5' ERR
 
 netlist=$1
 folder=$(realpath -m "$2")
@@ -34,7 +38,7 @@ gatesyn ref --top "$TOP" "${lib_args[@]}" "${include_args[@]}" \
     --remove-port "$scan_outputs" \
     --findings "$folder/inputs/ref.findings" \
     -o "$folder/inputs/ref.v" $RTL_FILES > "$folder/ref.log" 2>&1 \
-    || { tail -n 20 "$folder/ref.log"; exit 1; }
+    || { tail -n 20 "$folder/ref.log"; exit 4; }
 
 # ------------------------------------------------------------------------------
 # Candidate
@@ -74,8 +78,9 @@ physical=$(grep -oE '\b(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+\b' "$
 # ------------------------------------------------------------------------------
 
 # Several clocks need control_rule off, so glitches and crossings are left to
-# the crossing check of sign-off. The netlist is compared in functional mode,
-# after both resets have been held longer than their minimum of 16 cycles.
+# the crossing check of sign-off. The netlist is compared in functional mode.
+# With two clocks no reset cycle is counted, so the resets are only held at
+# the start and every power-up of the netlist must act as one of the RTL's.
 quoted_libs=$(printf "'%s', " $LIBERTY_FILES)
 cat > "$folder/job.yaml" <<EOF
 input_paths:
@@ -95,7 +100,7 @@ reset_cycles: 20
 ignored_cells: [$physical]
 hints: [$hints]
 threads: $THREADS
-budget_wall_s: 1800
+budget_wall_s: ${BUDGET_S:-900}
 report_json: report.json
 log_file: eqcheck.log
 EOF
@@ -104,12 +109,13 @@ EOF
 # Run
 # ------------------------------------------------------------------------------
 
-# Only exit 0 is a pass: 2 is no answer, which can hide a real fault.
+# Only exit 0 is a pass: 2 is no answer, which can hide a real fault. The
+# exit code is passed on, so that 1 (a difference) can be told apart.
 cd "$folder"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
 tail -n 15 run.log
 if [[ $status -ne 0 ]]; then
     echo "equivalence check failed with exit $status (see $folder/eqcheck.log)"
-    exit 1
+    exit "$status"
 fi
