@@ -153,6 +153,58 @@ $(BLOCK_DIR)/%.v: $(BLOCK_DIR)/%.odb $(EXPORT_SCRIPT)
 	    $(call layout,$(EXPORT_SCRIPT),$(LOG_DIR)/$*_export.log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/$*_export.log; exit 1; }
 
+# The README's picture of the placed design. The router draws no pictures, so
+# OpenROAD renders the DEF.
+PICTURE := doc/images/$(DESIGN)_place.png
+
+.PHONY: picture
+picture: $(PLACE_DB:.odb=.def)
+	@mkdir -p $(dir $(PICTURE)) $(LOG_DIR)
+	BLOCK_DIR=$(BLOCK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/picture.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Clock tree, routing and final
+# ------------------------------------------------------------------------------
+
+# The stages from the tree on share flow/stages.tcl. The ECO stage repairs
+# timing on the extracted routed design and leaves it as it is when timing is
+# met there.
+CTS_DB       := $(BLOCK_DIR)/4_cts.odb
+ROUTE_DB     := $(BLOCK_DIR)/5_route.odb
+ECO_DB       := $(BLOCK_DIR)/6_eco.odb
+FINAL_DB     := $(BLOCK_DIR)/6_final.odb
+FINAL_DEF    := $(FINAL_DB:.odb=.def)
+FINAL_GDS    := $(FINAL_DB:.odb=.gds)
+STAGE_STEPS  := flow/stages.tcl
+
+$(eval $(call layout_stage,cts,flow/cts.tcl,$(CTS_DB),$(PLACE_DB) $(STAGE_STEPS)))
+$(eval $(call layout_stage,route,flow/route.tcl,$(ROUTE_DB),$(CTS_DB) $(STAGE_STEPS)))
+$(eval $(call layout_stage,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(STAGE_STEPS)))
+$(eval $(call layout_stage,final,flow/final.tcl,$(FINAL_DB),$(ECO_DB) $(STAGE_STEPS)))
+
+# The GDS is the final DEF with the cells' layouts merged in. The SRAM has a
+# LEF view alone and stays an empty cell, which sign-off takes as a black box.
+CELL_GDS     := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_INPUTS   := flow/gds.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(CELL_GDS) \
+                $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_ENV       = DESIGN_TOP=$(TOP) EMPTY_CELLS='fakeram_256x128'
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+$(STAMP_DIR)/gds: FORCE $(FINAL_DEF)
+	$(call stamp,$@,$(GDS_INPUTS),$(GDS_ENV))
+
+$(FINAL_GDS): $(STAMP_DIR)/gds
+	@mkdir -p $(LOG_DIR)
+	rm -f $@
+	$(GDS_ENV) python3 flow/gds.py --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) --gds $(CELL_GDS) \
+	    --def $(FINAL_DEF) --out $@ > $(LOG_DIR)/gds.log 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/gds.log; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Bump map
 # ------------------------------------------------------------------------------
@@ -182,35 +234,121 @@ bumps-check: $(BUMPS)
 	    echo "$(BUMPS_COPY) differs from the map of this outline: copy $(BUMPS) over it"; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Static IR drop
+# ------------------------------------------------------------------------------
+
+# The grid is fed at the bumps, each SRAM draws its full power and the logic
+# budget is spread over the placed cells. The run fails above the limit.
+IR_STAGE ?= 3_place
+IR_LOGIC_MW ?=
+
+.PHONY: ir
+ir: $(BLOCK_DIR)/$(IR_STAGE).odb $(BUMPS)
+	@mkdir -p $(LOG_DIR)
+	$(LAYOUT_ENV) IR_STAGE=$(IR_STAGE) IR_LOGIC_MW=$(IR_LOGIC_MW) $(call layout,flow/ir.tcl,$(LOG_DIR)/ir_$(IR_STAGE).log) > /dev/null 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/ir_$(IR_STAGE).log; exit 1; }
+	@cat $(BLOCK_DIR)/ir/$(IR_STAGE).rpt
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
-SIGNOFF_RUN   = signoff run $(SIGNOFF_TOML) -j $(THREADS)
-EARLY_DB     ?= $(PLACE_DB:.odb=.def)
-LAST_NETLIST ?= $(PLACE_DB:.odb=.v)
+# Sign-off's job count changes no result, so it may exceed the layout's.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_RUN   = signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS)
+PLACED_DEF   := $(PLACE_DB:.odb=.def)
+EARLY_DB     ?= $(PLACED_DEF)
+LAST_DB      ?= $(PLACE_DB)
 EQUIV_DIR    := $(BLOCK_DIR)/eqcheck
+EQUIV_NETLIST = $(EQUIV_DIR)/$(notdir $(LAST_DB:.odb=.v))
+FLOORPLAN_CHECK = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
 
-.PHONY: early check bench eqcheck
+# To check a layout without remaking it, give make -o with the full path of
+# the stage database and DEF (and of the netlist for eqcheck).
+.PHONY: early check check-bad bench eqcheck
 early: $(EARLY_DB)
 	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/early --early $(EARLY_DB)
 
-check: $(PLACE_DB:.odb=.def)
-	BLOCK_DIR=$(BLOCK_DIR) python3 scripts/check_floorplan.py $(PLACE_DB:.odb=.def)
+check: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK) --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) $(PLACED_DEF)
 
+# The mutants run the whole bench on each changed RTL, so they take the most
+# time of the checks.
 bench:
-	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench
+	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants
 
-eqcheck: $(LAST_NETLIST) $(NETLIST)
+# Floorplan check on damaged copies of the placed DEF and SDC. Each copy must
+# fail on the item that its damage breaks, and a file that cannot be read
+# must fail as well.
+# $(call expect_miss,CASE,ITEM,ARGUMENTS)
+define expect_miss
+if $(FLOORPLAN_CHECK) $(3) > "$$scratch/$(1).txt" 2>&1; then \
+    cat "$$scratch/$(1).txt"; echo "check-bad: $(1) passed"; exit 1; fi; \
+grep -m1 '^MISS  $(2)' "$$scratch/$(1).txt" | cut -c1-120 | sed 's/^/check-bad: $(1): /' | grep . \
+    || { cat "$$scratch/$(1).txt"; echo "check-bad: $(1) failed, but not on $(2)"; exit 1; }
+endef
+
+check-bad: $(PLACED_DEF)
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	awk '!done && $$3 == "$(notdir $(SRAM_LEF:.lef=))" && $$5 == "FIXED" \
+	     { done = sub(/\) FN ;$$/, ") N ;") || sub(/\) N ;$$/, ") FN ;") } { print }' \
+	    $(PLACED_DEF) > "$$scratch/flipped.def"; \
+	$(call expect_miss,flipped-macro,macro orientation,--only srams "$$scratch/flipped.def"); \
+	awk '$$1 == "DIEAREA" { east = $$7 - 42 } $$1 == "-" && $$2 == "clk" { pin = 1 } \
+	     pin && $$2 == "PLACED" { $$4 = east; pin = 0 } { print }' \
+	    $(PLACED_DEF) > "$$scratch/moved.def"; \
+	$(call expect_miss,clk-on-east-edge,pin sides,--only pins "$$scratch/moved.def"); \
+	awk '!done && $$3 == "$(notdir $(SRAM_LEF:.lef=))" && $$5 == "FIXED" && index($$2, "bank\\[5\\]") \
+	     { $$7 += 1000; done = 1 } { print }' \
+	    $(PLACED_DEF) > "$$scratch/overlap.def"; \
+	$(call expect_miss,overlapping-macro,macro legality,--only macros "$$scratch/overlap.def"); \
+	sed 's/( \* VDD )/( * VDD_CORE )/' $(PLACED_DEF) > "$$scratch/unsupplied.def"; \
+	$(call expect_miss,unconnected-supply,supply pins,--only supply "$$scratch/unsupplied.def"); \
+	sed 's/{tone_valid /{tone_vaild /' $(SDC_FUNC) > "$$scratch/typo.sdc"; \
+	$(call expect_miss,port-typo-in-sdc,constraints,--only constraints --sdc "$$scratch/typo.sdc" $(PLACED_DEF)); \
+	head -n 200000 $(PLACED_DEF) > "$$scratch/truncated.def"; \
+	$(call expect_miss,truncated-def,cannot check,"$$scratch/truncated.def"); \
+	$(call expect_miss,missing-def,cannot check,"$$scratch/missing.def")
+
+# The netlist of the last stage is written beside the job, so that the
+# equivalence check writes nothing outside its folder.
+$(EQUIV_NETLIST): $(LAST_DB) $(EXPORT_SCRIPT)
+	@mkdir -p $(EQUIV_DIR)
+	$(LAYOUT_ENV) STAGE_DB=$(LAST_DB) VERILOG_OUT=$@ \
+	    $(call layout,$(EXPORT_SCRIPT),$(EQUIV_DIR)/export.log) > /dev/null 2>&1 \
+	    || { tail -n 30 $(EQUIV_DIR)/export.log; exit 1; }
+
+eqcheck: $(EQUIV_NETLIST) $(NETLIST)
 	TOP=$(TOP) RTL_FILES='$(RTL_FILES)' INC_DIRS='$(INC_DIRS)' LIBERTY_FILES='$(LIBS_SLOW)' \
 	    THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/stages \
-	    $(EQUIVALENCE) $(LAST_NETLIST) $(EQUIV_DIR)
+	    $(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_DIR)/run
+
+# The same job on a copy of the netlist whose flag_valid driver is inverted
+# must end in a difference (exit 1). A difference deep in the logic can run
+# out of time with no answer (exit 2), so the damage sits at a port.
+EQUIV_BAD := $(EQUIV_DIR)/bad/$(notdir $(EQUIV_NETLIST))
+
+.PHONY: eqcheck-bad
+eqcheck-bad: $(EQUIV_NETLIST) $(NETLIST)
+	@mkdir -p $(dir $(EQUIV_BAD))
+	awk 'BEGIN { RS = ";"; ORS = ";" } \
+	     !done && /\.Y\(flag_valid\)/ { done = sub(/INVx[0-9]+_/, "BUFx2_") || sub(/BUFx[0-9]+f?_/, "INVx2_") } \
+	     { print }' $(EQUIV_NETLIST) | head -c -1 > $(EQUIV_BAD)
+	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD) || { echo "eqcheck-bad: no inverter or buffer drives flag_valid"; exit 1; }
+	@status=0; \
+	TOP=$(TOP) RTL_FILES='$(RTL_FILES)' INC_DIRS='$(INC_DIRS)' LIBERTY_FILES='$(LIBS_SLOW)' \
+	    THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/stages BUDGET_S=300 \
+	    $(EQUIVALENCE) $(EQUIV_BAD) $(EQUIV_DIR)/bad/run > $(EQUIV_DIR)/bad/job.log 2>&1 || status=$$?; \
+	tail -n 3 $(EQUIV_DIR)/bad/job.log | cut -c1-160; \
+	if [[ $$status -ne 1 ]]; then echo "eqcheck-bad: the damaged netlist ended with $$status, not 1"; exit 1; fi; \
+	echo "eqcheck-bad: the damaged netlist was found different"
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place early check bench eqcheck
+ci: synth floorplan place early ir check check-bad bench eqcheck eqcheck-bad
 
 .PHONY: clean
 clean:

@@ -17,15 +17,15 @@ set die_height [expr {[$die dy] / double($dbu)}]
 # Lattice
 # ------------------------------------------------------------------------------
 
-# Fewest sites that leave no point of the outline more than half a pitch from
-# a site, centered, so that the corner sites sit on the corners' half-pitch
-# squares. Pads must stay inside the outline.
+# Most sites whose pads fit inside the outline, centered. Each pad then stays
+# inside the die, and no point of the outline is more than half a pitch and
+# half a pad from a site.
 proc lattice {length} {
-  set count [expr {int(ceil($length / $::bump_pitch))}]
-  set first [expr {($length - ($count - 1) * $::bump_pitch) / 2.0}]
-  if {$first < $::bump_size / 2 || $first > $::bump_pitch / 2} {
-    error [format "no lattice fits %.3f um" $length]
+  set count [expr {int(floor(($length - $::bump_size) / $::bump_pitch)) + 1}]
+  if {$count < 1} {
+    error [format "no bump fits %.3f um" $length]
   }
+  set first [expr {($length - ($count - 1) * $::bump_pitch) / 2.0}]
   return [list $count $first]
 }
 lassign [lattice $die_width]  columns x_first

@@ -24,6 +24,11 @@ set_layer_rc -layer M9 -resistance 0.01 -capacitance 1e-10
 # Load
 # ------------------------------------------------------------------------------
 
+# A study of the grid's margin may load the logic with another power.
+if {[info exists ::env(IR_LOGIC_MW)] && $::env(IR_LOGIC_MW) ne ""} {
+  set logic_power_mw $::env(IR_LOGIC_MW)
+}
+
 # Each SRAM draws its full power. The logic budget is shared by area over the
 # placed cells. Before placement it is shared over the taps, which stand evenly
 # over every row, each weighted by the length of row it stands for: half way to
@@ -95,12 +100,16 @@ foreach net {VDD VSS} {
   # Worst node from the voltage file
   set csv [open $block_dir/ir/$net.voltage.csv]
   gets $csv
-  set drop_mv 0.0
+  set drop_mv -1.0
+  set where {}
   set nodes 0
   while {[gets $csv line] >= 0} {
-    set voltage [lindex [split $line ,] end]
-    set drop [expr {abs($voltage - ($net eq "VDD" ? $supply_volts : 0.0)) * 1e3}]
-    set drop_mv [expr {max($drop_mv, $drop)}]
+    set fields [split $line ,]
+    set drop [expr {abs([lindex $fields end] - ($net eq "VDD" ? $supply_volts : 0.0)) * 1e3}]
+    if {$drop > $drop_mv} {
+      set drop_mv $drop
+      set where [lrange $fields 0 4]
+    }
     incr nodes
   }
   close $csv
@@ -109,8 +118,9 @@ foreach net {VDD VSS} {
   }
   set percent [expr {100.0 * $drop_mv / ($supply_volts * 1e3)}]
   set worst [expr {max($worst, $percent)}]
-  puts $report [format "%-4s        %.2f mV, %.2f%% (%.2f%% at 1.25 times the load)" \
-                  $net $drop_mv $percent [expr {1.25 * $percent}]]
+  lassign $where inst pin layer x y
+  puts $report [format "%-4s        %.2f mV, %.2f%% (%.2f%% at 1.25 times the load), worst at (%.1f, %.1f) um, %s/%s" \
+                  $net $drop_mv $percent [expr {1.25 * $percent}] $x $y $inst $pin]
 }
 puts $report [format "limit       %.1f%% per rail" $ir_limit_pct]
 puts $report [format "result      %s" [expr {$worst <= $ir_limit_pct ? "met" : "missed"}]]
@@ -119,3 +129,6 @@ close $report
 set report [open $block_dir/ir/$stage.rpt]
 puts [read $report]
 close $report
+if {$worst > $ir_limit_pct} {
+  error [format "static IR drop %.2f%% is over the limit of %.1f%%" $worst $ir_limit_pct]
+}
