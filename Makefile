@@ -348,7 +348,7 @@ eqcheck-bad: $(EQUIV_NETLIST) $(NETLIST)
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place early ir check check-bad bench eqcheck eqcheck-bad
+ci: synth floorplan place bumps-check early ir check check-bad bench eqcheck eqcheck-bad
 
 .PHONY: clean
 clean:
