@@ -27,9 +27,21 @@
     "top": "scca_tb",
     "files": ["tb/scca_tb_pkg.sv", "tb/scca_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
+    "timescale": "1ns/1ps",
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=directed +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=windows +seed=3",
+      "+test=groups +seed=4",
+      "+test=obss +seed=5",
+      "+test=regs +seed=6",
+      "+test=core_reset +seed=7",
+      "+test=axi_reset +seed=8",
+      "+test=both_reset +seed=9"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/scca_model.py",
