@@ -1,0 +1,384 @@
+# ==============================================================================
+# cts.tcl          Clock trees, SRAM clock pins and timing repair
+# ==============================================================================
+
+source [file dirname [info script]]/tables.tcl
+source [file dirname [info script]]/timing.tcl
+source [file dirname [info script]]/stages.tcl
+
+read_tree_stage 3_place
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+# Times in ps, as the libraries give them
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer        BUFx16f_ASAP7_75t_L
+set tree_skew          35
+set tree_slew          60       ;# clock pin slew aimed at SS, the limit at TT
+set trunk_vt           SL
+set delay_buffer       BUFx4_ASAP7_75t_L
+set delay_buffers_max  8
+set sram_lead          20       ;# SRAM clock pins ahead of the register mean
+set sram_reach         40.0     ;# um from an SRAM clock pin to the net that feeds it
+set sram_buffer        BUFx12f_ASAP7_75t_L
+set sram_buffer_delay  35       ;# first guess, into the pin's 25 fF
+set sram_cells         {}
+foreach size {BUFx4 BUFx6f BUFx8 BUFx12f} {
+  foreach vt {SL L R} {
+    lappend sram_cells ${size}_ASAP7_75t_$vt
+  }
+}
+set setup_margin       5
+set hold_margin        15
+
+# Clock wires run on M5 and above, so the tree is sized with M5 rather than the
+# platform's clock estimate, which is 2.7 times as resistive.
+set_wire_rc -clock -layer M5
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every switching port must meet a buffer or an inverter before any other
+# logic. Inputs that reach other gates directly, and outputs driven by them,
+# get a buffer of the port driver's size. Detailed placement below puts it in
+# the rows. The new buffers and the nets of all ports are kept from the
+# repairs, whose rebuilt logic would otherwise tap a port net again.
+set port_buffer BUFx4_ASAP7_75t_L
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in {clk axi_aclk}} {
+    continue
+  }
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+        && ![string match BUF* $master] && ![string match INV* $master]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  regsub -all {\W} [$bterm getName] _ name
+  if {$input} {
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [$net getName] \
+                  -buffer_name port_${name} -net_name port_${name}]
+  } else {
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins [get_ports [$bterm getName]] \
+                  -buffer_name port_${name} -net_name port_${name}]
+  }
+  lappend port_buffers [get_full_name $buffer]
+}
+if {$port_buffers ne {}} {
+  set_dont_touch $port_buffers
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$bterm getName] ni {clk axi_aclk} && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+  }
+}
+puts "Port buffers: [llength $port_buffers]"
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ------------------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, far ahead of
+# the registers. Their pins are taken off the clock here and put back on the
+# register tree once it stands.
+foreach entry [find_srams] {
+  set pin [[lindex $entry 2] findITerm clk]
+  if {[[$pin getNet] getName] ne "clk"} {
+    error "[[lindex $entry 2] getName] is clocked by [[$pin getNet] getName], not clk"
+  }
+  $pin disconnect
+}
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
+  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the port to the first buffer that branches, across the
+# SRAM row and along the band. Its buffers are swapped for SLVT, which takes
+# the same time off every sink. Its nets get double spacing at the least
+# width, since the layers' width tables allow no double width (M6 and M7 go
+# from 32 nm to 160 nm).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
+set trunk_nets [list [[$block findBTerm clk] getNet]]
+set trunk_buffers {}
+while {1} {
+  set loads {}
+  foreach iterm [[lindex $trunk_nets end] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+    break
+  }
+  lappend trunk_buffers [lindex $loads 0]
+  lappend trunk_nets [output_net [lindex $loads 0]]
+}
+foreach inst $trunk_buffers {
+  regsub {_[A-Z]+$} [[$inst getMaster] getName] _$trunk_vt faster
+  replace_cell [$inst getName] $faster
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+puts "Trunk: [llength $trunk_buffers] buffers, [join [lmap net $trunk_nets {$net getName}] {, }]"
+
+# ------------------------------------------------------------------------------
+# Small clock branches
+# ------------------------------------------------------------------------------
+
+# The tree builder may leave a gated branch of a few registers on the gate's
+# own output, which sign-off takes for a clock without a tree. Each such net
+# gets one buffer.
+set small_branches 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [output_net $inst]
+  set registers 0
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      set buffered 1
+    } elseif {[$master isSequential]} {
+      incr registers
+    }
+  }
+  if {!$buffered && $registers > 0} {
+    insert_buffer -buffer_cell [lindex $clock_buffers 0] -net [$net getName] \
+      -buffer_name [$inst getName]_branch -net_name [$net getName]_branch
+    incr small_branches
+  }
+}
+puts "Small clock branches buffered: $small_branches"
+
+# ------------------------------------------------------------------------------
+# axi_aclk against clk
+# ------------------------------------------------------------------------------
+
+# In shift mode both clock ports carry the tester's one clock, so paths between
+# the two domains are timed as synchronous there. The axi_aclk tree is shorter,
+# so buffers go in at its root while each one narrows the gap between the
+# register means at the worse of SS and FF.
+proc clock_gap {} {
+  return [tcl::mathfunc::max {*}[lmap corner $::corners {
+    expr {abs([clock_mean clk $corner] - [clock_mean axi_aclk $corner])}
+  }]]
+}
+
+# A trial buffer is taken out by moving its loads back to its input net.
+proc take_out_buffer {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output [output_net $inst]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+estimate_parasitics -placement
+set axi_root [lindex [clock_buffers axi_aclk] 0]
+set gap [clock_gap]
+set delay_buffers {}
+while {[llength $delay_buffers] < $delay_buffers_max} {
+  set count [llength $delay_buffers]
+  insert_buffer -buffer_cell $delay_buffer -net axi_aclk -location [location $axi_root] \
+    -buffer_name axi_aclk_delay_$count -net_name axi_aclk_delay_$count
+  set buffer [port_load axi_aclk]
+  estimate_parasitics -placement
+  set new_gap [clock_gap]
+  if {$new_gap >= $gap} {
+    take_out_buffer $buffer
+    estimate_parasitics -placement
+    break
+  }
+  lappend delay_buffers [$buffer getName]
+  set gap $new_gap
+}
+puts [format "axi_aclk: %d delay buffers at the root, register means %.1f ps apart at most" \
+        [llength $delay_buffers] $gap]
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ------------------------------------------------------------------------------
+
+set register_mean [report_insertion clk "tree"]
+
+# Tree nets with a pin within reach, as {net arrival}
+proc nearby_taps {x y} {
+  set taps {}
+  foreach inst [clock_buffers clk] {
+    if {[string match sram_clock_* [$inst getName]]} {
+      continue
+    }
+    lassign [location $inst] tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= $::sram_reach} {
+      lappend taps [list [[$inst findITerm A] getNet] [arrival [$inst getName]/A]]
+      lappend taps [list [output_net $inst] [arrival [$inst getName]/Y]]
+    }
+  }
+  return $taps
+}
+
+# Best of the taps and buffer cells, as {net cell}, for the delays of each cell
+proc best_choice {taps delays target} {
+  set best {}
+  foreach tap $taps {
+    dict for {cell delay} $delays {
+      set miss [expr {abs([lindex $tap 1] + $delay - $target)}]
+      if {$best eq {} || $miss < [lindex $best 2]} {
+        set best [list [lindex $tap 0] $cell $miss]
+      }
+    }
+  }
+  return [lrange $best 0 1]
+}
+
+# Delay from buffer input to SRAM clock pin of every driver, for each cell
+proc driver_delays {drivers cells} {
+  set delays {}
+  foreach cell $cells {
+    dict for {sram driver} $drivers {
+      replace_cell [$driver getName] $cell
+    }
+    estimate_parasitics -placement
+    dict for {sram driver} $drivers {
+      dict set delays $sram $cell [expr {[arrival [$sram getName]/clk] - [arrival [$driver getName]/A]}]
+    }
+  }
+  return $delays
+}
+
+# Each SRAM gets a buffer of its own at its clock pin, fed from a tree net
+# nearby, so that it comes sram_lead before the register mean at SS and the
+# pins need less padding on their 50 ps input hold. The taps lie some 20 ps
+# apart, so the buffer's size and threshold flavour take up the rest. A first
+# choice with a guessed delay places the buffers, the delays of every cell are
+# then read in place and the choice is made again. A last pass corrects the
+# cell alone by the arrival that the pin gets.
+set target [expr {$register_mean - $sram_lead}]
+set sram_drivers {}
+foreach entry [find_srams] {
+  lassign $entry copy bank sram
+  lassign [location [$sram findITerm clk]] pin_x pin_y
+  set taps [nearby_taps $pin_x $pin_y]
+  if {$taps eq {}} {
+    error "no clock buffer within $sram_reach um of [$sram getName]"
+  }
+  set name sram_clock_${copy}_$bank
+  set driver [odb::dbInst_create $block [$db findMaster $sram_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect [lindex [best_choice $taps [dict create $sram_buffer $sram_buffer_delay] $target] 0]
+  [$driver findITerm Y] connect $net
+  [$sram findITerm clk] connect $net
+  set row_y [expr {$copy == 0 ? $pin_y + 1.0 : $pin_y - 1.0}]
+  $driver setLocation [expr {round($pin_x * $dbu)}] [expr {round($row_y * $dbu)}]
+  $driver setPlacementStatus PLACED
+  dict set sram_drivers $sram $driver
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+set delays [driver_delays $sram_drivers $sram_cells]
+dict for {sram driver} $sram_drivers {
+  lassign [location $driver] x y
+  lassign [best_choice [nearby_taps $x $y] [dict get $delays $sram] $target] tap cell
+  set input [$driver findITerm A]
+  if {$tap ne [$input getNet]} {
+    $input disconnect
+    $input connect $tap
+  }
+  replace_cell [$driver getName] $cell
+}
+detailed_placement
+estimate_parasitics -placement
+
+set target [expr {[clock_mean clk SS] - $sram_lead}]
+dict for {sram driver} $sram_drivers {
+  set cell [[$driver getMaster] getName]
+  set reach [expr {[arrival [$sram getName]/clk] - [dict get $delays $sram $cell]}]
+  set choice [best_choice [list [list [[$driver findITerm A] getNet] $reach]] [dict get $delays $sram] $target]
+  replace_cell [$driver getName] [lindex $choice 1]
+}
+detailed_placement
+set_dont_touch [concat $delay_buffers [lmap driver [dict values $sram_drivers] {$driver getName}]]
+
+estimate_parasitics -placement
+set register_mean [clock_mean clk SS]
+dict for {sram driver} $sram_drivers {
+  puts [format "SRAM clock: %-36s %-20s from %-20s %+6.1f ps from the register mean" [$sram getName] \
+          [[$driver getMaster] getName] [[[$driver findITerm A] getNet] getName] \
+          [expr {[arrival [$sram getName]/clk] - $register_mean}]]
+}
+set sram_pins [sram_clock_pins]
+report_insertion clk "SRAMs on the tree" $sram_pins
+
+source_hook cts
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Port budgets count from the mean arrival at the registers, which the SDC
+# reads from the tree once it is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_slack "tree"
+
+# The core has room to spare (about 37% of it free), so area is priced low
+# against period. The lanes' 17-bit sums are ripple chains of full adders that
+# miss by 40 ps or more at the default price.
+set_opt_config -area_per_period 10
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_insertion clk "after repair" $sram_pins
+report_insertion axi_aclk "after repair"
+report_slack "after repair"
+report_cell_count "after repair"
+report_design_area
+
+write_stage 4_cts
