@@ -32,3 +32,10 @@ EXPORT_SCRIPT = tools/export.tcl
 # ------------------------------------------------------------------------------
 
 EQUIVALENCE = tools/eqcheck_job.sh
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# One bench run on the RTL: FOLDER RTL_FOLDER SEED "PLUSARGS" TOP...
+SIMULATE_RTL = tools/sim_rtl.sh
