@@ -277,6 +277,25 @@ check: $(PLACED_DEF)
 bench:
 	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants
 
+# Order of an AXI reset against the core (review case S5), checked inside
+# the RTL beside the axi_reset run, then on a copy of the RTL whose AXI
+# side clears the transfer one cycle into the reset, which must fail.
+RESET_ORDER = EXTRA_FILES=tests/reset_order/axi_reset_order.sv $(SIMULATE_RTL)
+
+.PHONY: reset-order reset-order-bad
+reset-order:
+	$(RESET_ORDER) $(BLOCK_DIR)/reset_order/good rtl 8 "+test=axi_reset +seed=8" scca_tb axi_reset_order
+
+reset-order-bad:
+	@rm -rf $(BLOCK_DIR)/reset_order/bad && mkdir -p $(BLOCK_DIR)/reset_order/bad/rtl
+	cp rtl/*.sv $(BLOCK_DIR)/reset_order/bad/rtl/
+	sed -i 's/assign axi_clear = axi_rst & reset_history\[6\];/assign axi_clear = axi_rst \& reset_history[0];/' \
+	    $(BLOCK_DIR)/reset_order/bad/rtl/scca_axi_regs.sv
+	grep -q 'reset_history\[0\];' $(BLOCK_DIR)/reset_order/bad/rtl/scca_axi_regs.sv
+	! $(RESET_ORDER) $(BLOCK_DIR)/reset_order/bad/run $(BLOCK_DIR)/reset_order/bad/rtl 8 \
+	    "+test=axi_reset +seed=8" scca_tb axi_reset_order
+	grep -q 'AXI reset order: configuration toggle' $(BLOCK_DIR)/reset_order/bad/run/run.log
+
 # Floorplan check on damaged copies of the placed DEF and SDC. Each copy must
 # fail on the item that its damage breaks, and a file that cannot be read
 # must fail as well.
@@ -348,7 +367,7 @@ eqcheck-bad: $(EQUIV_NETLIST) $(NETLIST)
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place bumps-check early ir check check-bad bench eqcheck eqcheck-bad
+ci: synth floorplan place bumps-check early ir check check-bad bench reset-order reset-order-bad eqcheck eqcheck-bad
 
 .PHONY: clean
 clean:

@@ -126,33 +126,6 @@ module scca_tb;
   );
 
   // ==========================================================================
-  // AXI reset ahead of the configuration transfer
-  // ==========================================================================
-
-  // In an AXI reset the request toggle and the held set may change only once
-  // the core has seen the reset status for two cycles, so that a status
-  // synchronizer resolving a cycle later than the toggle's still wins. A
-  // simulation resolves both in the same cycle, so the order is checked here
-  // inside the block rather than at the ports.
-  int           axi_status_cycles;
-  logic         last_toggle;
-  logic [189:0] last_held;
-
-  always @(posedge clk) begin
-    if (rst_n === 1'b1 && dut.u_axi_regs.axi_reset_status === 1'b1) begin
-      if ((dut.u_axi_regs.u_config_handshake.toggle !== last_toggle
-           || dut.u_axi_regs.u_config_handshake.g_forward.held !== last_held)
-          && axi_status_cycles < 2) begin
-        fail($sformatf("configuration toggle or held set changed in an AXI reset %0d cycles after the core saw the status",
-                       axi_status_cycles));
-      end
-    end
-    axi_status_cycles = (dut.u_axi_regs.axi_in_reset === 1'b1) ? axi_status_cycles + 1 : 0;
-    last_toggle = dut.u_axi_regs.u_config_handshake.toggle;
-    last_held = dut.u_axi_regs.u_config_handshake.g_forward.held;
-  end
-
-  // ==========================================================================
   // Random numbers
   // ==========================================================================
 
