@@ -259,13 +259,13 @@ SIGNOFF_RUN   = signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS)
 PLACED_DEF   := $(PLACE_DB:.odb=.def)
 EARLY_DB     ?= $(PLACED_DEF)
 LAST_DB      ?= $(PLACE_DB)
-EQUIV_DIR    := $(BLOCK_DIR)/eqcheck
+EQUIV_DIR    := $(BLOCK_DIR)/equiv
 EQUIV_NETLIST = $(EQUIV_DIR)/$(notdir $(LAST_DB:.odb=.v))
 FLOORPLAN_CHECK = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
 
 # To check a layout without remaking it, give make -o with the full path of
-# the stage database and DEF (and of the netlist for eqcheck).
-.PHONY: early check check-bad bench eqcheck
+# the stage database and DEF (and of the netlist for equiv).
+.PHONY: early check check-bad bench equiv
 early: $(EARLY_DB)
 	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/early --early $(EARLY_DB)
 
@@ -337,7 +337,7 @@ $(EQUIV_NETLIST): $(LAST_DB) $(EXPORT_SCRIPT)
 	    $(call layout,$(EXPORT_SCRIPT),$(EQUIV_DIR)/export.log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(EQUIV_DIR)/export.log; exit 1; }
 
-eqcheck: $(EQUIV_NETLIST) $(NETLIST)
+equiv: $(EQUIV_NETLIST) $(NETLIST)
 	TOP=$(TOP) RTL_FILES='$(RTL_FILES)' INC_DIRS='$(INC_DIRS)' LIBERTY_FILES='$(LIBS_SLOW)' \
 	    THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/stages \
 	    $(EQUIVALENCE) $(EQUIV_NETLIST) $(EQUIV_DIR)/run
@@ -347,27 +347,139 @@ eqcheck: $(EQUIV_NETLIST) $(NETLIST)
 # out of time with no answer (exit 2), so the damage sits at a port.
 EQUIV_BAD := $(EQUIV_DIR)/bad/$(notdir $(EQUIV_NETLIST))
 
-.PHONY: eqcheck-bad
-eqcheck-bad: $(EQUIV_NETLIST) $(NETLIST)
+.PHONY: equiv-bad
+equiv-bad: $(EQUIV_NETLIST) $(NETLIST)
 	@mkdir -p $(dir $(EQUIV_BAD))
 	awk 'BEGIN { RS = ";"; ORS = ";" } \
 	     !done && /\.Y\(flag_valid\)/ { done = sub(/INVx[0-9]+_/, "BUFx2_") || sub(/BUFx[0-9]+f?_/, "INVx2_") } \
 	     { print }' $(EQUIV_NETLIST) | head -c -1 > $(EQUIV_BAD)
-	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD) || { echo "eqcheck-bad: no inverter or buffer drives flag_valid"; exit 1; }
+	@! cmp -s $(EQUIV_NETLIST) $(EQUIV_BAD) || { echo "equiv-bad: no inverter or buffer drives flag_valid"; exit 1; }
 	@status=0; \
 	TOP=$(TOP) RTL_FILES='$(RTL_FILES)' INC_DIRS='$(INC_DIRS)' LIBERTY_FILES='$(LIBS_SLOW)' \
 	    THREADS=$(THREADS) HINTS=$(SYNTH_DIR)/stages BUDGET_S=300 \
 	    $(EQUIVALENCE) $(EQUIV_BAD) $(EQUIV_DIR)/bad/run > $(EQUIV_DIR)/bad/job.log 2>&1 || status=$$?; \
 	tail -n 3 $(EQUIV_DIR)/bad/job.log | cut -c1-160; \
-	if [[ $$status -ne 1 ]]; then echo "eqcheck-bad: the damaged netlist ended with $$status, not 1"; exit 1; fi; \
-	echo "eqcheck-bad: the damaged netlist was found different"
+	if [[ $$status -ne 1 ]]; then echo "equiv-bad: the damaged netlist ended with $$status, not 1"; exit 1; fi; \
+	echo "equiv-bad: the damaged netlist was found different"
+
+# ------------------------------------------------------------------------------
+# Own checks
+# ------------------------------------------------------------------------------
+
+# Checks of the RTL and of the routed design that sign-off does not make. A
+# check that cannot run (a missing or cut input, a crash, a time-out) fails.
+# Each -bad target runs its check on damaged inputs and fails unless the
+# check fails on every one of them, on the item named.
+CHECK_DIR     := $(BLOCK_DIR)/checks
+FINAL_NETLIST := $(FINAL_DB:.odb=.v)
+SIMULATE      := tools/simulate.sh
+CHECK_TIMEOUT := timeout 3600
+
+.PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad \
+        slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad
+own-checks: xcheck scan-shift slvt utilization clock-tree
+own-checks-bad: xcheck-bad scan-shift-bad slvt-bad utilization-bad clock-tree-bad
+
+# $(call expect_fail,CASE,PATTERN,COMMAND)
+define expect_fail
+if $(3) > "$$scratch/$(1).txt" 2>&1; then \
+    cat "$$scratch/$(1).txt"; echo "$@: $(1) passed"; exit 1; fi; \
+grep -m1 -E '$(2)' "$$scratch/$(1).txt" | cut -c1-140 | sed 's/^/$@: $(1): /' | grep . \
+    || { tail -n 20 "$$scratch/$(1).txt"; echo "$@: $(1) failed, but not on $(2)"; exit 1; }
+endef
+
+# Scratch folder of a -bad target, removed when it ends
+make_scratch = mkdir -p $(CHECK_DIR) && scratch=$$(mktemp -d -p $(CHECK_DIR) bad.XXXXXX) && trap 'rm -rf "$$scratch"' EXIT
+
+# Scan shift of the final netlist
+scan-shift: $(FINAL_NETLIST)
+	SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(FINAL_NETLIST) $(CHECK_DIR)/scan
+
+scan-shift-bad: $(FINAL_NETLIST)
+	@$(make_scratch); \
+	awk '!done && /^ *\.SI\(/ { done = sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } { print }' \
+	    $(FINAL_NETLIST) > "$$scratch/open.v"; \
+	$(call expect_fail,open-chain,^scan-shift: FAIL .* 15 good chains,SIMULATE=$(SIMULATE) scripts/scan_shift.sh "$$scratch/open.v" "$$scratch/open"); \
+	head -n 200000 $(FINAL_NETLIST) > "$$scratch/truncated.v"; \
+	$(call expect_fail,truncated-netlist,cannot check,scripts/scan_shift.sh "$$scratch/truncated.v" "$$scratch/truncated"); \
+	$(call expect_fail,missing-netlist,cannot check,scripts/scan_shift.sh "$$scratch/missing.v" "$$scratch/missing"); \
+	$(call expect_fail,time-out,ran past,SCAN_TIMEOUT_S=1 SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(FINAL_NETLIST) "$$scratch/slow")
+
+# Unknown control outputs after reset, on the RTL
+xcheck:
+	SIMULATE=$(SIMULATE) scripts/xcheck.sh $(CHECK_DIR)/xcheck
+
+xcheck-bad:
+	@$(make_scratch); \
+	cp -r rtl "$$scratch/rtl"; \
+	sed -i "/^ *flag_obss <= '0;$$/d" "$$scratch/rtl/scca_decision.sv"; \
+	! cmp -s rtl/scca_decision.sv "$$scratch/rtl/scca_decision.sv" || { echo "$@: no reset of flag_obss to remove"; exit 1; }; \
+	$(call expect_fail,flag_obss-without-reset,flag_obss is unknown,SIMULATE=$(SIMULATE) scripts/xcheck.sh --rtl "$$scratch/rtl" "$$scratch/unreset"); \
+	mkdir "$$scratch/empty"; \
+	$(call expect_fail,missing-rtl,cannot read the file list,SIMULATE=$(SIMULATE) scripts/xcheck.sh --rtl "$$scratch/empty" "$$scratch/missing"); \
+	$(call expect_fail,time-out,ran past,XCHECK_TIMEOUT_S=0.2 SIMULATE=$(SIMULATE) scripts/xcheck.sh "$$scratch/slow")
+
+# SLVT share of the final cells
+slvt: $(FINAL_DEF)
+	$(CHECK_TIMEOUT) python3 scripts/check_slvt.py $(FINAL_DEF)
+
+slvt-bad: $(FINAL_DEF)
+	@$(make_scratch); \
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(FINAL_DEF) > "$$scratch/slvt.def"; \
+	$(call expect_fail,rvt-as-slvt,^check_slvt: FAIL .SLVT,python3 scripts/check_slvt.py "$$scratch/slvt.def"); \
+	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
+	$(call expect_fail,truncated-def,cannot read,python3 scripts/check_slvt.py "$$scratch/truncated.def"); \
+	$(call expect_fail,missing-def,cannot read,python3 scripts/check_slvt.py "$$scratch/missing.def")
+
+# Utilization at placement, with the buffer allowance, and at the end
+UTILIZATION = $(CHECK_TIMEOUT) python3 scripts/check_utilization.py --settings flow/tables.tcl \
+                  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+utilization: $(PLACED_DEF) $(FINAL_DEF)
+	$(UTILIZATION) --placed $(PLACED_DEF) --final $(FINAL_DEF)
+
+# The damaged placed design has lost two SRAMs, 3.4 points of utilization.
+utilization-bad: $(PLACED_DEF) $(FINAL_DEF)
+	@$(make_scratch); \
+	awk '$$1 == "COMPONENTS" { $$2 -= 2 } \
+	     $$1 == "-" && $$3 == "$(notdir $(SRAM_LEF:.lef=))" && dropped < 2 { dropped++; next } { print }' \
+	    $(PLACED_DEF) > "$$scratch/thin.def"; \
+	$(call expect_fail,srams-lost,^utilization: FAIL .[0-9.]+% placed,$(UTILIZATION) --placed "$$scratch/thin.def" --final $(FINAL_DEF)); \
+	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
+	$(call expect_fail,truncated-def,cannot check,$(UTILIZATION) --placed $(PLACED_DEF) --final "$$scratch/truncated.def"); \
+	$(call expect_fail,missing-def,cannot check,$(UTILIZATION) --placed "$$scratch/missing.def" --final $(FINAL_DEF))
+
+# Clock insertion, skew and clock-path slew of the final design on extracted
+# wires. The functional constraints are read from constraints/.
+# $(call clock_check,DATABASE,SDC,LOG)
+clock_check = $(LAYOUT_ENV) SDC_FILE=$(2) SDC_SHIFT_FILE=$(SDC_SHIFT) CLOCK_DB=$(1) \
+                  $(CHECK_TIMEOUT) $(call layout,scripts/check_clock.tcl,$(3))
+
+clock-tree: $(FINAL_DB)
+	@mkdir -p $(CHECK_DIR)/clock
+	@status=0; $(call clock_check,$(FINAL_DB),$(SDC_FUNC),$(CHECK_DIR)/clock/clock.log) > /dev/null 2>&1 || status=$$?; \
+	grep -E '^(Sinks|Insertion|Skew|Clock-path|MISS|NOTE|clock-tree:)' $(CHECK_DIR)/clock/clock.log | cut -c1-160 || true; \
+	if [[ $$status -ne 0 ]] || ! grep -q '^clock-tree: PASS' $(CHECK_DIR)/clock/clock.log; then \
+	    tail -n 5 $(CHECK_DIR)/clock/clock.log; echo "clock-tree: failed with exit $$status"; exit 1; fi
+
+# The damaged design feeds one SRAM clock pin through a buffer chain, and the
+# damaged constraints ask for 20 ps of clock slew.
+clock-tree-bad: $(FINAL_DB)
+	@$(make_scratch); \
+	$(LAYOUT_ENV) CLOCK_DB=$(FINAL_DB) DAMAGED_DB="$$scratch/late_sram.odb" \
+	    $(call layout,scripts/clock_damage.tcl,$$scratch/damage.log) > /dev/null 2>&1 \
+	    || { tail -n 20 "$$scratch/damage.log"; echo "$@: the damaged design was not written"; exit 1; }; \
+	$(call expect_fail,late-sram-clock,^MISS  (insertion|skew),$(call clock_check,"$$scratch/late_sram.odb",$(SDC_FUNC),$$scratch/late.log)); \
+	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 20 [get_clocks clk]'; } > "$$scratch/slew.sdc"; \
+	$(call expect_fail,clock-slew-20ps,^MISS  slew,$(call clock_check,$(FINAL_DB),"$$scratch/slew.sdc",$$scratch/slew.log)); \
+	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
 
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place bumps-check early ir check check-bad bench reset-order reset-order-bad eqcheck eqcheck-bad
+ci: synth floorplan place bumps-check early ir check check-bad bench reset-order reset-order-bad equiv equiv-bad
 
 .PHONY: clean
 clean:

@@ -172,7 +172,7 @@ View                                        State
 ==========================================  ==================================
 Synthesized netlist                         Built (``make synth``)
 Placed DEF and its netlist                  Built (``make place``, and
-                                            ``make eqcheck`` for the netlist)
+                                            ``make equiv`` for the netlist)
 Bump map and grid feed points               Built from the floorplan for
                                             sign-off
 Routed DEF and GDS                          No build target
