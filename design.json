@@ -40,7 +40,8 @@
       "+test=regs +seed=6",
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
-      "+test=both_reset +seed=9"
+      "+test=both_reset +seed=9",
+      "+test=detector +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

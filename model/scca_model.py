@@ -279,7 +279,7 @@ class Config:
     own_color: int = 0
     srg_bitmap: int = 0
     energy_thr: int = 0x00010000
-    obss_pd_thr: int = 0x00004000
+    obss_pd_thr: int = 0x00040000
     tau: int = 0x8000
     tr_min: int = 0x100
     ndom: int = 4
