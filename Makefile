@@ -153,12 +153,13 @@ $(BLOCK_DIR)/%.v: $(BLOCK_DIR)/%.odb $(EXPORT_SCRIPT)
 	    $(call layout,$(EXPORT_SCRIPT),$(LOG_DIR)/$*_export.log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/$*_export.log; exit 1; }
 
-# The README's picture of the placed design. The router draws no pictures, so
+# The README's picture of the final layout. The router draws no pictures, so
 # OpenROAD renders the DEF.
-PICTURE := doc/images/$(DESIGN)_place.png
+PICTURE_STAGE ?= 6_final
+PICTURE := doc/images/$(DESIGN)_$(PICTURE_STAGE).png
 
 .PHONY: picture
-picture: $(PLACE_DB:.odb=.def)
+picture: $(BLOCK_DIR)/$(PICTURE_STAGE).def
 	@mkdir -p $(dir $(PICTURE)) $(LOG_DIR)
 	BLOCK_DIR=$(BLOCK_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) \
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
@@ -258,7 +259,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_RUN   = signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_JOBS)
 PLACED_DEF   := $(PLACE_DB:.odb=.def)
 EARLY_DB     ?= $(PLACED_DEF)
-LAST_DB      ?= $(PLACE_DB)
+LAST_DB      ?= $(FINAL_DB)
 EQUIV_DIR    := $(BLOCK_DIR)/equiv
 EQUIV_NETLIST = $(EQUIV_DIR)/$(notdir $(LAST_DB:.odb=.v))
 FLOORPLAN_CHECK = THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py
@@ -474,12 +475,45 @@ clock-tree-bad: $(FINAL_DB)
 	$(call expect_fail,clock-slew-20ps,^MISS  slew,$(call clock_check,$(FINAL_DB),"$$scratch/slew.sdc",$$scratch/slew.log)); \
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
 
+# Router DRC and final slack, failing on a miss that signoff/pending does not
+# list, then on damaged copies of the logs, which must fail.
+.PHONY: route-check route-check-bad
+route-check: $(FINAL_DB)
+	python3 scripts/check_route.py $(LOG_DIR) signoff/pending
+
+route-check-bad: $(FINAL_DB)
+	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
+	mkdir -p "$$scratch/drc" "$$scratch/slack" "$$scratch/none"; \
+	cp $(LOG_DIR)/route.log $(LOG_DIR)/final.log "$$scratch/drc/"; \
+	sed -i 's/^Router violations: .*/Router violations: 3/' "$$scratch/drc/route.log"; \
+	rm -f "$$scratch/drc/eco.log"; \
+	$(call expect_fail,router-drc,^MISS  router DRC,python3 scripts/check_route.py "$$scratch/drc" /dev/null); \
+	cp $(LOG_DIR)/route.log $(LOG_DIR)/final.log "$$scratch/slack/"; \
+	sed -i -E 's/^(Timing, final, extracted, SS: setup )[-0-9.]+/\1-3.2/' "$$scratch/slack/final.log"; \
+	$(call expect_fail,negative-setup,^MISS  setup slack,python3 scripts/check_route.py "$$scratch/slack" /dev/null); \
+	$(call expect_fail,missing-log,cannot check,python3 scripts/check_route.py "$$scratch/none" /dev/null)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# Everything from the checkout to the GDS, the whole sign-off command and the
+# project's own checks. A whole run of the command needs about 36 GB at four
+# jobs, so it takes fewer jobs than the partial runs.
+SIGNOFF_FULL_JOBS ?= 4
+
+.PHONY: signoff signoff-run
+signoff: signoff-run own-checks
+
+signoff-run: $(FINAL_GDS) $(FINAL_DEF)
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) --out $(BLOCK_DIR)/signoff/full
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place bumps-check early ir check check-bad bench reset-order reset-order-bad equiv equiv-bad
+ci: synth floorplan place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad equiv equiv-bad
 
 .PHONY: clean
 clean:

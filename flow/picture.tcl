@@ -23,5 +23,4 @@ foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
 }
 lappend options -display_option {"Nets/Power" false}
 lappend options -display_option {"Nets/Ground" false}
-lappend options -display_option {"Heat Maps/Placement Density" true}
-save_image -width 1200 {*}$options $::env(PICTURE_PNG)
+save_image -width 800 {*}$options $::env(PICTURE_PNG)
