@@ -207,6 +207,42 @@ $(FINAL_GDS): $(STAMP_DIR)/gds
 	    || { tail -n 30 $(LOG_DIR)/gds.log; exit 1; }
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Views of the final layout for the chip's top, all in the functional mode.
+# Each corner's timing view and parasitics come from a run with that corner
+# alone loaded, and the slow run also writes the abstract and the netlist.
+HANDOFF_DIR    := $(BLOCK_DIR)/handoff
+HANDOFF_VIEW   := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_INPUTS := flow/handoff.tcl flow/tables.tcl $(FINAL_DB) $(SDC_FUNC)
+
+# $(call handoff_corner,CORNER)
+handoff_corner = mkdir -p $(HANDOFF_DIR) $(LOG_DIR) && \
+                 $(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+                     $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$(1).log) > /dev/null 2>&1 \
+                 || { tail -n 30 $(LOG_DIR)/handoff_$(1).log; exit 1; }
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).gds \
+         $(foreach corner,SS FF,$(HANDOFF_VIEW)_$(corner).lib $(HANDOFF_VIEW)_$(corner).spef) \
+         $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW)_shift.sdc
+
+$(HANDOFF_VIEW)_SS.lib $(HANDOFF_VIEW)_SS.spef $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_INPUTS)
+	$(call handoff_corner,SS)
+
+$(HANDOFF_VIEW)_FF.lib $(HANDOFF_VIEW)_FF.spef &: $(HANDOFF_INPUTS)
+	$(call handoff_corner,FF)
+
+$(HANDOFF_VIEW).gds: $(FINAL_GDS)
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_VIEW)_%.sdc: constraints/$(DESIGN)_%.sdc
+	@mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
 # Bump map
 # ------------------------------------------------------------------------------
 

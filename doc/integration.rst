@@ -79,8 +79,10 @@ handshake with held data (Pademelon-SCCA specification, Section 8.1). In
 shift mode both ports take one tester clock, in phase.
 
 The insertion delay of ``clk`` is at most 380 ps to every sink and its skew at
-most 60 ps, at SS, so the MAC and the PHY can balance against it. Both
-figures are to be recorded. The port budgets count from the mean clock
+most 60 ps, at SS, so the MAC and the PHY can balance against it. The first
+routed design (run R04) has 334.3 ps and 40.6 ps, with a mean register
+arrival of 319.5 ps at SS and 201.6 ps at FF. ``axi_aclk`` arrives at its
+registers at 322.3 ps (SS) with 3.0 ps of skew. The port budgets count from the mean clock
 arrival at the block's port registers, not from the clock pin, so they hold
 as given when the PHY and MAC registers at the far end are clocked at that
 arrival, the block's insertion delay after its clock pin. The same holds for
@@ -175,14 +177,47 @@ Placed DEF and its netlist                  Built (``make place``, and
                                             ``make equiv`` for the netlist)
 Bump map and grid feed points               Built from the floorplan for
                                             sign-off
-Routed DEF and GDS                          No build target
-LEF abstract                                No build target
-Liberty timing model                        No build target
-SPEF                                        No build target
-SDC for the chip                            No build target (the block's own
-                                            constraints by mode exist)
+Routed DEF                                  Built (``make final``)
+GDS                                         Built (``make gds``), copied by
+                                            ``make handoff``
+LEF abstract                                Built (``make handoff``)
+Final netlist (Verilog)                     Built (``make handoff``)
+Liberty timing model, SS and FF             Built (``make handoff``),
+                                            functional mode
+SPEF, SS and FF                             Built (``make handoff``)
+SDC, functional and shift mode              Copied by ``make handoff``
 Static IR result at 1.25 times peak power   To be recorded by sign-off
 ==========================================  ==================================
+
+``make handoff`` writes the files below into the folder ``handoff`` of the
+block's build folder. Every view describes the cell ``scca_top``.
+
+======================================  ========================================
+File                                    Contents
+======================================  ========================================
+``scca.lef``                            Abstract with every signal pin, the M9
+                                        supply pins and each used layer blocked
+                                        over the die
+``scca.v``                              Final netlist without fill and tap cells
+``scca_SS.lib``, ``scca_FF.lib``        Timing model at each corner, functional
+                                        mode, on the extracted wires
+``scca_SS.spef``, ``scca_FF.spef``      Extracted parasitics of the final layout
+``scca_func.sdc``, ``scca_shift.sdc``   Constraints of each mode
+``scca.gds``                            Copy of the final GDS
+======================================  ========================================
+
+Each corner's timing model and SPEF are written in a run with only that
+corner's libraries loaded, because with both loaded the fast model takes the
+slow clock-to-output delays. The port driving cells of the SDC are left out
+of the models, since the model would count the clock port's driver into every
+arc, and the chip's own drivers apply instead. The extraction rules hold one
+model, so both SPEF files carry the same wires. In the functional models
+``scan_en`` has no arcs, because it is held low, and neither have
+``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which drive no logic. The
+router warns that the models leave out exceptions given with ``-to``, which
+here are the bounds on the crossings between ``clk`` and ``axi_aclk``, so a
+model can be tighter than the SDC. Both SDC files source the helper of the
+sign-off command, which the chip's flow must also read.
 
 The open items are listed below.
 

@@ -876,10 +876,13 @@ the MAC balance its own tree against the block.
 ==========================================  ===========  ===========  ==============
 Figure                                      Limit (ps)   Target (ps)  Measured
 ==========================================  ===========  ===========  ==============
-Insertion delay to the latest sink          380          340          to be recorded
-Skew over every sink                        60           45           to be recorded
-SRAM clock pins ahead of the register mean               20           to be recorded
+Insertion delay to the latest sink          380          340          334.3
+Skew over every sink                        60           45           40.6
+SRAM clock pins ahead of the register mean               20           9.3 to 25.9
 ==========================================  ===========  ===========  ==============
+
+The measured figures are those of the first routed design (run R04), on
+extracted parasitics.
 
 11.5 Core cycle
 ---------------
