@@ -17,4 +17,5 @@ Run     Commit   Stage        WNS       TNS        Hold     Overflow   DRC    Ar
 R01     2cdb999  synthesis    -199 est  -          -        -          -      103,678 cells        r01_first_synthesis.rst
 R02     2cdb999  placement    +22.4     0          -6.9     -          -      62.7% of 82,328 um2  r02_first_placement.rst
 R03     9c517f2  placement    +22.1     0          -        -          -      62.8%, IR 1.35%      r03_static_ir.rst
+R04     bc147c7  GDS          +27.4     0          +11.8    10 (res.)  0      63.8%                r04_first_route.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
