@@ -310,9 +310,9 @@ check: $(PLACED_DEF)
 	$(FLOORPLAN_CHECK) --sdc $(SDC_FUNC) --sdc $(SDC_SHIFT) $(PLACED_DEF)
 
 # The mutants run the whole bench on each changed RTL, so they take the most
-# time of the checks.
+# time of the checks. Coverage runs the bench once more, instrumented.
 bench:
-	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants
+	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants,coverage
 
 # Order of an AXI reset against the core (review case S5), checked inside
 # the RTL beside the axi_reset run, then on a copy of the RTL whose AXI

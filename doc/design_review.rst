@@ -13,7 +13,7 @@ The architecture plan was worked through with concrete cases for ordinary
 operation, limits and mode changes, and budgets. Each fault below is shown by
 its failing case, and the specification (Pademelon-SCCA specification) carries
 the fix. The last column names the testbench run (``+test=NAME``) or the flow
-run that covers it. Runs marked *planned* are not in place yet.
+run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +105,8 @@ run that covers it. Runs marked *planned* are not in place yet.
      - medium
      - Estimates corrected, about 8,000 buffers budgeted, SRAM clock pins
        scheduled about 20 ps early.
-     - first synthesis, run record R01; hold at FF in sign-off,
-       *planned*
+     - first synthesis, run record R01; hold at FF after routing, run
+       records R04 and R05
    * - R13
      - Holding new-window beats until the last write lands costs about 8
        cycles a window: 704.5 M tones/s.
@@ -141,7 +141,7 @@ and the specification now carries the fix.
        abandoned window counts down only if it was open at the U-SIG, and
        the count holds the six windows that a radio can have open (6.1,
        6.2).
-     - ``obss``
+     - ``obss``, ``windows``, ``groups``; ``directed`` case 0x0001
    * - S2
      - Two offset 50 um lattices put a bump every 35.4 um, twice the bumps
        that a 50 um pitch allows, so each bump carries about 22 mA, not 11.
@@ -175,4 +175,5 @@ and the specification now carries the fix.
      - The AXI side raises its status first and clears the toggle and the
        held set eight cycles later; the minimum reset length covers it
        (8.2, 8.3).
-     - ``axi_reset``
+     - ``axi_reset``, with the reset order checker beside it
+       (``make reset-order``), which fails on the old clear timing
