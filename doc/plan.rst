@@ -563,21 +563,22 @@ BUFx4 buffers for the clock trees and hold repair, the tap cells and the
 and the row height. The die adds 2.16 um (eight rows) on every side. The
 outline is fixed at RTL freeze.
 
-The terms of the placement run R02 are listed below.
+The terms of the frozen synthesis (run R06) are listed below.
 
 ================================  ==========
 Term                              Area (um2)
 ================================  ==========
-Standard cells                        15,530
-Growth into scan flip-flops            1,603
+Standard cells                        15,824
+Growth into scan flip-flops            1,672
 Clock and hold buffers (8,000)           816
-Tap cells                                230
+Tap cells                                232
 SRAMs (24 of 16.72 x 84 um)           33,708
-Placed area                           51,887
-Core (placed area / 0.63)             82,328
+Placed area                           52,252
+Core (placed area / 0.63)             82,892
 ================================  ==========
 
-This gives a core of 339.552 x 242.460 um and a die of 343.872 x 246.780 um.
+This gives a core of 340.740 x 243.270 um (82,892 um2) and a die of
+345.060 x 247.590 um (85,433 um2).
 Global placement runs at a target density of 0.60. The placed area, with the
 buffer allowance added, must stay within 1.5 percentage points of 63% of the
 core.

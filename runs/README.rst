@@ -18,4 +18,6 @@ R01     2cdb999  synthesis    -199 est  -          -        -          -      10
 R02     2cdb999  placement    +22.4     0          -6.9     -          -      62.7% of 82,328 um2  r02_first_placement.rst
 R03     9c517f2  placement    +22.1     0          -        -          -      62.8%, IR 1.35%      r03_static_ir.rst
 R04     bc147c7  GDS          +27.4     0          +11.8    10 (res.)  0      63.8%                r04_first_route.rst
+R05     bc147c7  sign-off     +31.6     0          +11.4    -          0      63.8%                r05_first_signoff.rst
+R06     d93e0ff  RTL freeze   -         -          -        -          -      82,892 um2 core      r06_rtl_freeze.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
