@@ -17,8 +17,8 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-The block is not signed off. Figures marked *to be recorded* come from
-sign-off, and the open items are listed in Section 8.
+The block is not signed off. Measured figures name the run that made them,
+and the open items are listed in Section 8.
 
 2 Outline and pins
 ==================
@@ -59,7 +59,9 @@ The peak workload draws about 194 mW at 0.63 V (SS), of which 144 mW is in the
 SRAMs. The specification's limit on the block is a static drop of 3% per rail
 at 1.25 times that power, measured from the pads down. Drop in the bumps, the
 package and the chip's supply network adds to the block's, so it belongs to
-the chip's own share of its limit. The block's figure is to be recorded.
+the chip's own share of its limit. The first whole sign-off run (R05)
+measured 1.44% (9.1 mV) on VDD and 0.77% on VSS at its workload power of
+292.5 mW, of which its estimate puts 238.5 mW in the SRAMs.
 
 4 Clocks
 ========
@@ -186,7 +188,7 @@ Liberty timing model, SS and FF             Built (``make handoff``),
                                             functional mode
 SPEF, SS and FF                             Built (``make handoff``)
 SDC, functional and shift mode              Copied by ``make handoff``
-Static IR result at 1.25 times peak power   To be recorded by sign-off
+Static IR result at workload power          Sign-off run R05, 1.44%
 ==========================================  ==================================
 
 ``make handoff`` writes the files below into the folder ``handoff`` of the
@@ -221,12 +223,14 @@ sign-off command, which the chip's flow must also read.
 
 The open items are listed below.
 
-* The build stops after placement. The clock tree, routing and final stages
-  are not run, so there is no routed database, no timing after routing, and
-  no measured insertion delay, skew, IR drop, DRC or LVS.
-* Sign-off has not been run, and the block is not signed off.
+* The block is not signed off. The first whole sign-off run failed on three
+  checks whose causes are fixed, and the run records in the repository give
+  the state of the latest one.
 * The placement of the lanes, the bank slices and the port registers is not
-  constrained (Pademelon-SCCA specification, Sections 9.4 and 9.5).
-* The SRAM has a typical-only timing view with a 10% derate, so every figure
-  that rests on it is an estimate.
-* The outline is not yet fixed, since RTL freeze has not been reached.
+  constrained by regions (Pademelon-SCCA specification, Sections 9.4 and
+  9.5); the timing after routing met without them.
+* The SRAM has typical-only timing and power views, with a 10% timing
+  derate, so every figure that rests on it is an estimate, and the kit has
+  no SRAM layout, so LVS takes the SRAM as a black box.
+* The outline is fixed with the RTL freeze (345.060 x 247.590 um) and is to
+  join the specification's limits.

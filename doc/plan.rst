@@ -816,12 +816,16 @@ by area over the placed cells, or before placement over the tap cells, each
 weighted by the length of row that it stands for. The grid is sized for this
 load and is not thinned later for routing. The results are listed below.
 
-======================  ======  ==============
-Figure                  Limit   Measured
-======================  ======  ==============
-Static drop on VDD      2.4%    to be recorded
-Static drop on VSS      2.4%    to be recorded
-======================  ======  ==============
+======================  ======  ===============  ================
+Figure                  Limit   Grid analysis    Sign-off
+======================  ======  ===============  ================
+Static drop on VDD      2.4%    1.35%            1.44%
+Static drop on VSS      2.4%    1.20%            0.77%
+======================  ======  ===============  ================
+
+The grid analysis is that of this load on the placed design (run R03). The
+sign-off figures are at the power of the simulated workload, 292.5 mW, on
+the routed design (run R05).
 
 11 Clock tree
 =============
