@@ -2223,6 +2223,33 @@ module scca_tb;
     end
   endfunction
 
+  // Small nonzero parts, so that a rank-one word stays below 2^14 and its
+  // normalization loses no bit
+  function automatic logic [127:0] chain_vector();
+    logic [127:0] vector;
+    int           value;
+    for (int k = 0; k < 16; k++) begin
+      value = gen.range(1, 5);
+      if (gen.below(2) == 0) value = -value;
+      vector[8 * k +: 8] = 8'(value);
+    end
+    return vector;
+  endfunction
+
+  // A short group of a word whose tones are integer multiples of one chain
+  // vector, so that the stored matrix has rank one
+  function automatic void rank_one_group(ref beat_t list[$], input logic radio, input int word,
+                                         input logic [127:0] vector, input int gain, input bit last);
+    logic [127:0] data;
+    int           scale;
+    for (int t = 0; t < 4; t++) begin
+      scale = gen.range(1, gain);
+      if (gen.below(2) == 0) scale = -scale;
+      for (int k = 0; k < 16; k++) data[8 * k +: 8] = 8'(scale * int'($signed(vector[8 * k +: 8])));
+      list.push_back(tb_lib::make_beat(radio, 32 * word + t, last && t == 3, data, 0));
+    end
+  endfunction
+
   // Each window's TAU sits at, or one above, the limit of one of its words,
   // so a wrong bit anywhere in that word's path turns its busy bit.
   task automatic test_detector();
@@ -2237,6 +2264,10 @@ module scca_tb;
     longint           limit;
     logic [35:0][23:0] re;
     logic [35:0][23:0] im;
+    logic [127:0]      vectors [64];
+    int                rank_window;
+    int                empty_window;
+    logic [63:0]       rec;
 
     watchdog_cycles = 120000;
     c = held;
@@ -2287,6 +2318,46 @@ module scca_tb;
       foreach (next_beats[i]) tone_queue.push_back(next_beats[i]);
     end
     wait_tones_sent();
+
+    // Rank-one words stored over two symbols: the estimate equals the trace,
+    // so every word is dominant at the largest TAU, and a wrong bit in the
+    // read-add-write path can pull a word below it. NDOM = 8 turns such a
+    // loss into a subchannel that is not busy.
+    c.wlen = 2'd1;
+    c.tau = 16'hFFFF;
+    c.tr_min = 32'd0;
+    c.ndom = 4'd8;
+    commit_config(c, 1);
+    tone_queue.push_back(closing);
+    wait_tones_sent();
+    rank_window = windows_ended[1];
+    next_beats.delete();
+    foreach (vectors[w]) vectors[w] = chain_vector();
+    for (int sym = 0; sym < 2; sym++) begin
+      foreach (vectors[w]) rank_one_group(next_beats, 1'b1, w, vectors[w], 2, w == 63);
+    end
+    closing = next_beats.pop_back();
+    foreach (next_beats[i]) tone_queue.push_back(next_beats[i]);
+    wait_tones_sent();
+
+    // Radio 0 starts with NDOM = 2 and one dominant word per subchannel, so
+    // no subchannel is busy. Empty words follow each of them in the same
+    // detector slot and must count as zero matrices even with TR_MIN = 0.
+    // The NDOM commit in mid-window applies from the next window only.
+    c.en = 2'b11;
+    c.wlen = 2'd0;
+    c.tau = 16'h8000;
+    c.ndom = 4'd2;
+    commit_config(c, 1);
+    tone_queue.push_back(closing);
+    empty_window = windows_ended[0];
+    next_beats.delete();
+    for (int s = 0; s < 16; s++) rank_one_group(next_beats, 1'b0, 8 * s, {8{16'h0001}}, 8, s == 15);
+    closing = next_beats.pop_back();
+    foreach (next_beats[i]) tone_queue.push_back(next_beats[i]);
+    wait_tones_sent();
+    c.ndom = 4'd1;
+    commit_config(c, 1);
     tone_queue.push_back(closing);
 
     ready_random = 0;
@@ -2294,6 +2365,12 @@ module scca_tb;
     stop_traffic();
     wait_records(20000);
     check_statistics(0);
+    rec = window_record(1'b1, rank_window);
+    if (rec[7:0] !== 8'hFF) fail($sformatf("rank-one words at TAU FFFF: record %016h, every subchannel busy", rec));
+    rec = window_record(1'b0, empty_window);
+    if (rec[15:0] !== 16'h0000) begin
+      fail($sformatf("one dominant word per subchannel at NDOM 2: record %016h, no subchannel busy", rec));
+    end
     $display("detector: records %0d/%0d", window_records_seen[0], window_records_seen[1]);
   endtask
 
