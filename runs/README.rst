@@ -20,4 +20,5 @@ R03     9c517f2  placement    +22.1     0          -        -          -      62
 R04     bc147c7  GDS          +27.4     0          +11.8    10 (res.)  0      63.8%                r04_first_route.rst
 R05     bc147c7  sign-off     +31.6     0          +11.4    -          0      63.8%                r05_first_signoff.rst
 R06     d93e0ff  RTL freeze   -         -          -        -          -      82,892 um2 core      r06_rtl_freeze.rst
+R07     1b84abf  sign-off     +31.6     0          +11.4    -          0      63.8%, PASS          r07_signoff_pass.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
