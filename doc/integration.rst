@@ -17,8 +17,9 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-The block is not signed off. Measured figures name the run that made them,
-and the open items are listed in Section 8.
+The second whole sign-off run (R07) gives SIGNOFF PASS, and the project's
+own checks pass on the same layout. Measured figures name the run that made
+them, and the open items are listed in Section 8.
 
 2 Outline and pins
 ==================
@@ -223,9 +224,8 @@ sign-off command, which the chip's flow must also read.
 
 The open items are listed below.
 
-* The block is not signed off. The first whole sign-off run failed on three
-  checks whose causes are fixed, and the run records in the repository give
-  the state of the latest one.
+* The bench gained two detector windows after the sign-off run R07, so a
+  whole run with the current bench has not been made.
 * The placement of the lanes, the bank slices and the port registers is not
   constrained by regions (Pademelon-SCCA specification, Sections 9.4 and
   9.5); the timing after routing met without them.
