@@ -4,7 +4,7 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 170000                # ceiling: twice the planned 85,000 cells
+cells = 170000                # ceiling on synthesized cells; planned size about 104,000
 
 # ------------------------------------------------------------------------------
 # Timing
@@ -87,3 +87,9 @@ min    = 705
 [[goal]]
 figure = "bench_usig_latency_cycles"   # U-SIG accepted to OBSS record sampled
 max    = 5
+
+# Outline frozen with the RTL: 345.060 x 247.590 um die, 1.4:1 core at 63%
+[[goal]]
+figure = "die_area_um2"
+min    = 85433
+max    = 85434
