@@ -358,6 +358,8 @@ check-bad: $(PLACED_DEF)
 	     { $$7 += 1000; done = 1 } { print }' \
 	    $(PLACED_DEF) > "$$scratch/overlap.def"; \
 	$(call expect_miss,overlapping-macro,macro legality,--only macros "$$scratch/overlap.def"); \
+	awk '$$1 == "DIEAREA" { $$7 += 270; $$8 += 270 } { print }' $(PLACED_DEF) > "$$scratch/grown.def"; \
+	$(call expect_miss,grown-outline,frozen outline,--only outline "$$scratch/grown.def"); \
 	sed 's/( \* VDD )/( * VDD_CORE )/' $(PLACED_DEF) > "$$scratch/unsupplied.def"; \
 	$(call expect_miss,unconnected-supply,supply pins,--only supply "$$scratch/unsupplied.def"); \
 	sed 's/{tone_valid /{tone_vaild /' $(SDC_FUNC) > "$$scratch/typo.sdc"; \

@@ -53,23 +53,22 @@ set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
 set tap_area   [master_area [$db findMaster $tap_master]]
 
-# Taps depend on the outline, so one pass refines the first guess.
-set placed_area [expr {$cell_area + $scan_area + $buffer_area + $sram_area}]
-set core_area   [expr {$placed_area / $target_utilization}]
-foreach pass {1 2} {
-  set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-  set core_width  [expr {$core_height * $aspect_ratio}]
-  set tap_count   [expr {($core_height / $row_height) * (2 + $core_width / (2.0 * $tap_distance))}]
-  set core_area   [expr {($placed_area + $tap_count * $tap_area) / $target_utilization}]
-}
-set core_width  [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
+lassign $core_size core_width core_height
+set core_area [expr {$core_width * $core_height}]
+set tap_count [expr {($core_height / $row_height) * (2 + $core_width / (2.0 * $tap_distance))}]
+set placed_area [expr {$cell_area + $scan_area + $buffer_area + $sram_area + $tap_count * $tap_area}]
+set fill [expr {$placed_area / $core_area}]
 puts [format "Outline: cells %.0f, scan %.0f, buffers %.0f, taps %.0f, SRAMs %.0f um2" \
         $cell_area $scan_area $buffer_area [expr {$tap_count * $tap_area}] $sram_area]
-puts [format "Outline: core %.3f x %.3f um" $core_width $core_height]
+puts [format "Outline: core %.3f x %.3f um, filled to %.1f%%" $core_width $core_height [expr {100 * $fill}]]
 
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+# The outline is frozen, so a netlist that no longer fits it stops here.
+if {abs($fill - $target_utilization) > $utilization_margin} {
+  error [format "netlist fills %.1f%% of the frozen core, outside %.1f%% +/- %.1f%%" \
+           [expr {100 * $fill}] [expr {100 * $target_utilization}] [expr {100 * $utilization_margin}]]
+}
+
+lassign $die_size die_width die_height
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] \

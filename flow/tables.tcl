@@ -34,10 +34,14 @@ set tie_cells    {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H}
 # Outline
 # ------------------------------------------------------------------------------
 
-set target_utilization  0.63     ;# cells, taps and SRAMs over the core
-set utilization_margin  0.015    ;# allowed deviation at placement
-set aspect_ratio        1.4      ;# core width over height
+# Frozen with the RTL (run R06): the floorplan takes these and no longer
+# sizes the core from the netlist.
+set die_size            {345.060 247.590}
+set core_size           {340.740 243.270}
 set core_margin         2.16     ;# die edge to core edge, 8 rows
+set target_utilization  0.63     ;# cells, taps and SRAMs over the core
+set utilization_margin  0.015    ;# allowed deviation at floorplan and placement
+set aspect_ratio        1.4      ;# core width over height
 set layout_buffers      8000     ;# clock tree and hold buffers added later
 set buffer_master       BUFx4_ASAP7_75t_R
 set tap_distance        25

@@ -21,7 +21,7 @@ from collections import defaultdict
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 ORIENT = {"R0": "N", "R180": "S", "MX": "FS", "MY": "FN"}
 SECTIONS = ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES")
-ITEMS = ("plan", "placed", "aspect", "utilization", "srams", "macros", "keepouts", "pins",
+ITEMS = ("plan", "placed", "outline", "aspect", "utilization", "srams", "macros", "keepouts", "pins",
          "layers", "supply", "scan", "constraints", "grid")
 
 # Targets of the plan that the flow settings must keep
@@ -32,6 +32,9 @@ PLAN = {
     "sram_channel":       10.0,
     "scan_chains":        16,
 }
+# Outline frozen with the RTL (run R06), in um
+PLAN_DIE  = (345.060, 247.590)
+PLAN_CORE = (340.740, 243.270)
 PLAN_CLOCKS = {"clk", "axi_aclk"}
 PLAN_ASYNC  = {"rst_n", "axi_aresetn"}
 PLAN_SIDES = {
@@ -321,6 +324,10 @@ def main():
     if report.wanted("plan"):
         drift = [f"{key} {settings[key]}, plan {value}" for key, value in PLAN.items()
                  if abs(float(settings[key]) - value) > 1e-9]
+        for key, value in (("die_size", PLAN_DIE), ("core_size", PLAN_CORE)):
+            given = tuple(float(v) for v in settings[key].split())
+            if len(given) != 2 or max(abs(a - b) for a, b in zip(given, value)) > 1e-6:
+                drift.append(f"{key} {settings[key]}, plan {value[0]:.3f} {value[1]:.3f}")
         if set(settings["scan_clocks"].split()) != PLAN_CLOCKS:
             drift.append(f"scan_clocks {settings['scan_clocks']}")
         if set(settings["scan_async_inputs"].split()) != PLAN_ASYNC:
@@ -387,6 +394,14 @@ def main():
     # ------------------------------------------------------------------------
     # Outline and utilization
     # ------------------------------------------------------------------------
+
+    if report.wanted("outline"):
+        die_size = ((die[2] - die[0]) * um, (die[3] - die[1]) * um)
+        core_size = (core_x1 - core_x0, core_y1 - core_y0)
+        held = all(abs(a - b) < 0.0005 for a, b in zip(die_size + core_size, PLAN_DIE + PLAN_CORE))
+        report.check("frozen outline", held,
+                     f"die {die_size[0]:.3f} x {die_size[1]:.3f} um, core {core_size[0]:.3f} x {core_size[1]:.3f} um, "
+                     f"frozen die {PLAN_DIE[0]:.3f} x {PLAN_DIE[1]:.3f} um")
 
     if report.wanted("aspect"):
         aspect = (core_x1 - core_x0) / (core_y1 - core_y0)
