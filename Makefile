@@ -122,7 +122,10 @@ BUMP_MAP      := $(BLOCK_DIR)/bumps.csv
 LAYOUT_COMMON := flow/tables.tcl flow/scan.tcl flow/timing.tcl $(wildcard tools/hooks/*.tcl)
 LOG_DIR       := $(BLOCK_DIR)/logs
 
-LAYOUT_ENV     = BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+# Placement regions are for a comparison run alone (runs/, R08).
+PLACE_REGIONS ?= 0
+
+LAYOUT_ENV     = BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_REGIONS=$(PLACE_REGIONS) \
                  SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(SYNTH_DIR)/$(notdir $(SDC_FUNC)) \
                  SDC_SHIFT_FILE=$(SYNTH_DIR)/$(notdir $(SDC_SHIFT)) DONT_USE_CELLS='$(DONT_USE)'
 
@@ -368,6 +371,16 @@ check-bad: $(PLACED_DEF)
 	$(call expect_miss,truncated-def,cannot check,"$$scratch/truncated.def"); \
 	$(call expect_miss,missing-def,cannot check,"$$scratch/missing.def")
 
+# A netlist that has lost two SRAMs fills 3.4 points less of the frozen
+# core, so the floorplan must stop on it.
+.PHONY: floorplan-bad
+floorplan-bad: $(NETLIST)
+	@$(make_scratch); \
+	awk '/^ *fakeram_256x128 / && dropped < 2 { skip = 1; dropped++ } !skip { print } skip && /\);$$/ { skip = 0 }' \
+	    $(NETLIST) > "$$scratch/short.v"; \
+	$(call expect_fail,two-srams-lost,outside 63,$(LAYOUT_ENV) BLOCK_DIR=$$scratch SYNTH_NETLIST=$$scratch/short.v \
+	    $(call layout,flow/floorplan.tcl,$$scratch/floorplan.log))
+
 # The netlist of the last stage is written beside the job, so that the
 # equivalence check writes nothing outside its folder.
 $(EQUIV_NETLIST): $(LAST_DB) $(EXPORT_SCRIPT)
@@ -551,7 +564,7 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad equiv equiv-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad equiv equiv-bad
 
 .PHONY: clean
 clean:

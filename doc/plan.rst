@@ -556,12 +556,15 @@ chain ``c`` leaves on ``scan_out[c]``.
 
 The core is a rectangle 1.4 times as wide as it is tall, filled to 63%.
 Utilization counts standard cells, tap cells and SRAMs over the core area. The
-floorplan sizes the core from the synthesized netlist. It adds the area of the
+outline was sized at RTL freeze from the synthesized netlist: the area of the
 cells, the growth of every flip-flop into its scan twin, an allowance of 8,000
 BUFx4 buffers for the clock trees and hold repair, the tap cells and the
-24 SRAMs, divides the sum by 0.63 and rounds the sides to the placement site
-and the row height. The die adds 2.16 um (eight rows) on every side. The
-outline is fixed at RTL freeze.
+24 SRAMs, divided by 0.63, with the sides rounded to the placement site and
+the row height. The die adds 2.16 um (eight rows) on every side.
+
+The outline is now fixed. The floorplan takes the die and core below as
+settings, adds up the same terms for the netlist in hand, and stops with an
+error when they would fill the core outside 63% +/- 1.5%.
 
 The terms of the frozen synthesis (run R06) are listed below.
 
@@ -627,35 +630,37 @@ along each row, with an end cap at each row end. No other blockage is placed.
 
 Standard cells stand only in the band between the two rows and in the east
 strip beside them. The band spans the core's full width and its east end is
-part of the east strip. Their sizes at the first full synthesis and the
-arrangement intended for them are listed below.
+part of the east strip. Their sizes at the first full synthesis are listed
+below.
 
 ===========  ====================  ==============================================
-Region       Size (um)             Contents
+Region       Size (um)             Contents after placement
 ===========  ====================  ==============================================
 South row    260.64 x 84           Copy A, banks A0 to A11 west to east
 North row    260.64 x 84           Copy B, bank B\ :sub:`k` above A\ :sub:`k`
 Band         339.23 x 74.18        Tone input at the west end, lanes and bank
-                                   slices in bank order, U-SIG transport stage
-East strip   78.59 x 242.19        Detector and decision unit next to the band,
-                                   register file to the north, flag port
-                                   registers at mid-height of the east edge
+                                   slices in bank order
+East strip   78.59 x 242.19        Detector, decision unit and register file,
+                                   flag port registers at the east edge
 ===========  ====================  ==============================================
 
-Bank ``k``'s slice (port arbitration, read select, adder, write register and
-detector read register) and its hold buffers belong between A\ :sub:`k` and
-B\ :sub:`k`, and each lane beside the banks that its sums reach
-(Section 9.5), so the 1536-bit read-modify-write path stays local. Only the
-384-bit detector bus and the 128-bit tone broadcast run along the band. The
-tone and U-SIG port registers belong within 40 um of the west edge and the
-flag port registers within 60 um of the east edge (Section 11.6).
-
 The flow sets no placement regions. Global placement arranges the logic by
-timing and routability alone, so the arrangement above is the intent that the
-placed design is to be compared with.
+timing and routability, and the bank and lane order above follows from the
+connections to the SRAM pins. Section 9.5 gives the measured positions.
 
-9.5 Bank and lane tables
-------------------------
+Regions were tried and dropped, for the reason that run R08 measured. After
+flat synthesis only registers keep their module names (about 23,000 of
+118,000 placed instances), so a region can hold a lane's or a slice's
+registers but not its adders and multiplexers. The placer and the legalizer
+treat every region as a fence that no other cell may enter. With regions for
+the 18 lanes, the 12 bank slices and the two port groups, which between them
+cover the band, the remaining cells had 13,961 um2 outside the fences for
+16,690 um2 of cells. Global placement ended with 5.6 m of wire against 1.2 m
+without regions and a worst slack of -2.9 ns against -0.15 ns, and
+legalization stopped 283,872 sites short.
+
+9.5 Bank and lane positions
+---------------------------
 
 The flow finds each SRAM by its master and takes the copy and the bank from
 its instance name (``g_copy[c].g_bank[k].u_sram.u_macro``). It stops unless it
@@ -681,8 +686,7 @@ Bank  Offset (um)  Pin edge  Word bits
 ====  ===========  ========  ==============
 
 At ``LANES = 18`` lane ``l`` sums entries ``2l`` and ``2l+1``, and the layout
-of Section 3.4 sends its sums to the banks listed below. The flow holds no
-lane table yet, so the lanes are placed by their connections alone.
+of Section 3.4 sends its sums to the banks listed below.
 
 =========  ========  =======
 Lanes      Entries   Banks
@@ -705,6 +709,40 @@ Lanes      Entries   Banks
 16         32, 33    10, 11
 17         34, 35    11
 =========  ========  =======
+
+The registers of each group were located on the placed design by
+``scripts/report_groups.py`` (run R08, the same placement as R04). The x
+positions below count from the west core edge. Every bank slice's registers
+are centred within 6.5 um of their bank's span, and nine of the twelve
+inside it. Twelve of the 18 lanes are centred within 4 um of the span of the
+banks that their sums reach. Lanes 6, 9, 14, 16 and 17 sit 14 to 38 um west
+of it, towards the tone broadcast, and lane 0 sits 17 um east of bank 0. The
+tone and U-SIG port registers lie between 0.8 and 49.6 um of the west core
+edge (10th to 90th percentile), and the flag port registers within 7.7 um of
+the east core edge. The lane positions are listed below.
+
+=====  =============  ================  ============
+Lane   Centre x (um)  Banks x (um)      Outside (um)
+=====  =============  ================  ============
+0               34.1  0.0 to 16.7               17.4
+1                7.7  0.0 to 16.7                0.0
+2               43.6  0.0 to 43.4                0.1
+3               44.6  26.7 to 43.4               1.2
+4               34.2  26.7 to 60.2               0.0
+5               63.8  43.4 to 60.2               3.6
+6               55.4  70.2 to 86.9              14.7
+7               89.8  70.2 to 103.6              0.0
+8               94.7  86.9 to 130.3              0.0
+9               99.9  113.6 to 130.3            13.7
+10             127.1  130.3 to 147.0             3.2
+11             155.2  130.3 to 173.8             0.0
+12             159.7  157.0 to 190.5             0.0
+13             172.6  173.8 to 190.5             1.2
+14             175.0  200.5 to 217.2            25.4
+15             210.5  200.5 to 233.9             0.0
+16             193.6  217.2 to 260.6            23.6
+17             205.7  243.9 to 260.6            38.2
+=====  =============  ================  ============
 
 9.6 Pins
 --------

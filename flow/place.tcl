@@ -18,6 +18,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set timed [expr {[info exists ::env(SDC_FILE)] && [file exists $::env(SDC_FILE)]}]
 source_hook place
 
+# Regions of Section 9.4, for a comparison run alone (PLACE_REGIONS=1)
+if {[info exists ::env(PLACE_REGIONS)] && $::env(PLACE_REGIONS)} {
+  source [file dirname [info script]]/regions.tcl
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
