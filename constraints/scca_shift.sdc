@@ -20,9 +20,9 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every flip-flop takes its scan input and every clock gate is
-# open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here but timed as a port on the shift clock (below), so
+# its tree to the flip-flops, the clock-gate test enables and the SRAM enable
+# hold-off is judged at both corners.
 # The tester holds both resets inactive while it shifts.
 set_case_analysis 1 [get_ports {rst_n axi_aresetn}]
 
@@ -51,6 +51,12 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi  [at_mean_arrival axi_aclk]
+
+# The tester changes scan_en within a fifth of the shift period after an edge,
+# and it must settle at every pin before the next edge, so one shift cycle
+# separates the last shift edge from the capture edge.
+set_input_delay  {*}$core -max 1000 [get_ports scan_en]
+set_input_delay  {*}$core -min    0 [get_ports scan_en]
 
 # Chain 15 holds the axi_aclk flip-flops and chains 0 to 14 the clk ones. The
 # tester gets a fifth of the shift period on each side.

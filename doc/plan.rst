@@ -1040,8 +1040,14 @@ resets are held high.
 ``scan_en`` drives the scan enable of every flip-flop (21,995 at the first
 full synthesis), the 25 clock gates and the 24 SRAM wrappers. The flow builds
 no tree of its own for it. The design repair after placement buffers the net
-to the slew and capacitance limits of the libraries. ``scan_en`` is a
-constant in both timed modes, so its delay to the flip-flops is not timed.
+to the slew and capacitance limits of the libraries. The functional mode
+holds ``scan_en`` at 0. The shift mode times it as an input on the shift
+clock, with an input delay of 0 to 1000 ps (a fifth of the period) from the
+mean clock arrival at the ``clk`` registers, to every scan enable, clock-gate
+test enable and SRAM enable hold-off at SS and FF. The tester therefore
+changes ``scan_en`` at most 1000 ps after a shift edge, and one shift cycle
+separates the last shift edge from the capture edge and the capture edge
+from the next shift edge.
 
 The scan ports get a fifth of the period of their chain's clock on each
 side, which is 1000 ps in shift mode, and 142 ps (``clk``) and 284 ps
