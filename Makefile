@@ -559,6 +559,25 @@ signoff: signoff-run own-checks
 signoff-run: $(FINAL_GDS) $(FINAL_DEF)
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) --out $(BLOCK_DIR)/signoff/full
 
+# Ten worst endpoints by path class, timed on the parasitics that the last
+# whole sign-off run extracted, one corner a session
+SIGNOFF_OUT  ?= $(BLOCK_DIR)/signoff/full
+WORST_DIR    := $(BLOCK_DIR)/reports/worst
+WORST_CASES  := setup_func_SS hold_func_FF hold_shift_FF
+
+.PHONY: worst-endpoints
+worst-endpoints: $(foreach case,$(WORST_CASES),$(WORST_DIR)/$(case).txt)
+
+$(WORST_DIR)/%.txt: $(FINAL_DEF) scripts/worst_endpoints.tcl
+	@mkdir -p $(WORST_DIR)
+	@set -- $(subst _, ,$*); test -s $(SIGNOFF_OUT)/parasitics/$$3.spef \
+	    || { echo "worst-endpoints: no $(SIGNOFF_OUT)/parasitics/$$3.spef"; exit 1; }; \
+	CHECK=$$1 SDC=constraints/$(DESIGN)_$$2.sdc CORNER=$$3 COUNT=10 DEF=$(FINAL_DEF) \
+	    SPEF=$(SIGNOFF_OUT)/parasitics/$$3.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/worst_endpoints.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }; \
+	sed -n '/^Class /,$$p' $@.log > $@
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

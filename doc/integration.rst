@@ -163,9 +163,14 @@ SRAMs are disabled, so shift leaves the arrays unchanged. The scan ports get
 1000 ps outside the block on each side in shift mode. In the functional mode
 ``scan_en`` must be held low.
 
-``scan_en`` is a constant in both timed modes, so its own delay to the
-flip-flops is not timed, and the time that it needs to settle between shift
-and capture is not known yet.
+``scan_en`` is timed in shift mode as an input on the shift clock. It may
+change up to 1000 ps after a shift clock edge (counted from the mean clock
+arrival at the ``clk`` registers) and must not change before it, and its
+buffer tree reaches every scan enable, clock-gate test enable and SRAM
+enable hold-off before the next edge at SS and FF. The settle time between
+shift and capture is therefore one shift clock cycle: the tester changes
+``scan_en`` after the last shift edge, and the next edge is the capture
+edge. The same holds from capture back to shift.
 
 8 Hand-off views and open items
 ===============================
@@ -226,9 +231,6 @@ The open items are listed below.
 
 * The bench gained two detector windows after the sign-off run R07, so a
   whole run with the current bench has not been made.
-* The placement of the lanes, the bank slices and the port registers is not
-  constrained by regions (Pademelon-SCCA specification, Sections 9.4 and
-  9.5); the timing after routing met without them.
 * The SRAM has typical-only timing and power views, with a 10% timing
   derate, so every figure that rests on it is an estimate, and the kit has
   no SRAM layout, so LVS takes the SRAM as a black box.

@@ -1,0 +1,71 @@
+# ==============================================================================
+# worst_endpoints.tcl          Worst setup or hold endpoints by path class
+# ==============================================================================
+
+# Environment: DEF, SPEF, SDC, CORNER (SS or FF), CHECK (setup or hold),
+# PLATFORM_DIR, COUNT. One corner is loaded per session, as sign-off does.
+
+set corner $::env(CORNER)
+set check  $::env(CHECK)
+set count  $::env(COUNT)
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set pattern $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*
+    set found [glob -nocomplain $pattern]
+    if {[llength $found] != 1} {
+      error "no single library for $pattern"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+
+# The port budgets count from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+proc path_class {start end} {
+  if {[string match *u_macro* $start]} {
+    return "SRAM read"
+  }
+  if {![string match */* $start] || ![string match */* $end]} {
+    return "port paths"
+  }
+  if {[string match *u_macro* $end] || [string match u_bank_ctrl.* $end]} {
+    return "bank store"
+  }
+  if {[string match g_lane* $end]} {
+    return "lane products"
+  }
+  if {[string match u_detector.* $end]} {
+    return "detector"
+  }
+  return "control"
+}
+
+set side [expr {$check eq "setup" ? "max" : "min"}]
+set paths [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+if {[llength $paths] == 0} {
+  error "no timed path"
+}
+# Each path group gives its own worst, so the rows are sorted over all groups.
+set rows {}
+foreach path $paths {
+  set start [get_full_name [get_property $path startpoint]]
+  set end   [get_full_name [get_property $path endpoint]]
+  lappend rows [list [get_property $path slack] [path_class $start $end] $end $start]
+}
+puts [format "%-14s %9s  %-60s %s" Class "Slack ps" Endpoint Startpoint]
+foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+  lassign $row slack class end start
+  puts [format "%-14s %9.1f  %-60s %s" $class $slack $end $start]
+}
