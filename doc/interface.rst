@@ -40,14 +40,21 @@ Core out of reset, no           0
 configuration applied yet
 Within ``C - 1`` cycles after   0 (one beat every ``C`` cycles; ``C = 2``)
 a transfer
+Within ``2C - 1`` cycles after  0 (the open group is first closed in a
+the transfer of a beat that is  slot of its own)
+not dropped and opens a group
+while another is open
 A close waits for an earlier    0 until the earlier close is stored
 close, or for the detector
 Otherwise                       1
 ==============================  =============================================
 
-A beat of a disabled radio is transferred and dropped. A sustained stream of
-32-tone groups with one-symbol windows is accepted at one beat every two
-cycles, 705 M tones/s at 1.41 GHz.
+A beat of a disabled radio is transferred and dropped. It neither closes nor
+changes the open group of the other radio, which closes on its own last beat
+(``tone_index[4:0] = 31`` or ``tone_last``), ahead of the next beat of another
+group that is not dropped, or when its own radio is disabled. A sustained
+stream of 32-tone groups with one-symbol windows is accepted at one beat every
+two cycles, 705 M tones/s at 1.41 GHz.
 
 2.3 U-SIG stream
 ----------------

@@ -32,6 +32,7 @@ OP_READY = 0x0A
 OP_FLAGS = 0x0B
 OP_WORD = 0x0C
 OP_RESET = 0x0D
+OP_CLOSES = 0x0E
 OP_FORMAT = 0xCA
 
 REG_CTRL = 0x004
@@ -188,6 +189,9 @@ class CaseFile:
         self.idle(SNAPSHOT_SETTLE)
         for address, name in STAT_REGISTERS:
             self.read(address, self.model.stats[name] & 0xFFFFFFFF)
+
+    def closes(self):
+        self.lines.append(line(OP_CLOSES, self.model.closes))
 
     def save(self, folder):
         self.lines.append(line(OP_END))
@@ -601,6 +605,7 @@ def late_ppdu_scenario(out, rng, number):
         symbol(k == 0)
     out.flags()
     out.statistics()
+    out.closes()
 
 
 def overlap_scenario(out, rng, number):
@@ -623,8 +628,8 @@ def overlap_scenario(out, rng, number):
             last = n == len(items) - 1
             if broken == s:
                 out.group(1, word, tones[:4])
-                out.comment("group broken by a dropped radio 0 beat, then "
-                            "completed")
+                out.comment("dropped radio 0 beat inside the group, which "
+                            "stays open")
                 out.tone(0, (8 * 7 + 2) << 5, noise(rng, 1, count=1)[0])
                 out.group(1, word, tones[4:], last=last, first=4)
             else:
@@ -670,6 +675,7 @@ def overlap_scenario(out, rng, number):
     window(quiet)
     out.flags()
     out.statistics()
+    out.closes()
 
 
 def enable_scenario(out, rng, number):
@@ -711,6 +717,52 @@ def enable_scenario(out, rng, number):
     symbol()
     out.flags()
     out.statistics()
+    out.closes()
+
+
+def dropped_beat_scenario(out, rng, number):
+    """Beats of a disabled radio inside the open groups of the other radio."""
+    config = Config(en1=0, w=1, energy_thr=0x10000, obss_pd_thr=0x8000,
+                    ndom=0)
+    out.case(number, "dropped beats of a disabled radio inside open groups")
+    out.reset()
+    out.configure(config)
+    vector = random_vector(rng, 20)
+    stray = noise(rng, 30, count=1)[0]
+    out.comment("energy per tone 3,200: 32 tones make subchannel 0 busy, "
+                "12 or 8 do not")
+
+    out.comment("radio 0 word 3: 12 tones, a radio 1 beat with index 31 and "
+                "tone_last, then 20 tones, one close")
+    tones = rank_one(rng, vector)
+    out.group(0, 3, tones[:12])
+    out.tone(1, 0x01F, stray, last=True)
+    out.group(0, 3, tones[12:], last=True, first=12)
+    out.closes()
+
+    out.comment("radio 1 word 130: 20 tones, a radio 0 beat with index 4095 "
+                "and tone_last, then 12 tones, one close")
+    out.apply(replace(config, en0=0, en1=1))
+    tones = rank_one(rng, vector)
+    out.group(1, 130, tones[:20])
+    out.tone(0, 0xFFF, stray, last=True)
+    out.group(1, 130, tones[20:], first=20)
+    out.closes()
+
+    out.comment("radio 1 disabled with word 131 open: the group is "
+                "discarded and its later beats dropped")
+    tones = rank_one(rng, vector)
+    out.group(1, 131, tones[:5])
+    out.apply(replace(config, en0=0, en1=0))
+    out.group(1, 131, tones[5:], last=True, first=5)
+    out.closes()
+
+    out.comment("radio 1 enabled again: 8 tones of word 130 end a window "
+                "that is not busy")
+    out.apply(replace(config, en0=0, en1=1))
+    out.group(1, 130, rank_one(rng, vector, 8), last=True)
+    out.closes()
+    out.statistics()
 
 
 def scenario_cases(seed):
@@ -719,6 +771,7 @@ def scenario_cases(seed):
     late_ppdu_scenario(out, rng, 1)
     overlap_scenario(out, rng, 2)
     enable_scenario(out, rng, 3)
+    dropped_beat_scenario(out, rng, 4)
     return out
 
 

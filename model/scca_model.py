@@ -379,6 +379,7 @@ class Model:
         self.window_count = [0, 0]
         self.reports = deque()
         self.open_group = None
+        self.closes = 0
         self.obss = [0] * 24
         self.sr = [0] * 24
         self.low = [0] * 24
@@ -444,13 +445,16 @@ class Model:
         chains = unpack_beat(data) if isinstance(data, int) else list(data)
         self.stats["tones"] += 1
         word = word_of(radio, index)
-        # A dropped beat is still accepted, so it closes the open group too.
-        group = self.open_group
-        if group and (group["radio"] != radio or group["word"] != word):
-            self._close()
+
+        # A dropped beat leaves the open group as it is. Disabling a radio has
+        # already discarded that radio's own group.
         if not self.applied.enabled(radio):
             self.stats["dropped"] += 1
             return
+
+        group = self.open_group
+        if group and (group["radio"] != radio or group["word"] != word):
+            self._close()
         if self.open_group is None:
             self.open_group = dict(radio=radio, word=word,
                                    components=zero_components())
@@ -468,6 +472,7 @@ class Model:
     def _close(self):
         group = self.open_group
         self.open_group = None
+        self.closes += 1
         window = self.windows[group["radio"]]
         stored = window.words.get(group["word"], zero_components())
         window.words[group["word"]] = wrap_components(

@@ -387,6 +387,28 @@ def test_group_closing():
     assert model.windows[1].words[129][0] == 4
 
 
+def test_dropped_beat_leaves_group_open():
+    model = Model(Config(en1=0, w=1), start_rule=START_RULE)
+    group(model, 0, 5, constant((1, 0), 12))
+    model.tone(1, 0x83F, sm.pack_beat(tone({0: (2, 0)})), last=True)
+    assert model.open_group["radio"] == 0 and model.open_group["word"] == 5
+    assert model.closes == 0 and model.stats["dropped"] == 1
+    group(model, 0, 5, constant((1, 0), 20), first=12)
+    assert model.open_group is None and model.closes == 1
+    assert model.windows[0].words[5][0] == 32
+
+    # Own radio disabled with its group open: discarded, never stored
+    model.apply_config(Config(en0=0, en1=1, w=1))
+    group(model, 1, 130, constant((1, 0), 12))
+    model.tone(0, 0x0BF, sm.pack_beat(tone({0: (2, 0)})), last=True)
+    assert model.open_group["radio"] == 1 and model.closes == 1
+    model.apply_config(Config(en0=0, en1=0, w=1))
+    assert model.open_group is None
+    group(model, 1, 130, constant((1, 0), 20), first=12)
+    assert model.open_group is None and model.closes == 1
+    assert model.stats["dropped"] == 22 and model.windows[1] is None
+
+
 def test_storage_wraps_at_24_bits():
     model = Model(Config(w=1), start_rule=START_RULE)
     for _ in range(9):
@@ -543,7 +565,7 @@ def test_case_files_are_current():
 
 def test_case_file_format():
     known = {0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07, 0x08, 0x09, 0x0A,
-             0x0B, 0x0C, 0x0D}
+             0x0B, 0x0C, 0x0D, 0x0E}
     for name in ("dominance.hex", "usig_mask.hex", "scenarios.hex"):
         with open(os.path.join(CASES, name)) as handle:
             lines = handle.read().splitlines()

@@ -365,6 +365,8 @@ module scca_tb;
   int                last_beat_cycle;
   bit                bubble_check;
   int                commit_window_guard;
+  int                closes_counted;
+  bit                after_split;
 
   function automatic int word_of(logic radio, logic [11:0] index);
     return radio ? 128 + int'(index[10:5]) : int'(index[11:5]);
@@ -386,6 +388,7 @@ module scca_tb;
     end
     store_valid[group_word] = 1;
     group_open = 0;
+    closes_counted++;
   endfunction
 
   function automatic void clear_words(logic radio);
@@ -477,17 +480,25 @@ module scca_tb;
     int xi_im;
     int xj_re;
     int xj_im;
+    bit dropped;
     stat_tones++;
+    word = word_of(radio, index);
+    dropped = !applied.en[radio] || !window_active[radio];
 
-    // A dropped beat is still an accepted beat of its radio, so it closes the
-    // open group of the other radio
-    if (!applied.en[radio] || !window_active[radio]) begin
-      if (group_open && group_radio != radio) close_group();
+    // A group closed ahead of a beat takes a close-only slot in the tone
+    // port, so the next beat is accepted one slot later than usual.
+    if (after_split && last_beat_cycle >= 0 && cycle - last_beat_cycle < 4) begin
+      fail($sformatf("beat accepted %0d cycles after a beat that split a group", cycle - last_beat_cycle));
+    end
+
+    // A dropped beat leaves the open group as it is. Disabling a radio has
+    // already discarded that radio's own group.
+    after_split = !dropped && group_open && (group_radio != radio || group_word != word);
+    if (after_split) close_group();
+    if (dropped) begin
       stat_dropped++;
       return;
     end
-    word = word_of(radio, index);
-    if (group_open && (group_radio != radio || group_word != word)) close_group();
     if (!group_open) begin
       group_open = 1;
       group_radio = radio;
@@ -855,6 +866,7 @@ module scca_tb;
     stat_windows[0] = 0;
     stat_windows[1] = 0;
     stat_records = 0;
+    closes_counted = 0;
   endfunction
 
   function automatic void check_record_format(logic [63:0] data);
@@ -3253,6 +3265,11 @@ module scca_tb;
           end else if (arg[1]) begin
             reset_axi(axi_reset_ns());
             repeat (40) @(posedge axi_aclk);
+          end
+        end
+        8'h0E: begin
+          if (closes_counted != int'(arg[31:0])) begin
+            fail($sformatf("testbench counts %0d stored closes, case file %0d", closes_counted, arg[31:0]));
           end
         end
         default: begin
