@@ -336,6 +336,26 @@ reset-order-bad:
 	    "+test=axi_reset +seed=8" scca_tb axi_reset_order
 	grep -q 'AXI reset order: configuration toggle' $(BLOCK_DIR)/reset_order/bad/run/run.log
 
+# Closing of the clock gates (specification, Section 11.7), checked by the
+# gate watchers on two runs, then on a copy of the RTL whose lane 10 keeps its
+# operand stage active while idle, which must fail.
+CLOCK_GATES = EXTRA_FILES=tb/scca_gate_watch.sv $(SIMULATE_RTL)
+GATES_BAD   = $(BLOCK_DIR)/clock_gates/bad
+
+.PHONY: clock-gates clock-gates-bad
+clock-gates:
+	$(CLOCK_GATES) $(BLOCK_DIR)/clock_gates/windows rtl 3 "+test=windows +seed=3 +gates" scca_tb
+	$(CLOCK_GATES) $(BLOCK_DIR)/clock_gates/core_reset rtl 7 "+test=core_reset +seed=7 +gates" scca_tb
+
+clock-gates-bad:
+	@rm -rf $(GATES_BAD) && mkdir -p $(GATES_BAD)/rtl
+	cp rtl/*.sv $(GATES_BAD)/rtl/
+	sed -i "s/opnd_act <= bc_valid | bc_close;/opnd_act <= bc_valid | ((LANE == 10) ? 1'b1 : bc_close);/" \
+	    $(GATES_BAD)/rtl/scca_mac_lane.sv
+	grep -q 'LANE == 10' $(GATES_BAD)/rtl/scca_mac_lane.sv
+	! $(CLOCK_GATES) $(GATES_BAD)/run $(GATES_BAD)/rtl 3 "+test=windows +seed=3 +gates" scca_tb
+	grep -q 'g_lane\[10\].u_lane.u_gate enable 1 after' $(GATES_BAD)/run/run.log
+
 # Floorplan check on damaged copies of the placed DEF and SDC. Each copy must
 # fail on the item that its damage breaks, and a file that cannot be read
 # must fail as well.
@@ -583,7 +603,7 @@ $(WORST_DIR)/%.txt: $(FINAL_DEF) scripts/worst_endpoints.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad equiv equiv-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad
 
 .PHONY: clean
 clean:

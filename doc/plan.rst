@@ -983,6 +983,42 @@ reset inputs are asynchronous and bounded to 709 ps from the pin, and every
 path between ``clk`` and ``axi_aclk`` is bounded to 709 ps in each direction.
 Hold is not checked on either.
 
+11.7 Clock gate closing
+-----------------------
+
+Each gated group holds its enable high only while it has work in its
+pipeline, and the enable falls a fixed number of ``clk`` cycles after the last
+cycle of that work. The table below gives that number for each gate. A lane's
+work is a broadcast slot (``bc_valid`` or ``bc_close`` high at the lane), and
+the lane gates also stay open through a core reset. A detector pair runs
+while ``running`` is high, and a slot is loaded by the beats that it takes
+from the bank controller, with three zero beats after an empty word.
+
+==============  ==========================================  ==============================  =========
+Gated group     Instance (enable)                           End of work                     Cycles
+==============  ==========================================  ==============================  =========
+MAC lane        ``g_lane[i].u_lane.u_gate`` (``gate_en``)   last broadcast slot or reset    4
+Detector pipe   ``u_detector.u_gate_main`` (``main_en``)    last cycle of a pair            5
+Matrix slot     ``g_gate[s].u_gate_slot`` (``slot_en[s]``)  last beat taken into slot s     3
+y rows          ``g_gate[s].u_gate_y`` (``y_en[s]``)        last cycle of slot s's pair     0
+x vector        ``g_gate[s].u_gate_x`` (``x_en[s]``)        last cycle of slot s's pair     0
+==============  ==========================================  ==============================  =========
+
+The last column is the last cycle in which the enable can still be high,
+counted from the last cycle of the work, so a lane gate is closed from the
+fifth cycle after its last slot. These figures follow from the RTL and
+equal the largest values that the simulator showed in the eleven bench runs.
+
+At the ports, a lane slot follows the beat that the tone port issues, and
+the port issues its last beat in the cycle before ``tone_ready`` can rise
+again. The lane gates are therefore closed once ``tone_ready`` has been high
+for eight cycles with no beat offered, unless a commit is in flight, because
+a commit that clears an enable discards the open group with a close slot.
+The detector finishes a job before its window record reaches the flag port,
+so the seven detector gates are closed whenever every ended window has its
+record loaded, and from the sixth cycle of a core reset on. In the bench
+runs the detector gates closed at least 15 cycles before that record.
+
 12 Scan
 =======
 

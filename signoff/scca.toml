@@ -63,6 +63,18 @@ names  = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr
 reason = "registers are 32-bit words, and the specification ignores address bits 1:0 (Section 7.1)"
 
 # ------------------------------------------------------------------------------
+# Benches
+# ------------------------------------------------------------------------------
+
+# The clock gate checks watch the enables from inside the gate cells, which
+# the bench of the design description may not do, so they run as a second
+# bench of the same top.
+[[extra_bench]]
+top      = "scca_tb"
+files    = ["tb/scca_tb_pkg.sv", "tb/scca_tb.sv", "tb/scca_gate_watch.sv"]
+plusargs = ["+test=windows +seed=3 +gates", "+test=core_reset +seed=7 +gates"]
+
+# ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
 

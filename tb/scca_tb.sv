@@ -29,6 +29,7 @@ module scca_tb;
   int      watchdog_cycles;
   int      errors;
   bit      verbose;
+  bit      trace;
   bit      finishing;
 
   // ==========================================================================
@@ -131,6 +132,11 @@ module scca_tb;
 
   // The stimulus uses its own generators, so a run gives the same traffic on
   // every simulator and whatever state the simulator's own generator has.
+  // Draw each value in a statement of its own. Arguments and concatenations
+  // are evaluated in no set order (Verilator takes arguments right to left),
+  // and Verilator 5.046 also runs the call in the else arm of
+  // "if (c) x = gen.f(gen.g()); else x = gen.h();", which moves the
+  // generator on.
   tb_gen gen;
   tb_gen ready_gen;
 
@@ -883,6 +889,62 @@ module scca_tb;
     end
   endfunction
 
+  // ==========================================================================
+  // Clock gates
+  // ==========================================================================
+
+  // The tone port issues its last beat in the cycle before tone_ready can
+  // rise, and the lane gates close seven cycles after that issue, so they
+  // must be closed from the eighth quiet sample on.
+  localparam int LANE_QUIET_CLOSED     = 8;
+  localparam int DETECTOR_RESET_CLOSED = 6;
+
+  bit gate_checks;
+  int lane_quiet;
+  int lane_gate_samples;
+  int detector_gate_samples;
+  bit commit_open;
+  int commit_writes_issued;
+  int commit_writes_done;
+
+  function automatic void count_gate_watchers();
+    if (!gate_checks) return;
+    for (int g = 0; g < GATES; g++) begin
+      if (gate_watchers[g] != 1) fail($sformatf("clock gate %s has %0d watchers", gate_name(g), gate_watchers[g]));
+    end
+    if (gate_strays != 0) fail($sformatf("%0d clock gate cells outside the known gates", gate_strays));
+  endfunction
+
+  // The watchers of tb/scca_gate_watch.sv publish the gate enables. They are
+  // bound into the gate cells, so they join the bench only with +gates.
+
+  // A commit can clear an enable and discard an open group, which sends a
+  // close to the lanes, so the port counts as quiet only without one open.
+  function automatic void check_lane_gates(bit tv, bit tr);
+    if (!gate_checks) return;
+    if (commit_open || tv || !tr) begin
+      lane_quiet = 0;
+      return;
+    end
+    if (lane_quiet < NEVER) lane_quiet++;
+    if (lane_quiet < LANE_QUIET_CLOSED) return;
+    lane_gate_samples++;
+    for (int g = 0; g < GATE_MAIN; g++) begin
+      if (gate_enable[g] !== 1'b0) begin
+        fail($sformatf("%s enable %b after %0d quiet cycles of the tone port", gate_name(g), gate_enable[g],
+                       lane_quiet));
+      end
+    end
+  endfunction
+
+  function automatic void check_detector_gates(string when);
+    if (!gate_checks) return;
+    detector_gate_samples++;
+    for (int g = GATE_MAIN; g < GATES; g++) begin
+      if (gate_enable[g] !== 1'b0) fail($sformatf("%s enable %b %s", gate_name(g), gate_enable[g], when));
+    end
+  endfunction
+
   function automatic void monitor_sample();
     bit            tv;
     bit            tr;
@@ -926,6 +988,8 @@ module scca_tb;
       core_reset_seen = 1;
       core_reset_samples++;
       checks_on = 0;
+      lane_quiet = 0;
+      if (core_reset_samples >= DETECTOR_RESET_CLOSED) check_detector_gates("in core reset");
       if (core_reset_samples >= 4) begin
         if (tone_ready !== 1'b0) fail("tone_ready is not low while the core is in reset");
         if (usig_ready !== 1'b0) fail("usig_ready is not low while the core is in reset");
@@ -941,6 +1005,12 @@ module scca_tb;
       wait_configured = 1;
     end
     if (!checks_on) return;
+
+    // Gates of idle units
+    check_lane_gates(tv, tr);
+    if (window_records_seen[0] >= windows_ended[0] && window_records_seen[1] >= windows_ended[1]) begin
+      check_detector_gates("with every ended window reported");
+    end
 
     // Progress counts samples in which the tone stream is not held
     if (!(tv && !tr && prev_tone_stall)) progress++;
@@ -1115,6 +1185,8 @@ module scca_tb;
 
     // New transfers
     if (tv && tr) begin
+      if (trace) $display("cycle %0d: beat radio %0d index %0d last %b data %032h", cycle, tone_radio, tone_index,
+                          tone_last, tone_data);
       beat_accepted(tone_radio, tone_index, tone_last, tone_data);
       if (last_beat_cycle >= 0 && cycle - last_beat_cycle < 2) begin
         fail($sformatf("two beats accepted %0d cycle apart", cycle - last_beat_cycle));
@@ -1134,6 +1206,7 @@ module scca_tb;
 
     if (uv && ur) begin
       u = usig_offered;
+      if (trace) $display("cycle %0d: U-SIG %032h", cycle, u);
       stat_usig++;
       cls = usig_class_now(u, agreed);
       if (cls != CLASS_OWN) stat_usig_obss++;
@@ -1403,32 +1476,47 @@ module scca_tb;
     request.data = data;
     request.strb = strb;
     ticket = writes_issued;
+    if (addr == REG_COMMIT) begin
+      commit_open = 1;
+      commit_writes_issued++;
+    end
     write_requests.push_back(request);
     writes_issued++;
     wait (writes_done > ticket);
     resp = write_results[ticket % 256].resp;
     completed = write_results[ticket % 256].completed;
+    if (addr == REG_COMMIT) commit_writes_done++;
   endtask
 
   task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                           output bit completed);
     int ticket;
+    int commits_before;
     axi_request_t request;
     request = '0;
     request.addr = addr;
     ticket = reads_issued;
+    commits_before = (commit_writes_issued == commit_writes_done) ? commit_writes_done : -1;
     read_requests.push_back(request);
     reads_issued++;
     wait (reads_done > ticket);
     data = read_results[ticket % 256].data;
     resp = read_results[ticket % 256].resp;
     completed = read_results[ticket % 256].completed;
+
+    // Only a STATUS read issued after the last COMMIT write ended can show
+    // that the core has applied it
+    if (addr == REG_STATUS && completed && commits_before == commit_writes_issued && data[0] === 1'b0
+        && data[4] === 1'b0) begin
+      commit_open = 0;
+    end
   endtask
 
   task automatic reg_write(input logic [11:0] addr, input logic [31:0] data);
     logic [1:0] resp;
     bit         done;
     axi_write(addr, data, 4'hF, resp, done);
+    if (trace) $display("cycle %0d: write %03h %08h", cycle, addr, data);
     if (!done) fail($sformatf("write to %03h did not complete", addr));
     else if (resp !== 2'b00) fail($sformatf("write to %03h answered %b", addr, resp));
     if (addr == REG_COMMIT && data[0]) transfers++;
@@ -2060,6 +2148,8 @@ module scca_tb;
     int                i1;
     int                start;
     int                pick;
+    int                word;
+    int                count;
 
     watchdog_cycles = 100000;
     gen.random_amplitudes();
@@ -2107,7 +2197,12 @@ module scca_tb;
     // Groups of one and two tones, faster than the stores
     c.wlen = 2'd0;
     commit_config(c, 1);
-    for (int g = 0; g < 48; g++) gen.group(tone_queue, 1'b0, gen.below(128), gen.below(31), 1 + gen.below(2), g == 47, 0, 0);
+    for (int g = 0; g < 48; g++) begin
+      word = gen.below(128);
+      start = gen.below(31);
+      count = 1 + gen.below(2);
+      gen.group(tone_queue, 1'b0, word, start, count, g == 47, 0, 0);
+    end
     wait_tones_sent();
 
     // Exact energy: each window's thresholds sit at one subchannel's energy.
@@ -2192,6 +2287,7 @@ module scca_tb;
     int           index;
     int           kind;
     int           closing;
+    int           amplitude;
     logic [127:0] data;
     pool.delete();
     pool_symbol.delete();
@@ -2216,8 +2312,12 @@ module scca_tb;
         for (int t = start; t < start + length; t++) begin
           index = 32 * (words[s] - 128) + t;
           if (gen.below(4) == 0) index = index | 12'h800;
-          if (kind == 0) data = gen.tone(gen.range(2, 127));
-          else data = gen.mixed_tone(first, second, weight, noise);
+          if (kind == 0) begin
+            amplitude = gen.range(2, 127);
+            data = gen.tone(amplitude);
+          end else begin
+            data = gen.mixed_tone(first, second, weight, noise);
+          end
           pool.push_back(tb_lib::make_beat(1'b1, index, 1'b0, data, 0));
           pool_symbol.push_back(g % symbols);
         end
@@ -3082,7 +3182,8 @@ module scca_tb;
       c.wlen = 2'(gen.below(4));
       c.ndom = 4'd0;
       c.own = 6'(gen.range(1, 63));
-      c.srg = {gen.next(), gen.next()};
+      c.srg[63:32] = gen.next();
+      c.srg[31:0] = gen.next();
       c.srg[c.own] = 1'b0;
       c.energy_thr = 32'(gen.range(20000, 3000000));
       c.obss_pd_thr = 32'(gen.range(20000, 3000000));
@@ -3334,6 +3435,12 @@ module scca_tb;
     last_beat_cycle = -1;
     commit_window_guard = 0;
     axi_reset_samples = 0;
+    lane_quiet = 0;
+    lane_gate_samples = 0;
+    detector_gate_samples = 0;
+    commit_open = 0;
+    commit_writes_issued = 0;
+    commit_writes_done = 0;
     windows_ended = '{0, 0};
     windows_reported = '{0, 0};
     window_records_seen = '{0, 0};
@@ -3348,6 +3455,8 @@ module scca_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     verbose = $test$plusargs("verbose");
+    trace = $test$plusargs("trace");
+    gate_checks = $test$plusargs("gates");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.709;
     gen = new(64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'd2654435761));
     ready_gen = new(64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) * 64'd40503));
@@ -3396,6 +3505,7 @@ module scca_tb;
     start_reset = 1;
     wait (axi_first_done && core_first_done);
     wait_configured_core();
+    count_gate_watchers();
 
     case (test_name)
       "workload":     test_workload();
@@ -3411,6 +3521,11 @@ module scca_tb;
       "both_reset":   test_both_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    if (gate_checks) begin
+      $display("clock gates: lanes checked in %0d samples, detector in %0d", lane_gate_samples,
+               detector_gate_samples);
+      if (lane_gate_samples == 0 || detector_gate_samples == 0) fail("clock gates: an idle stretch was never checked");
+    end
     finish_run();
   end
 
