@@ -118,6 +118,7 @@ PDN_DB        := $(BLOCK_DIR)/2_pdn.odb
 PLACE_DB      := $(BLOCK_DIR)/3_place.odb
 BUMPS         := $(BLOCK_DIR)/power_sources.toml
 BUMP_MAP      := $(BLOCK_DIR)/bumps.csv
+BUMP_TABLE    := $(BLOCK_DIR)/bumps.txt
 # Every stage reruns when the library that it sources or a hook changes.
 LAYOUT_COMMON := flow/tables.tcl flow/scan.tcl flow/timing.tcl $(wildcard tools/hooks/*.tcl)
 LOG_DIR       := $(BLOCK_DIR)/logs
@@ -213,35 +214,57 @@ $(FINAL_GDS): $(STAMP_DIR)/gds
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Views of the final layout for the chip's top, all in the functional mode.
-# Each corner's timing view and parasitics come from a run with that corner
-# alone loaded, and the slow run also writes the abstract and the netlist.
-HANDOFF_DIR    := $(BLOCK_DIR)/handoff
-HANDOFF_VIEW   := $(HANDOFF_DIR)/$(DESIGN)
-HANDOFF_INPUTS := flow/handoff.tcl flow/tables.tcl $(FINAL_DB) $(SDC_FUNC)
+# Views of the final layout for the chip's top. The abstract, the netlist and
+# each corner's parasitics come from one run a corner. Each mode's timing model
+# and plain SDC come from a run of their own at each corner on the hand-off
+# netlist and parasitics, the model from the SDC without its driving cells.
+# The plain SDC is resolved by OpenROAD, the timer of sign-off.
+HANDOFF_DIR     := $(BLOCK_DIR)/handoff
+HANDOFF_VIEW    := $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS FF
+HANDOFF_INPUTS  := flow/handoff.tcl flow/tables.tcl $(FINAL_DB)
+HANDOFF_TIMING  := flow/budgets.tcl flow/tables.tcl
+HANDOFF_ENV      = $(LAYOUT_ENV) TOP=$(TOP) DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR)
 
 # $(call handoff_corner,CORNER)
 handoff_corner = mkdir -p $(HANDOFF_DIR) $(LOG_DIR) && \
-                 $(LAYOUT_ENV) SDC_FILE=$(SDC_FUNC) DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$(1) \
+                 $(HANDOFF_ENV) HANDOFF_CORNER=$(1) \
                      $(call layout,flow/handoff.tcl,$(LOG_DIR)/handoff_$(1).log) > /dev/null 2>&1 \
                  || { tail -n 30 $(LOG_DIR)/handoff_$(1).log; exit 1; }
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).gds \
-         $(foreach corner,SS FF,$(HANDOFF_VIEW)_$(corner).lib $(HANDOFF_VIEW)_$(corner).spef) \
-         $(HANDOFF_VIEW)_func.sdc $(HANDOFF_VIEW)_shift.sdc
+handoff: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).gds $(HANDOFF_VIEW)_bumps.txt \
+         $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef \
+             $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode)_$(corner).lib $(HANDOFF_VIEW)_$(mode)_$(corner).sdc))
 
-$(HANDOFF_VIEW)_SS.lib $(HANDOFF_VIEW)_SS.spef $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_INPUTS)
+$(HANDOFF_VIEW)_SS.spef $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_INPUTS)
 	$(call handoff_corner,SS)
 
-$(HANDOFF_VIEW)_FF.lib $(HANDOFF_VIEW)_FF.spef &: $(HANDOFF_INPUTS)
+$(HANDOFF_VIEW)_FF.spef &: $(HANDOFF_INPUTS)
 	$(call handoff_corner,FF)
+
+# $(call handoff_mode,MODE,CORNER)
+define handoff_mode
+$(HANDOFF_VIEW)_$(1)_$(2).lib: flow/handoff_model.tcl $(HANDOFF_TIMING) $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_$(2).spef constraints/$(DESIGN)_$(1).sdc
+	$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=constraints/$(DESIGN)_$(1).sdc \
+	    HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_SPEF=$(HANDOFF_VIEW)_$(2).spef HANDOFF_MODEL=$$@ \
+	    $$(call layout,flow/handoff_model.tcl,$(LOG_DIR)/handoff_$(1)_$(2)_model.log) > /dev/null 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/handoff_$(1)_$(2)_model.log; exit 1; }
+
+$(HANDOFF_VIEW)_$(1)_$(2).sdc: flow/handoff_sdc.tcl $(HANDOFF_TIMING) $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_$(2).spef constraints/$(DESIGN)_$(1).sdc
+	$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=constraints/$(DESIGN)_$(1).sdc \
+	    HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_SPEF=$(HANDOFF_VIEW)_$(2).spef HANDOFF_SDC=$$@ \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) -log $(LOG_DIR)/handoff_$(1)_$(2)_sdc.log \
+	    flow/handoff_sdc.tcl > /dev/null 2>&1 || { tail -n 30 $(LOG_DIR)/handoff_$(1)_$(2)_sdc.log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_mode,$(mode),$(corner)))))
 
 $(HANDOFF_VIEW).gds: $(FINAL_GDS)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_VIEW)_%.sdc: constraints/$(DESIGN)_%.sdc
+$(HANDOFF_VIEW)_bumps.txt: $(BUMP_TABLE)
 	@mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
@@ -255,12 +278,13 @@ $(HANDOFF_VIEW)_%.sdc: constraints/$(DESIGN)_%.sdc
 $(STAMP_DIR)/bumps: FORCE $(FLOORPLAN_DB)
 	$(call stamp,$@,flow/bumps.tcl $(LAYOUT_COMMON) $(FLOORPLAN_DB),$(LAYOUT_ENV))
 
-$(BUMPS) $(BUMP_MAP) &: $(STAMP_DIR)/bumps
+$(BUMPS) $(BUMP_MAP) $(BUMP_TABLE) &: $(STAMP_DIR)/bumps
 	@mkdir -p $(LOG_DIR)
-	rm -f $(BUMPS) $(BUMP_MAP)
+	rm -f $(BUMPS) $(BUMP_MAP) $(BUMP_TABLE)
 	$(LAYOUT_ENV) $(call layout,flow/bumps.tcl,$(LOG_DIR)/bumps.log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/bumps.log; exit 1; }
-	@test -s $(BUMPS) -a -s $(BUMP_MAP) || { echo "flow/bumps.tcl wrote no $(BUMPS) and $(BUMP_MAP)"; exit 1; }
+	@test -s $(BUMPS) -a -s $(BUMP_MAP) -a -s $(BUMP_TABLE) \
+	    || { echo "flow/bumps.tcl wrote no $(BUMPS), $(BUMP_MAP) and $(BUMP_TABLE)"; exit 1; }
 
 # Sign-off reads the committed copy, so that the bench needs no floorplan.
 # bumps-check fails when the copy differs from the map of this outline.
@@ -288,6 +312,29 @@ ir: $(BLOCK_DIR)/$(IR_STAGE).odb $(BUMPS)
 	$(LAYOUT_ENV) IR_STAGE=$(IR_STAGE) IR_LOGIC_MW=$(IR_LOGIC_MW) $(call layout,flow/ir.tcl,$(LOG_DIR)/ir_$(IR_STAGE).log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/ir_$(IR_STAGE).log; exit 1; }
 	@cat $(BLOCK_DIR)/ir/$(IR_STAGE).rpt
+
+# The hand-off figure is taken on the final layout at 1.25 times the workload
+# power of sign-off's power check, with each instance's power from its table
+# (each SRAM's Liberty power plus the 6 mW that sign-off adds). The limit is
+# then 3% per rail, and a drop map of each rail is drawn.
+POWER_TABLE    := $(BLOCK_DIR)/signoff/power/power/instances.tsv
+IR_HANDOFF_DIR := $(BLOCK_DIR)/ir_handoff
+IR_PEAK        := 1.25
+
+$(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(BLOCK_DIR)/signoff/power
+	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
+
+.PHONY: ir-handoff
+ir-handoff: $(FINAL_DB) $(FINAL_DEF) $(BUMPS) $(POWER_TABLE)
+	@mkdir -p $(IR_HANDOFF_DIR) $(LOG_DIR)
+	$(LAYOUT_ENV) IR_STAGE=$(notdir $(FINAL_DB:.odb=)) IR_DIR=$(IR_HANDOFF_DIR) IR_POWER=$(POWER_TABLE) IR_SCALE=$(IR_PEAK) \
+	    $(call layout,flow/ir.tcl,$(LOG_DIR)/ir_handoff.log) > /dev/null 2>&1 \
+	    || { tail -n 30 $(LOG_DIR)/ir_handoff.log; exit 1; }
+	for rail in VDD VSS; do \
+	    python3 flow/ir_map.py $(IR_HANDOFF_DIR)/$$rail.voltage.csv $(IR_HANDOFF_DIR)/$$rail.png --rail $$rail \
+	        --report $(IR_HANDOFF_DIR)/$(notdir $(FINAL_DB:.odb=)).rpt --def $(FINAL_DEF); done
+	@cat $(IR_HANDOFF_DIR)/$(notdir $(FINAL_DB:.odb=)).rpt
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -545,6 +592,64 @@ clock-tree-bad: $(FINAL_DB)
 	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 20 [get_clocks clk]'; } > "$$scratch/slew.sdc"; \
 	$(call expect_fail,clock-slew-20ps,^MISS  slew,$(call clock_check,$(FINAL_DB),"$$scratch/slew.sdc",$$scratch/slew.log)); \
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
+
+# Each plain SDC, read with the hand-off netlist and parasitics, must give
+# every port the slack of the flat timing under the mode's own SDC within
+# 2 ps, and no warning while it is read.
+HANDOFF_CHECK_DIR  := $(CHECK_DIR)/handoff
+HANDOFF_CHECK       = $(LAYOUT_ENV) TOP=$(TOP) $(CHECK_TIMEOUT) python3 scripts/check_handoff.py
+HANDOFF_SDC_MARGIN := 2
+# A model must not read better than the flat timing by more than 2 ps, since
+# the top would then hide a miss. It may read up to 20 ps worse, because it is
+# written by the router, whose hold arcs at the PHY port registers came out up
+# to 19 ps above OpenROAD's flat hold at SS.
+HANDOFF_MODEL_MARGIN    := 2
+HANDOFF_MODEL_PESSIMISM := 20
+
+# $(call handoff_check,KIND,MODE,CORNER,VIEW,MARGIN,FOLDER)
+handoff_check = $(HANDOFF_CHECK) $(1) --mode $(2) --corner $(3) --sdc constraints/$(DESIGN)_$(2).sdc \
+                    --view $(4) --netlist $(HANDOFF_VIEW).v --spef $(HANDOFF_VIEW)_$(3).spef \
+                    --top $(TOP) --tolerance $(5) --out $(6) \
+                    $(if $(filter model,$(1)),--pessimism $(HANDOFF_MODEL_PESSIMISM))
+
+.PHONY: handoff-sdc handoff-sdc-bad handoff-model handoff-model-bad
+handoff-sdc: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_check,sdc,$(mode),$(corner),$(HANDOFF_VIEW)_$(mode)_$(corner).sdc,$(HANDOFF_SDC_MARGIN),$(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner)) \
+	    | tee $(HANDOFF_CHECK_DIR)/sdc_$(mode)_$(corner).txt | grep -E '^(MISS|handoff-sdc:)' || status=1;)) \
+	exit $$status
+
+handoff-model: handoff
+	@mkdir -p $(HANDOFF_CHECK_DIR); status=0; $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
+	    $(call handoff_check,model,$(mode),$(corner),$(HANDOFF_VIEW)_$(mode)_$(corner).lib,$(HANDOFF_MODEL_MARGIN),$(HANDOFF_CHECK_DIR)/model_$(mode)_$(corner)) \
+	    | tee $(HANDOFF_CHECK_DIR)/model_$(mode)_$(corner).txt | grep -E '^(MISS|handoff-model:)' || status=1;)) \
+	exit $$status
+
+# The damaged SDC gives flag_ready 10 ps more input delay, and the other names
+# a port that does not exist. The damaged model has every setup table of
+# tone_valid lowered by 20 ps.
+handoff-sdc-bad: handoff
+	@$(make_scratch); \
+	awk '!done && /^set_input_delay .* -max .*\{flag_ready\}/ { $$2 += 10; done = 1 } { print }' \
+	    $(HANDOFF_VIEW)_func_SS.sdc > "$$scratch/late.sdc"; \
+	! cmp -s $(HANDOFF_VIEW)_func_SS.sdc "$$scratch/late.sdc" || { echo "$@: no input delay of flag_ready to change"; exit 1; }; \
+	$(call expect_fail,late-flag_ready,^MISS  slack: flag_ready setup,$(call handoff_check,sdc,func,SS,"$$scratch/late.sdc",$(HANDOFF_SDC_MARGIN),"$$scratch/late")); \
+	sed 's/{tone_valid}/{tone_vaild}/' $(HANDOFF_VIEW)_func_SS.sdc > "$$scratch/typo.sdc"; \
+	$(call expect_fail,port-typo,^MISS  constraints: reading,$(call handoff_check,sdc,func,SS,"$$scratch/typo.sdc",$(HANDOFF_SDC_MARGIN),"$$scratch/typo")); \
+	$(call expect_fail,missing-sdc,cannot check,$(call handoff_check,sdc,func,SS,"$$scratch/missing.sdc",$(HANDOFF_SDC_MARGIN),"$$scratch/missing"))
+
+handoff-model-bad: handoff
+	@$(make_scratch); \
+	awk '/pin\("tone_valid"\)/ { inside = 1 } inside && /timing_type : setup_rising/ { setup = 1 } \
+	     setup && /^ (values\(|")/ { line = $$0; out = ""; \
+	         while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
+	             out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - 20); line = substr(line, RSTART + RLENGTH) } \
+	         $$0 = out line; changed++ } \
+	     setup && /^      }$$/ { setup = 0 } inside && /^    }$$/ { inside = 0 } { print } \
+	     END { if (!changed) exit 1 }' $(HANDOFF_VIEW)_func_SS.lib > "$$scratch/fast.lib" \
+	    || { echo "$@: no setup table of tone_valid to change"; exit 1; }; \
+	$(call expect_fail,fast-tone_valid,^MISS  model: tone/usig inputs setup: tone_valid,$(call handoff_check,model,func,SS,"$$scratch/fast.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/fast")); \
+	$(call expect_fail,missing-model,cannot check,$(call handoff_check,model,func,SS,"$$scratch/missing.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/missing"))
 
 # Router DRC and final slack, failing on a miss that signoff/pending does not
 # list, then on damaged copies of the logs, which must fail.

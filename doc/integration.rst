@@ -175,57 +175,136 @@ edge. The same holds from capture back to shift.
 8 Hand-off views and open items
 ===============================
 
-The views that the build is to hand over are listed below with their state.
+8.1 Views
+---------
 
-==========================================  ==================================
-View                                        State
-==========================================  ==================================
-Synthesized netlist                         Built (``make synth``)
-Placed DEF and its netlist                  Built (``make place``, and
-                                            ``make equiv`` for the netlist)
-Bump map and grid feed points               Built from the floorplan for
-                                            sign-off
-Routed DEF                                  Built (``make final``)
-GDS                                         Built (``make gds``), copied by
-                                            ``make handoff``
-LEF abstract                                Built (``make handoff``)
-Final netlist (Verilog)                     Built (``make handoff``)
-Liberty timing model, SS and FF             Built (``make handoff``),
-                                            functional mode
-SPEF, SS and FF                             Built (``make handoff``)
-SDC, functional and shift mode              Copied by ``make handoff``
-Static IR result at workload power          Sign-off run R05, 1.44%
-==========================================  ==================================
+``make handoff`` writes the views of the final layout into the folder
+``handoff`` of the block's build folder. Every view describes the cell
+``scca_top``. The files are listed below.
 
-``make handoff`` writes the files below into the folder ``handoff`` of the
-block's build folder. Every view describes the cell ``scca_top``.
+=====================================  ==========================================
+File                                   Contents
+=====================================  ==========================================
+``scca.lef``                           Abstract with every signal pin, the M9
+                                       supply pins and each used layer blocked
+                                       over the die
+``scca.v``                             Final netlist without fill and tap cells
+``scca_SS.spef``, ``scca_FF.spef``     Extracted parasitics of the final layout
+``scca_func_SS.lib`` and the other     Timing model of each mode at each
+three of ``func``, ``shift``, SS, FF   corner, on the extracted wires
+``scca_func_SS.sdc`` and the other     Constraints of each mode at each corner,
+three of ``func``, ``shift``, SS, FF   in plain SDC
+``scca_bumps.txt``                     Supply bumps: net, center, pad size and
+                                       layer
+``scca.gds``                           Copy of the final GDS
+=====================================  ==========================================
 
-======================================  ========================================
-File                                    Contents
-======================================  ========================================
-``scca.lef``                            Abstract with every signal pin, the M9
-                                        supply pins and each used layer blocked
-                                        over the die
-``scca.v``                              Final netlist without fill and tap cells
-``scca_SS.lib``, ``scca_FF.lib``        Timing model at each corner, functional
-                                        mode, on the extracted wires
-``scca_SS.spef``, ``scca_FF.spef``      Extracted parasitics of the final layout
-``scca_func.sdc``, ``scca_shift.sdc``   Constraints of each mode
-``scca.gds``                            Copy of the final GDS
-======================================  ========================================
+The extraction rules hold one model, so both SPEF files carry the same wires.
+The bump table is written by the generator of the sign-off bump map and holds
+the 17 VDD and 17 VSS pads of 16 um on M9.
 
-Each corner's timing model and SPEF are written in a run with only that
-corner's libraries loaded, because with both loaded the fast model takes the
-slow clock-to-output delays. The port driving cells of the SDC are left out
-of the models, since the model would count the clock port's driver into every
-arc, and the chip's own drivers apply instead. The extraction rules hold one
-model, so both SPEF files carry the same wires. In the functional models
-``scan_en`` has no arcs, because it is held low, and neither have
-``s_axi_awaddr[1:0]`` and ``s_axi_araddr[1:0]``, which drive no logic. The
-router warns that the models leave out exceptions given with ``-to``, which
-here are the bounds on the crossings between ``clk`` and ``axi_aclk``, so a
-model can be tighter than the SDC. Both SDC files source the helper of the
-sign-off command, which the chip's flow must also read.
+8.2 Constraints
+---------------
+
+The plain SDC files hold what the mode's own SDC sets, written back by the
+timer, and do not source the helper of the sign-off command. A port budget
+that the mode's SDC gives against the mean clock arrival (a reference
+register) is written as a number against the clock. The number is the budget
+plus the reference register's late arrival for ``-max`` and its early arrival
+for ``-min``, for inputs and outputs alike, because the timer counts a
+reference pin that way. The arrivals differ between corners and modes, so
+each mode has one file for each corner. They are listed below in ps.
+
+=======  ======  =================  =================
+Mode     Corner  ``clk``            ``axi_aclk``
+                 early, late        early, late
+=======  ======  =================  =================
+func     SS      295.1, 343.9       299.6, 344.7
+func     FF      187.9, 215.1       191.6, 219.5
+shift    SS      296.4, 342.6       299.6, 344.7
+shift    FF      186.7, 214.9       191.6, 219.5
+=======  ======  =================  =================
+
+The numbers hold for the routed block with propagated clocks, as in the
+files. ``make handoff-sdc`` reads each file with the hand-off netlist and
+SPEF in a session of its own and compares the worst setup and hold slack of
+every port, and of all paths, with those of the mode's own SDC on the same
+netlist. It fails on a difference above 2 ps or on any warning while the file
+is read.
+
+8.3 Timing models
+-----------------
+
+Each model is written in a run of its own for its mode and corner, from the
+hand-off netlist and that corner's SPEF, with the mode's SDC less its
+``set_driving_cell`` lines. The model would otherwise count the clock port's
+driver into every arc, and the chip's own drivers apply instead. Case analysis
+is applied as the model is written, so ``scan_en`` has no arcs in either mode
+while both SDC files hold it constant. Once the shift SDC gives ``scan_en`` an
+input delay, the shift models carry its arcs. ``s_axi_awaddr[1:0]`` and
+``s_axi_araddr[1:0]`` drive no logic and have no arcs.
+
+A Liberty model holds no path exceptions. Those of the two SDC files are
+listed below with their effect on the model.
+
+=========================================  ==================================
+Exception                                  In the model
+=========================================  ==================================
+``set_max_delay 709 -ignore_clock_latency  Left out. They bound paths between
+-from clk -to axi_aclk``, and back         registers of the two clocks, which
+                                           lie inside the block.
+``set_false_path -hold`` between the       Left out, for the same paths.
+clocks, both ways
+``set_max_delay 709 -ignore_clock_latency  Replaced by setup arcs to the
+-from {rst_n axi_aresetn}`` and            synchronizer's clock. These count
+``set_false_path -hold`` from them         the clock's insertion delay, so
+                                           they read about 270 ps (SS) and
+                                           180 ps (FF) better than the bound.
+``set_case_analysis`` on ``scan_en`` and   Applied when the model is written.
+in shift mode on both resets
+=========================================  ==================================
+
+Every port's budget is set against the clock of the registers behind it (the
+scan ports by chain), so no port path crosses between the clocks, and the
+crossing exceptions leave the port arcs as they are. In the flat timing of
+every mode and corner no port's worst path ends on a crossing bound. The
+reset inputs must be bounded at the chip to 709 ps from the pin, as in
+Section 6.
+
+``make handoff-model`` places each model in a one-instance wrapper, times it
+with the mode's budgets as numbers, and compares the slack at every port with
+the flat timing of the routed block under the same budgets and without port
+drivers. A model may read at most 2 ps better than the flat timing, since the
+chip would then miss a failing path, and at most 20 ps worse, because the
+router's hold arcs at the PHY port registers come out up to 19 ps above the
+flat timing at SS. Ports whose flat worst path ends on an exception, and
+ports that the flat timing does not reach, are listed and not compared. In
+shift mode the chains behind clock gates are not reached, because OpenSTA
+passes no clock through a gate whose enable is held.
+
+8.4 Static IR drop at peak power
+--------------------------------
+
+``make ir-handoff`` takes each instance's power from the power check of the
+sign-off command on the final layout, multiplies it by 1.25 and computes the
+static drop of each rail from the bumps. Each SRAM draws its own Liberty power
+on the workload (3.94 mW) plus the 6 mW that the sign-off command adds, so the
+24 SRAMs draw 238.5 mW of the 292.5 mW. The results are listed below.
+
+======  ==========  ==========  ==================  ===============================
+Rail    Drop        Limit       Worst at (um)       Pin
+======  ==========  ==========  ==================  ===============================
+VDD     17.4 mV,    3.0%        (167.6, 44.1)       VDD of SRAM copy 0, bank 7
+        2.76%
+VSS     15.6 mV,    3.0%        (10.5, 203.5)       VSS of SRAM copy 1, bank 0
+        2.48%
+======  ==========  ==========  ==================  ===============================
+
+The analysis takes 0.01 ohm a square on M8 and M9, while the sign-off
+command takes the kit's resistances, so the two figures differ. At the
+workload power the flow's figure on VDD is 2.21%, against 1.44% in sign-off.
+A drop map of each rail (``VDD.png``, ``VSS.png``, 600 pixels wide, red at
+the limit) is written beside the report.
 
 The open items are listed below.
 
@@ -236,3 +315,11 @@ The open items are listed below.
   no SRAM layout, so LVS takes the SRAM as a black box.
 * The outline is fixed with the RTL freeze (345.060 x 247.590 um) and is to
   join the specification's limits.
+* The timing models give ``s_axi_wready`` a late clock-to-output arc from
+  ``axi_aclk`` about 360 ps longer than the flat timing of the block (SS,
+  934.6 ps against 575.2 ps at 5 fF), in both modes, so ``make
+  handoff-model`` fails on it. The router's and OpenROAD's flat timing agree
+  on that output. The model marks ``s_axi_wready`` as the same signal as
+  ``s_axi_awready``, whose arcs agree with the flat timing, and the cause
+  has not been found. The arc is pessimistic, so the chip's timing of ``s_axi_wready`` is
+  safe but tighter than it needs to be.

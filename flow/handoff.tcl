@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff.tcl          Hand-off views of the final layout at one corner
+# handoff.tcl          Abstract, netlist and parasitics of the final layout
 # ==============================================================================
 
 source [file dirname [info script]]/tables.tcl
@@ -59,8 +59,8 @@ if {$corner eq "SS"} {
 
 # The rules hold one model, so both corners get the same wires and differ in
 # their cells alone. The file is read back, so that a SPEF that does not parse
-# stops the run, and the timing view is timed on it. M8 and M9 take the
-# extraction rules' resistance, which the platform's RC script leaves out.
+# stops the run. M8 and M9 take the extraction rules' resistance, which the
+# platform's RC script leaves out.
 set spef ${view}_$corner.spef
 source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
@@ -68,31 +68,3 @@ set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
 read_spef -corner $corner $spef
-
-# ------------------------------------------------------------------------------
-# Timing view
-# ------------------------------------------------------------------------------
-
-# The driving cells of the ports are left out, since the model counts the
-# clock port's driver into every arc and the top adds its own.
-set source [open $::env(SDC_FILE)]
-set constraints [split [read $source] \n]
-close $source
-set copy [file tempfile ports_sdc [file join $handoff_dir constraints.sdc]]
-foreach line $constraints {
-  if {![regexp {^\s*set_driving_cell\M} $line]} {
-    puts $copy $line
-  }
-}
-close $copy
-
-set ::clock_tree_built 1
-read_sdc $ports_sdc
-file delete $ports_sdc
-foreach clock [all_clocks] {
-  set_propagated_clock $clock
-}
-
-puts [format "Timing, hand-off, %s: setup %.1f ps, hold %.1f ps" $corner \
-        [worst_slack -max] [worst_slack -min]]
-write_timing_model -corner $corner -library_name [file tail ${view}_$corner] ${view}_$corner.lib
