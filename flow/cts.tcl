@@ -49,7 +49,9 @@ set_wire_rc -clock -layer M5
 
 # Every switching port must meet a buffer or an inverter before any other
 # logic. Inputs that reach other gates directly, and outputs driven by them,
-# get a buffer of the port driver's size. Detailed placement below puts it in
+# get a buffer of the port driver's size. So does an output whose net also
+# feeds logic inside, since the load outside would then slow those paths and
+# a timing model could only assume the worst load for them. Detailed placement below puts it in
 # the rows. The new buffers and the nets of all ports are kept from the
 # repairs, whose rebuilt logic would otherwise tap a port net again.
 set port_buffer BUFx4_ASAP7_75t_L
@@ -65,6 +67,9 @@ foreach bterm [$block getBTerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
         && ![string match BUF* $master] && ![string match INV* $master]} {
+      set bare 1
+    }
+    if {!$input && [$iterm isInputSignal]} {
       set bare 1
     }
   }
