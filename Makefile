@@ -11,6 +11,7 @@ BUILD_DIR    ?= build
 BLOCK_DIR    ?= $(BUILD_DIR)/$(DESIGN)
 DESIGN_JSON  ?= design.json
 SIGNOFF_TOML ?= signoff/$(DESIGN).toml
+SIGNOFF_OUT  ?= $(BLOCK_DIR)/signoff/full
 FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -317,12 +318,14 @@ ir: $(BLOCK_DIR)/$(IR_STAGE).odb $(BUMPS)
 # power of sign-off's power check, with each instance's power from its table
 # (each SRAM's Liberty power plus the 6 mW that sign-off adds). The limit is
 # then 3% per rail, and a drop map of each rail is drawn.
-POWER_TABLE    := $(BLOCK_DIR)/signoff/power/power/instances.tsv
+# The table of the last whole sign-off run serves; without one, a run of the
+# power check alone writes it into the same folder.
+POWER_TABLE    := $(SIGNOFF_OUT)/power/instances.tsv
 IR_HANDOFF_DIR := $(BLOCK_DIR)/ir_handoff
 IR_PEAK        := 1.25
 
 $(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS)
-	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(BLOCK_DIR)/signoff/power
+	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT)
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
 .PHONY: ir-handoff
@@ -673,20 +676,24 @@ route-check-bad: $(FINAL_DB)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Everything from the checkout to the GDS, the whole sign-off command and the
-# project's own checks. A whole run of the command needs about 36 GB at four
-# jobs, so it takes fewer jobs than the partial runs.
+# Everything from the checkout to the GDS and the hand-off views, the whole
+# sign-off command with the release bars, the project's own checks and the
+# checks of the hand-off views, one after the other. A whole run of the
+# command needs about 36 GB at four jobs, so it takes fewer jobs than the
+# partial runs, and nothing else runs beside it.
 SIGNOFF_FULL_JOBS ?= 4
+SIGNOFF_FLAGS     ?= --release
 
-.PHONY: signoff signoff-run
-signoff: signoff-run own-checks
+.PHONY: signoff signoff-run handoff-checks
+signoff: signoff-run own-checks handoff-checks
 
-signoff-run: $(FINAL_GDS) $(FINAL_DEF)
-	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) --out $(BLOCK_DIR)/signoff/full
+signoff-run: $(FINAL_GDS) $(FINAL_DEF) handoff
+	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+
+handoff-checks: handoff-sdc handoff-model ir-handoff
 
 # Ten worst endpoints by path class, timed on the parasitics that the last
 # whole sign-off run extracted, one corner a session
-SIGNOFF_OUT  ?= $(BLOCK_DIR)/signoff/full
 WORST_DIR    := $(BLOCK_DIR)/reports/worst
 WORST_CASES  := setup_func_SS hold_func_FF hold_shift_FF
 
