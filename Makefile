@@ -580,7 +580,7 @@ clock_check = $(LAYOUT_ENV) SDC_FILE=$(2) SDC_SHIFT_FILE=$(SDC_SHIFT) CLOCK_DB=$
 clock-tree: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)/clock
 	@status=0; $(call clock_check,$(FINAL_DB),$(SDC_FUNC),$(CHECK_DIR)/clock/clock.log) > /dev/null 2>&1 || status=$$?; \
-	grep -E '^(Sinks|Insertion|Skew|Clock-path|MISS|NOTE|clock-tree:)' $(CHECK_DIR)/clock/clock.log | cut -c1-160 || true; \
+	grep -E '^(Sinks|Insertion|Skew|Balance|Clock-path|MISS|NOTE|clock-tree:)' $(CHECK_DIR)/clock/clock.log | cut -c1-160 || true; \
 	if [[ $$status -ne 0 ]] || ! grep -q '^clock-tree: PASS' $(CHECK_DIR)/clock/clock.log; then \
 	    tail -n 5 $(CHECK_DIR)/clock/clock.log; echo "clock-tree: failed with exit $$status"; exit 1; fi
 

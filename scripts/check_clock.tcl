@@ -161,6 +161,40 @@ if {$latest ne {}} {
 }
 
 # ------------------------------------------------------------------------------
+# Figures for the chip
+# ------------------------------------------------------------------------------
+
+# Insertion, skew and mean register arrival of both clocks at both corners,
+# for balancing at the chip's top. They are reported, not judged.
+foreach figure_clock {clk axi_aclk} {
+  lassign [clock_network $figure_clock] -> figure_sinks
+  foreach figure_corner {SS FF} {
+    set times {}
+    set register_times {}
+    foreach pin $figure_sinks {
+      if {[catch {arrival $pin $figure_corner} time]} {
+        fail "no arrival of $figure_clock at $pin: $time"
+        continue
+      }
+      lappend times $time
+      set master [[$block findInst [file dirname $pin]] getMaster]
+      if {[$master isSequential] && ![$master isBlock]} {
+        lappend register_times $time
+      }
+    }
+    if {$times eq {} || $register_times eq {}} {
+      fail "no register arrival of $figure_clock at $figure_corner"
+      continue
+    }
+    set figure_latest [tcl::mathfunc::max {*}$times]
+    set figure_earliest [tcl::mathfunc::min {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+    puts [format "Balance %-8s %s: insertion %.1f ps, earliest %.1f ps, skew %.1f ps, mean register arrival %.1f ps over %d registers" \
+            $figure_clock $figure_corner $figure_latest $figure_earliest [expr {$figure_latest - $figure_earliest}] $mean [llength $register_times]]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock-path slew
 # ------------------------------------------------------------------------------
 
