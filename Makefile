@@ -710,6 +710,29 @@ $(WORST_DIR)/%.txt: $(FINAL_DEF) scripts/worst_endpoints.tcl
 	    || { tail -n 20 $@.log; exit 1; }; \
 	sed -n '/^Class /,$$p' $@.log > $@
 
+# Workload power of the last whole sign-off run split into SRAMs, clock
+# network, registers and logic, and an estimate of scan shift power on the
+# same parasitics
+POWER_DIR := $(BLOCK_DIR)/reports/power
+
+.PHONY: power-report
+power-report: $(POWER_DIR)/split.txt $(POWER_DIR)/shift.txt
+
+$(POWER_DIR)/split.txt: $(SIGNOFF_OUT)/power/instances.tsv scripts/power_split.py
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_split.py $< --macro-mw 6 > $@
+	@cat $@
+
+$(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
+	@mkdir -p $(POWER_DIR)
+	@test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "power-report: no $(SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }
+	DEF=$(FINAL_DEF) SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/power_shift.tcl > $@.log 2>&1 \
+	    || { tail -n 20 $@.log; exit 1; }
+	sed -n '/^Group /,/^ *[0-9.]*% *[0-9.]*% *[0-9.]*%$$/p' $@.log > $@
+	@grep -q '^Total' $@ || { echo "power-report: no total in $@.log"; exit 1; }
+	@cat $@
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------

@@ -1,0 +1,37 @@
+# ==============================================================================
+# power_shift.tcl          Estimated power of scan shift
+# ==============================================================================
+
+# Environment: DEF, SPEF, PLATFORM_DIR. Shift moves random data through every
+# chain, so each net is taken to toggle in half of the 200 MHz cycles. The
+# SRAMs are held off and draw their clock and leakage power alone. This is an
+# estimate without a simulated workload, at SS like the functional figure.
+
+set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      error "no single library for $group $vt at SS"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+read_liberty $lib_dir/fakeram_256x128.lib
+read_lef $::env(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $::env(PLATFORM_DIR)/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $::env(PLATFORM_DIR)/lef/fakeram_256x128.lef
+read_def $::env(DEF)
+read_spef $::env(SPEF)
+
+# Shift clocks, both from the tester's 200 MHz clock
+create_clock -name clk      -period 5000 [get_ports clk]
+create_clock -name axi_aclk -period 5000 [get_ports axi_aclk]
+set_propagated_clock [all_clocks]
+set_case_analysis 1 [get_ports {scan_en rst_n axi_aresetn}]
+
+set_power_activity -global -activity 0.5 -duty 0.5
+set_power_activity -input -activity 0.5 -duty 0.5
+report_power -digits 4
