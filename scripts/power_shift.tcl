@@ -8,9 +8,11 @@
 # estimate without a simulated workload, at SS like the functional figure.
 
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+# The kit holds two dates of some libraries; the flow's are named here.
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*]
+  dict for {group date} $lib_dates {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_${date}.lib*]
     if {[llength $found] != 1} {
       error "no single library for $group $vt at SS"
     }

@@ -10,12 +10,13 @@ set check  $::env(CHECK)
 set count  $::env(COUNT)
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
 
+# The kit holds two dates of some libraries; the flow's are named here.
+set lib_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set pattern $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*
-    set found [glob -nocomplain $pattern]
+  dict for {group date} $lib_dates {
+    set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib*]
     if {[llength $found] != 1} {
-      error "no single library for $pattern"
+      error "no single library for $group $vt at $corner"
     }
     read_liberty [lindex $found 0]
   }
