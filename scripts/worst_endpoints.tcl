@@ -54,7 +54,8 @@ proc path_class {start end} {
 }
 
 set side [expr {$check eq "setup" ? "max" : "min"}]
-set paths [find_timing_paths -path_delay $side -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+# Enough endpoints of each path group that every class shows its worst
+set paths [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 -sort_by_slack]
 if {[llength $paths] == 0} {
   error "no timed path"
 }
@@ -65,8 +66,35 @@ foreach path $paths {
   set end   [get_full_name [get_property $path endpoint]]
   lappend rows [list [get_property $path slack] [path_class $start $end] $end $start]
 }
+set rows [lsort -real -index 0 $rows]
 puts [format "%-14s %9s  %-60s %s" Class "Slack ps" Endpoint Startpoint]
-foreach row [lrange [lsort -real -index 0 $rows] 0 [expr {$count - 1}]] {
+foreach row [lrange $rows 0 [expr {$count - 1}]] {
   lassign $row slack class end start
   puts [format "%-14s %9.1f  %-60s %s" $class $slack $end $start]
+}
+
+puts ""
+puts [format "%-14s %9s  %-60s %s" "Worst of class" "Slack ps" Endpoint Startpoint]
+set shown {}
+foreach row $rows {
+  lassign $row slack class end start
+  if {$class in $shown} {
+    continue
+  }
+  lappend shown $class
+  puts [format "%-14s %9.1f  %-60s %s" $class $slack $end $start]
+}
+
+# SRAM reads have slack to spare and may not reach the list, so their worst
+# is found from the SRAMs themselves.
+if {"SRAM read" ni $shown} {
+  set srams [get_cells -quiet *u_macro]
+  if {$srams eq {}} {
+    error "no SRAM instance found"
+  }
+  foreach path [find_timing_paths -path_delay $side -from $srams -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] {
+    set start [get_full_name [get_property $path startpoint]]
+    set end   [get_full_name [get_property $path endpoint]]
+    puts [format "%-14s %9.1f  %-60s %s" "SRAM read" [get_property $path slack] $end $start]
+  }
 }
