@@ -17,17 +17,18 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-The second whole sign-off run (R07) gives SIGNOFF PASS, and the project's
-own checks pass on the same layout. Measured figures name the run that made
-them, and the open items are listed in Section 8.
+The figures below come from the closure run R09 (runs/r09_closure.rst):
+the layout built from an empty build folder, a whole run of the sign-off
+command, the project's own checks and the checks of the hand-off views.
+Measured figures name the run that made them, and the open items are listed
+in Section 9.
 
 2 Outline and pins
 ==================
 
-The outline is a rectangle whose size follows from the synthesized netlist
-(Pademelon-SCCA specification, Section 9.1). In the placement run R02 the
-die is 343.872 x 246.780 um. The outline becomes final at RTL freeze, when it
-joins the specification's locked limits.
+The outline is fixed at RTL freeze and held by the specification's limits:
+a die of 345.060 x 247.590 um (85,433 um2) around a core of 340.740 x
+243.270 um (Pademelon-SCCA specification, Section 9.1).
 
 The ports sit on the edges listed below. The spans along each edge are given
 in the Pademelon-SCCA specification, Section 9.6.
@@ -51,18 +52,62 @@ whole outline carry the block's grid.
 ========
 
 VDD and VSS land on 16 um pads on M9, on one 50 um lattice with the two rails
-alternating (Pademelon-SCCA specification, Section 10.1). At the first full
-synthesis there are 17 pads of each rail. The chip's bumps over the block
-must follow the bump map that the flow writes from the outline, since the
-grid is built to it.
+alternating (Pademelon-SCCA specification, Section 10.1). The grid is built
+to the 34 pads below, so the chip's bumps over the block must sit on them.
+The table is the hand-off file ``scca_bumps.txt`` of run R09, written by
+``flow/bumps.tcl``, which also writes the sign-off bump map. Centers are in um
+from the die's southwest corner. The VDD site at (172.530, 73.795) is left
+empty, so that both rails have 17 pads (Pademelon-SCCA specification,
+Section 10.1). The drop maps of Section 8.4 show the highest drop of the
+band beside it.
 
-The peak workload draws about 194 mW at 0.63 V (SS), of which 144 mW is in the
-SRAMs. The specification's limit on the block is a static drop of 3% per rail
-at 1.25 times that power, measured from the pads down. Drop in the bumps, the
-package and the chip's supply network adds to the block's, so it belongs to
-the chip's own share of its limit. The first whole sign-off run (R05)
-measured 1.44% (9.1 mV) on VDD and 0.77% on VSS at its workload power of
-292.5 mW, of which its estimate puts 238.5 mW in the SRAMs.
+=====  ========  ========  =====  ===  =====  ========  ========  =====  =====
+Net    x         y         Pad    Lyr  Net    x         y         Pad    Lyr
+=====  ========  ========  =====  ===  =====  ========  ========  =====  =====
+VDD     22.530    23.795   16.0   M9   VSS     72.530    23.795   16.0   M9
+VDD    122.530    23.795   16.0   M9   VSS    172.530    23.795   16.0   M9
+VDD    222.530    23.795   16.0   M9   VSS    272.530    23.795   16.0   M9
+VDD    322.530    23.795   16.0   M9   VSS     22.530    73.795   16.0   M9
+VDD     72.530    73.795   16.0   M9   VSS    122.530    73.795   16.0   M9
+VSS    222.530    73.795   16.0   M9   VDD    272.530    73.795   16.0   M9
+VSS    322.530    73.795   16.0   M9   VDD     22.530   123.795   16.0   M9
+VSS     72.530   123.795   16.0   M9   VDD    122.530   123.795   16.0   M9
+VSS    172.530   123.795   16.0   M9   VDD    222.530   123.795   16.0   M9
+VSS    272.530   123.795   16.0   M9   VDD    322.530   123.795   16.0   M9
+VSS     22.530   173.795   16.0   M9   VDD     72.530   173.795   16.0   M9
+VSS    122.530   173.795   16.0   M9   VDD    172.530   173.795   16.0   M9
+VSS    222.530   173.795   16.0   M9   VDD    272.530   173.795   16.0   M9
+VSS    322.530   173.795   16.0   M9   VDD     22.530   223.795   16.0   M9
+VSS     72.530   223.795   16.0   M9   VDD    122.530   223.795   16.0   M9
+VSS    172.530   223.795   16.0   M9   VDD    222.530   223.795   16.0   M9
+VSS    272.530   223.795   16.0   M9   VDD    322.530   223.795   16.0   M9
+=====  ========  ========  =====  ===  =====  ========  ========  =====  =====
+
+The workload power of run R09 is given below by part, at SS and 0.63 V. The
+sign-off command's power check simulates the bench's workload run on the
+final netlist with its parasitics and adds the specification's 6 mW to each
+SRAM's own Liberty power. ``make power-report`` sums its per-instance table.
+Shift power is an estimate by the same timer with every net toggling in half
+of the 200 MHz cycles, with the SRAMs held off.
+
+=================  ============  ============
+Part               Functional    Shift
+                   (mW)          (mW, est.)
+=================  ============  ============
+SRAM, own Liberty  94.5          17.6
+SRAM allowance     144.0         -
+Clock network      9.8           2.0
+Registers          26.1          8.8
+Logic              17.4          12.9
+Total              291.8         41.2
+=================  ============  ============
+
+The sign-off command reports 291.8 mW for the functional mode, the sum of
+its table and the allowance. The specification's limit is a static drop of
+3% per rail at 1.25 times the workload power, measured from the pads down.
+Drop in the bumps, the package and the chip's supply network adds to the
+block's, so it belongs to the chip's share of its limit. Section 8.4 gives
+the result.
 
 4 Clocks
 ========
@@ -81,15 +126,27 @@ Every crossing between them goes through a two-flop synchronizer or a toggle
 handshake with held data (Pademelon-SCCA specification, Section 8.1). In
 shift mode both ports take one tester clock, in phase.
 
-The insertion delay of ``clk`` is at most 380 ps to every sink and its skew at
-most 60 ps, at SS, so the MAC and the PHY can balance against it. The first
-routed design (run R04) has 334.3 ps and 40.6 ps, with a mean register
-arrival of 319.5 ps at SS and 201.6 ps at FF. ``axi_aclk`` arrives at its
-registers at 322.3 ps (SS) with 3.0 ps of skew. The port budgets count from the mean clock
-arrival at the block's port registers, not from the clock pin, so they hold
-as given when the PHY and MAC registers at the far end are clocked at that
-arrival, the block's insertion delay after its clock pin. The same holds for
-``axi_aclk`` and the AXI4-Lite master.
+The insertion delay of ``clk`` is at most 380 ps to every sink and its skew
+at most 60 ps, at SS, so the MAC and the PHY can balance against it. The
+figures of both clocks, from the clock tree check of run R09 on the extracted
+wires, are listed below in ps. Insertion is the latest sink, skew spans every
+sink (SRAM clock pins included), and the mean is taken over the registers.
+
+============  ======  =========  =======  ==============================
+Clock         Corner  Insertion  Skew     Mean register arrival
+============  ======  =========  =======  ==============================
+``clk``       SS      334.8      41.6     319.8 (22,230 registers)
+``clk``       FF      211.6      30.2     201.8
+``axi_aclk``  SS      323.6      2.9      322.3 (700 registers)
+``axi_aclk``  FF      206.7      3.0      205.5
+============  ======  =========  =======  ==============================
+
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin, so they hold as given when the PHY and MAC
+registers at the far end are clocked at that arrival, the block's insertion
+delay after its clock pin. The same holds for ``axi_aclk`` and the AXI4-Lite
+master. The plain SDC files of the hand-off (Section 8.2) give these
+arrivals as numbers.
 
 5 Resets
 ========
@@ -152,10 +209,20 @@ functional ports keep the same budgets in shift mode.
 ====================
 
 Every flip-flop is a scan flip-flop on one of 16 chains. ``scan_in[c]`` enters
-chain ``c`` and ``scan_out[c]`` leaves it. Chains 0 to 14 are clocked by
-``clk`` and chain 15 by ``axi_aclk``, and no chain crosses between the two
+chain ``c`` and ``scan_out[c]`` leaves it. No chain crosses between the two
 clocks, so the block holds no lockup latch (Pademelon-SCCA specification,
-Section 12).
+Section 12). The chains of run R09 are listed below. Each chain inverts an
+even number of times, so a pattern leaves as it entered.
+
+=========  ============  ====================
+Chains     Clock         Flip-flops per chain
+=========  ============  ====================
+0 to 14    ``clk``       1,482
+15         ``axi_aclk``  700
+=========  ============  ====================
+
+The scan shift check of R09 loads and unloads all 22,930 flip-flops of the
+routed netlist through the 16 chains. A full load takes 1,482 shift cycles.
 
 In shift mode ``scan_en`` is high, both resets are held high and both clocks
 take the tester's clock at 200 MHz. The clock gates are open and the
@@ -172,8 +239,8 @@ shift and capture is therefore one shift clock cycle: the tester changes
 ``scan_en`` after the last shift edge, and the next edge is the capture
 edge. The same holds from capture back to shift.
 
-8 Hand-off views and open items
-===============================
+8 Hand-off views
+================
 
 8.1 Views
 ---------
@@ -219,14 +286,14 @@ each mode has one file for each corner. They are listed below in ps.
 Mode     Corner  ``clk``            ``axi_aclk``
                  early, late        early, late
 =======  ======  =================  =================
-func     SS      295.1, 343.9       299.6, 344.7
-func     FF      187.9, 215.1       191.6, 219.5
-shift    SS      296.4, 342.6       299.6, 344.7
-shift    FF      186.7, 214.9       191.6, 219.5
+func     SS      296.3, 343.2       299.7, 344.6
+func     FF      187.8, 215.6       191.4, 219.5
+shift    SS      296.3, 343.2       299.7, 344.6
+shift    FF      187.8, 215.6       191.4, 219.5
 =======  ======  =================  =================
 
-The numbers hold for the routed block with propagated clocks, as in the
-files. ``make handoff-sdc`` reads each file with the hand-off netlist and
+The numbers are those of run R09 and hold for the routed block with
+propagated clocks, as in the files. In R09 all four files passed. ``make handoff-sdc`` reads each file with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
 every port, and of all paths, with those of the mode's own SDC on the same
 netlist. It fails on a difference above 2 ps or on any warning while the file
@@ -239,30 +306,31 @@ Each model is written in a run of its own for its mode and corner, from the
 hand-off netlist and that corner's SPEF, with the mode's SDC less its
 ``set_driving_cell`` lines. The model would otherwise count the clock port's
 driver into every arc, and the chip's own drivers apply instead. Case analysis
-is applied as the model is written, so ``scan_en`` has no arcs in either mode
-while both SDC files hold it constant. Once the shift SDC gives ``scan_en`` an
-input delay, the shift models carry its arcs. ``s_axi_awaddr[1:0]`` and
+is applied as the model is written, so ``scan_en`` has no arcs in the
+functional models, where it is held at 0, while the shift models carry its
+setup and hold arcs, since the shift SDC times it as an input. The shift
+models also carry ``scan_in`` and ``scan_out``. ``s_axi_awaddr[1:0]`` and
 ``s_axi_araddr[1:0]`` drive no logic and have no arcs.
 
 A Liberty model holds no path exceptions. Those of the two SDC files are
 listed below with their effect on the model.
 
-=========================================  ==================================
-Exception                                  In the model
-=========================================  ==================================
-``set_max_delay 709 -ignore_clock_latency  Left out. They bound paths between
--from clk -to axi_aclk``, and back         registers of the two clocks, which
-                                           lie inside the block.
-``set_false_path -hold`` between the       Left out, for the same paths.
-clocks, both ways
-``set_max_delay 709 -ignore_clock_latency  Replaced by setup arcs to the
--from {rst_n axi_aresetn}`` and            synchronizer's clock. These count
-``set_false_path -hold`` from them         the clock's insertion delay, so
-                                           they read about 270 ps (SS) and
-                                           180 ps (FF) better than the bound.
-``set_case_analysis`` on ``scan_en`` and   Applied when the model is written.
-in shift mode on both resets
-=========================================  ==================================
+================  ===========================================================
+Exception         In the model
+================  ===========================================================
+Crossing bounds   ``set_max_delay 709`` and ``set_false_path -hold`` between
+                  ``clk`` and ``axi_aclk`` are left out. They bound paths
+                  between registers of the two clocks, which lie inside the
+                  block.
+Reset bounds      ``set_max_delay 709`` and ``set_false_path -hold`` from
+                  ``rst_n`` and ``axi_aresetn`` become setup arcs to the
+                  synchronizer's clock. These count the clock's insertion
+                  delay, so they read about 270 ps (SS) and 180 ps (FF)
+                  better than the bound.
+Case analysis     ``set_case_analysis`` on ``scan_en`` (functional mode) and
+                  on both resets (shift mode) is applied when the model is
+                  written.
+================  ===========================================================
 
 Every port's budget is set against the clock of the registers behind it (the
 scan ports by chain), so no port path crosses between the clocks, and the
@@ -279,47 +347,45 @@ chip would then miss a failing path, and at most 20 ps worse, because the
 router's hold arcs at the PHY port registers come out up to 19 ps above the
 flat timing at SS. Ports whose flat worst path ends on an exception, and
 ports that the flat timing does not reach, are listed and not compared. In
-shift mode the chains behind clock gates are not reached, because OpenSTA
-passes no clock through a gate whose enable is held.
+R09 all four models passed.
 
 8.4 Static IR drop at peak power
 --------------------------------
 
 ``make ir-handoff`` takes each instance's power from the power check of the
 sign-off command on the final layout, multiplies it by 1.25 and computes the
-static drop of each rail from the bumps. Each SRAM draws its own Liberty power
-on the workload (3.94 mW) plus the 6 mW that the sign-off command adds, so the
-24 SRAMs draw 238.5 mW of the 292.5 mW. The results are listed below.
+static drop of each rail from the 34 pads. Each SRAM draws its own Liberty
+power on the workload (3.94 mW) plus the 6 mW that the sign-off command adds,
+so the SRAMs draw 238.5 mW of the 291.8 mW that the table sums to, and
+364.7 mW is analysed. The results of run R09 are listed below.
 
-======  ==========  ==========  ==================  ===============================
-Rail    Drop        Limit       Worst at (um)       Pin
-======  ==========  ==========  ==================  ===============================
-VDD     17.4 mV,    3.0%        (167.6, 44.1)       VDD of SRAM copy 0, bank 7
-        2.76%
-VSS     15.6 mV,    3.0%        (10.5, 203.5)       VSS of SRAM copy 1, bank 0
-        2.48%
-======  ==========  ==========  ==================  ===============================
+======  ==============  =======  ==============  ============================
+Rail    Drop            Limit    Worst at (um)   Pin
+======  ==============  =======  ==============  ============================
+VDD     17.4 mV, 2.76%  3.0%     (167.6, 44.1)   VDD of SRAM copy 0, bank 7
+VSS     15.6 mV, 2.48%  3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
+======  ==============  =======  ==============  ============================
 
-The analysis takes 0.01 ohm a square on M8 and M9, while the sign-off
-command takes the kit's resistances, so the two figures differ. At the
-workload power the flow's figure on VDD is 2.21%, against 1.44% in sign-off.
-A drop map of each rail (``VDD.png``, ``VSS.png``, 600 pixels wide, red at
-the limit) is written beside the report.
+The analysis runs on the flow's own model of the grid, whose layer
+resistances differ from the sign-off command's, so the two figures differ.
+The sign-off command's own IR check of R09 measured 1.44% (9.1 mV) on VDD
+and 0.79% on VSS at the workload power, against its limit of 2.4%, which is 3% at 1.25 times that power.
+The drop maps of ``make ir-handoff`` are committed with run R09
+(``runs/r09_ir_vdd.png``, ``runs/r09_ir_vss.png``).
+
+9 Open items
+============
 
 The open items are listed below.
 
-* The bench gained two detector windows after the sign-off run R07, so a
-  whole run with the current bench has not been made.
 * The SRAM has typical-only timing and power views, with a 10% timing
-  derate, so every figure that rests on it is an estimate, and the kit has
+  derate, so every figure that rests on it is an estimate: the SRAM read
+  and write paths, the SRAM part of the power and the IR drop. The kit has
   no SRAM layout, so LVS takes the SRAM as a black box.
-* The outline is fixed with the RTL freeze (345.060 x 247.590 um) and is to
-  join the specification's limits.
-* The timing models give ``s_axi_wready`` a late clock-to-output arc from
-  ``axi_aclk`` about 360 ps longer than the flat timing of the block (SS,
-  934.6 ps against 575.2 ps at 5 fF), in both modes, so ``make
-  handoff-model`` fails on it. The router's and OpenROAD's flat timing agree
-  on that output. The model marks ``s_axi_wready`` as the same signal as
-  ``s_axi_awready``, whose arcs agree with the flat timing, and the cause
-  has not been found. The arc is pessimistic, so the chip's timing of ``s_axi_wready`` is
-  safe but tighter than it needs to be.
+* Both SPEF files carry the same wires, because the extraction rules hold
+  one model, and the sign-off command times the fast corner on them too.
+* The LEF abstract blocks every used layer over the die, so the chip can
+  route over the block only on M8 and M9 between the pads.
+* Shift power is an estimate without a simulated shift workload.
+* The hand-off views were checked against the block's own flat timing. They
+  have not been read into a chip top.

@@ -711,8 +711,8 @@ Lanes      Entries   Banks
 =========  ========  =======
 
 The registers of each group were located on the placed design by
-``scripts/report_groups.py`` (run R08, the same placement as R04). The x
-positions below count from the west core edge. Every bank slice's registers
+``scripts/report_groups.py`` (run R08, the same placement as R04 and R09).
+The x positions below count from the west core edge. Every bank slice's registers
 are centred within 6.5 um of their bank's span, and nine of the twelve
 inside it. Twelve of the 18 lanes are centred within 4 um of the span of the
 banks that their sums reach. Lanes 6, 9, 14, 16 and 17 sit 14 to 38 um west
@@ -786,14 +786,14 @@ half-pitch squares. Where the site count is odd, one VDD site is left empty,
 the one over the SRAM rows nearest the middle of the die, so that both rails
 have equal counts and the band and the east strip keep all their sites.
 
-The lattice of the first full synthesis is listed below.
+The lattice of the frozen outline is listed below.
 
 ======================  =================================
 Item                    Value
 ======================  =================================
 Sites                   7 x 5
-First site              (21.774, 23.255) um
-Empty site              (171.774, 73.255) um, over copy A
+First site              (22.530, 23.795) um
+Empty site              (172.530, 73.795) um, over copy A
 Bumps                   17 VDD, 17 VSS
 ======================  =================================
 
@@ -858,12 +858,12 @@ load and is not thinned later for routing. The results are listed below.
 Figure                  Limit   Grid analysis    Sign-off
 ======================  ======  ===============  ================
 Static drop on VDD      2.4%    1.35%            1.44%
-Static drop on VSS      2.4%    1.20%            0.77%
+Static drop on VSS      2.4%    1.20%            0.79%
 ======================  ======  ===============  ================
 
 The grid analysis is that of this load on the placed design (run R03). The
-sign-off figures are at the power of the simulated workload, 292.5 mW, on
-the routed design (run R05).
+sign-off figures are at the power of the simulated workload on the routed
+design of the closure run (R09).
 
 11 Clock tree
 =============
@@ -919,13 +919,13 @@ the MAC balance its own tree against the block.
 ==========================================  ===========  ===========  ==============
 Figure                                      Limit (ps)   Target (ps)  Measured
 ==========================================  ===========  ===========  ==============
-Insertion delay to the latest sink          380          340          334.3
-Skew over every sink                        60           45           40.6
+Insertion delay to the latest sink          380          340          334.8
+Skew over every sink                        60           45           41.6
 SRAM clock pins ahead of the register mean               20           9.3 to 25.9
 ==========================================  ===========  ===========  ==============
 
-The measured figures are those of the first routed design (run R04), on
-extracted parasitics.
+Insertion delay and skew are those of the closure run (R09), and the SRAM
+lead that of the first routed design (R04), both on extracted parasitics.
 
 11.5 Core cycle
 ---------------

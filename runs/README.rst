@@ -8,8 +8,10 @@ Runs of SCCA
 
 Each run below was made from the commit named in its row, with the make
 target given in its record. Slack is at SS in functional mode, in ps. A dash
-means that the stage reached does not give the figure. Hold before the clock
-tree is with ideal clocks and is not judged.
+means that the stage reached does not give the figure, and "gp" marks the
+worst slack that global placement estimated. Hold before the clock tree is
+with ideal clocks and is not judged. From R09 on, hold is the worse of the
+functional and shift modes at FF.
 
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
 Run     Commit   Stage        WNS       TNS        Hold     Overflow   DRC    Area                 Record
@@ -21,4 +23,6 @@ R04     bc147c7  GDS          +27.4     0          +11.8    10 (res.)  0      63
 R05     bc147c7  sign-off     +31.6     0          +11.4    -          0      63.8%                r05_first_signoff.rst
 R06     d93e0ff  RTL freeze   -         -          -        -          -      82,892 um2 core      r06_rtl_freeze.rst
 R07     1b84abf  sign-off     +31.6     0          +11.4    -          0      63.8%, PASS          r07_signoff_pass.rst
+R08     cc1de53  placement    -2900 gp  -          -        -          -      regions, no legal    r08_placement_regions.rst
+R09     f81db6b  sign-off     +27.6     0          +10.6    -          0      63.8%, PASS          r09_closure.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
