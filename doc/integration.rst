@@ -369,7 +369,8 @@ VSS     15.6 mV, 2.48%  3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
 The analysis runs on the flow's own model of the grid, whose layer
 resistances differ from the sign-off command's, so the two figures differ.
 The sign-off command's own IR check of R09 measured 1.44% (9.1 mV) on VDD
-and 0.79% on VSS at the workload power, against its limit of 2.4%, which is 3% at 1.25 times that power.
+and 0.79% on VSS at the workload power, against its limit of 2.4%, which
+is 3% at 1.25 times that power.
 The drop maps of ``make ir-handoff`` are committed with run R09
 (``runs/r09_ir_vdd.png``, ``runs/r09_ir_vss.png``).
 
@@ -389,3 +390,21 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
+
+10 What was run
+===============
+
+The closure run R09 ran, on one build from an empty folder, the whole
+sign-off command with its bench, mutants, coverage, gate-level simulation,
+equivalence, DRC, LVS, power, IR drop and timing of both modes at SS, TT and
+FF, then ``make own-checks``, ``make handoff``, ``make handoff-sdc``,
+``make handoff-model``, ``make ir-handoff``, ``make worst-endpoints`` and
+``make power-report``. The views are built by ``make handoff`` and are not
+committed, so none is named for the sign-off command's comparison of
+committed views. The damaged twins of the hand-off checks
+(``make handoff-sdc-bad``, ``make handoff-model-bad``) ran on the build of
+R09 and failed on each damage as intended: a flag_ready budget 10 ps later,
+a port name that does not exist, a missing SDC, tone_valid's setup tables
+20 ps lower and a missing model. They do not run in CI. No view was
+read into a chip top, no SRAM layout or corner views exist, and no shift
+workload was simulated for power.
