@@ -17,9 +17,12 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-The figures below come from the closure run R09 (runs/r09_closure.rst):
-the layout built from an empty build folder, a whole run of the sign-off
-command, the project's own checks and the checks of the hand-off views.
+This is release 1.0. The figures below come from the closure run R09
+(runs/r09_closure.rst): the layout built from an empty build folder, a whole
+run of the sign-off command, the project's own checks and the checks of the
+hand-off views. The release run R10 (runs/r10_release.rst) rebuilt the same
+layout from an empty clone with ``make signoff``, passed the sign-off
+command with the release bars, and gave the same figures.
 Measured figures name the run that made them, and the open items are listed
 in Section 9.
 

@@ -25,4 +25,5 @@ R06     d93e0ff  RTL freeze   -         -          -        -          -      82
 R07     1b84abf  sign-off     +31.6     0          +11.4    -          0      63.8%, PASS          r07_signoff_pass.rst
 R08     cc1de53  placement    -2900 gp  -          -        -          -      regions, no legal    r08_placement_regions.rst
 R09     f81db6b  sign-off     +27.6     0          +10.6    -          0      63.8%, PASS          r09_closure.rst
+R10     78da4aa  release      +27.6     0          +10.6    -          0      63.8%, PASS          r10_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
