@@ -150,7 +150,7 @@ endef
 $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB),$(NETLIST)))
 # The grid lands its M9 pieces under the bumps, so it follows the bump map.
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(PDN_DB),$(FLOORPLAN_DB) $(BUMP_MAP)))
-$(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_DB),$(PDN_DB)))
+$(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_DB),$(PDN_DB) flow/spares.tcl))
 
 # The equivalence check reads Verilog, which the stages do not write.
 $(BLOCK_DIR)/%.v: $(BLOCK_DIR)/%.odb $(EXPORT_SCRIPT)

@@ -770,6 +770,69 @@ Ports                                   Edge   Span (um)
 Signals are routed on M2 to M7 and clock nets on M4 to M7. M1 and M2 carry
 the row rails, and M8 and M9 carry the grid alone.
 
+9.8 Spare cells
+---------------
+
+The base layers carry spare cells, so that a late logic change can be made
+in metal alone. They stand in 88 groups on a lattice over the standard-cell
+area, which is the band and the east strip, since the SRAM channels are
+blocked to cells. The band is cut into 14 by 4 equal cells and each half of
+the east strip beside the band into 4 by 4, none wider or taller than 25 um,
+and a group sits at the middle of each cell in one row. The groups are
+fixed before the final global placement, so the logic is placed round them
+and no group is split. Each group holds the mix below.
+
+=========  ===================  =========  ========  ======================================
+Kind       Cell                 Per group  In all    Use
+=========  ===================  =========  ========  ======================================
+``inv``    INVx2                2          176       Inversion, a polarity fix
+``nand2``  NAND2x1              2          176       Gating, and with ``inv`` an AND
+``nor2``   NOR2x1               2          176       Gating, and with ``inv`` an OR
+``aoi21``  AOI21x1              1          88        A term added to an enable
+``oai21``  OAI21x1              1          88        A term removed from an enable
+``aoi22``  AOI22x1              1          88        A two-input select
+``oai22``  OAI22x1              1          88        A two-input select, other polarity
+``xor2``   XOR2x1               1          88        A compare or a parity bit
+``xnor2``  XNOR2x1              1          88        A compare, other polarity
+``buf``    BUFx8                1          88        A long or heavily loaded net
+``sdff``   SDFHx1               2          176       A register or a pipeline stage
+``tiehi``  TIEHIx1              1          88        A constant 1
+``tielo``  TIELOx1              1          88        A constant 0
+=========  ===================  =========  ========  ======================================
+
+The 1,496 spares are about 1.2% of the standard cells. All are LVT, the
+flavour of the flip-flops and most of the logic. Each group has a tie cell of
+its own (TIELOx1, ``spare_gNN_tie``) that drives every input of its spares,
+and every spare output is left open. Spares and tie nets are fixed and marked
+dont_touch, so no repair sizes, moves or removes them. Instances are named
+``spare_gNN_KIND_K``, with the group ``NN`` counted from the southwest of the
+band.
+
+The spare flip-flops have CLK, D, SE and SI tied low. They are off the clock
+tree, so the tree's insertion delay, skew and power are those of the logic
+alone. A flip-flop on the tree would be a sink that the tree builder
+balances and clocks for nothing, and a change would still need metal from
+it to its data. A change that uses one connects its CLK to the nearest leaf
+net of the tree, which adds one load to that leaf buffer, and timing must be
+run again. The kit's scan flip-flops have no reset pin, and the design's
+resets are synchronous, so a reset is made with a spare gate at D. SE and SI
+stay tied, so a used spare flip-flop stays off the chains unless the change
+also stitches it in metal.
+
+Every point of the standard-cell area must lie within 30 um (Manhattan) of
+the nearest spare of each kind. This is the reach of a connection made on
+M2 to M4 alone. At 30 um on M2, the most resistive of the three, a wire adds
+1.4 kohm and 5.6 fF, an RC of about 4 ps and the input load of six NAND2x1
+gates. A fix through a spare then costs its path one gate and a few tens of
+ps at SS, which a small fix can afford at 709 ps. The delay of a longer wire
+grows as the square of its length, and it crosses more of the band's busy
+lower tracks. The lattice puts every point within 21.6 um of a group's middle,
+and a group is 8.8 um long, so a kind lies at most 4.4 um from its middle.
+
+A group and its tie cell take 2.4 um2, so the spares add 209 um2 (0.25% of
+the core) to the placed area. The spread and the ties are checked on the
+routed layout by ``make spares``.
+
 10 Power grid
 =============
 

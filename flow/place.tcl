@@ -51,6 +51,7 @@ stitch_scan_chains
 
 apply_pin_constraints
 place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 0
+source [file dirname [info script]]/spares.tcl
 
 if {$timed} {
   global_placement -density $place_density -routability_driven -timing_driven

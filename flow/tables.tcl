@@ -69,6 +69,31 @@ set sram_orient(1,0)    R180
 set sram_orient(1,1)    MX
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One group per lattice site over the band and the east strip (specification,
+# Section 9.6). Kind, cell and count of each group; every input goes to the
+# group's own tie cell and every output stays open.
+set spare_pitch         25.0     ;# largest lattice pitch, um
+set spare_tie           TIELOx1_ASAP7_75t_L
+set spare_mix {
+  inv     INVx2_ASAP7_75t_L     2
+  nand2   NAND2x1_ASAP7_75t_L   2
+  nor2    NOR2x1_ASAP7_75t_L    2
+  aoi21   AOI21x1_ASAP7_75t_L   1
+  oai21   OAI21x1_ASAP7_75t_L   1
+  aoi22   AOI22x1_ASAP7_75t_L   1
+  oai22   OAI22x1_ASAP7_75t_L   1
+  xor2    XOR2x1_ASAP7_75t_L    1
+  xnor2   XNOR2x1_ASAP7_75t_L   1
+  buf     BUFx8_ASAP7_75t_L     1
+  sdff    SDFHx1_ASAP7_75t_L    2
+  tiehi   TIEHIx1_ASAP7_75t_L   1
+  tielo   TIELOx1_ASAP7_75t_L   1
+}
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 
