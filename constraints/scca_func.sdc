@@ -14,6 +14,10 @@ create_clock -name axi_aclk -period 1418 [get_ports axi_aclk]
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
+# A rebuilt tree may give an SRAM its clock through a BUFx4 in RVT, about
+# 102 ps at SS, so the limit leaves 18 ps above that.
+set_max_transition -clock_path 120 [all_clocks]
+
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
