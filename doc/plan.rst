@@ -985,10 +985,29 @@ Figure                                      Limit (ps)   Target (ps)  Measured
 Insertion delay to the latest sink          380          340          334.8
 Skew over every sink                        60           45           41.6
 SRAM clock pins ahead of the register mean               20           9.3 to 25.9
+Slew at any clock-path pin, both clocks     120          60           84.6
 ==========================================  ===========  ===========  ==============
 
-Insertion delay and skew are those of the closure run (R09), and the SRAM
-lead that of the first routed design (R04), both on extracted parasitics.
+Insertion delay, skew and slew are those of the layout of the closure run
+(R09), and the SRAM lead that of the first routed design (R04), all on
+extracted parasitics.
+
+The slew limit is set on both clocks in the constraints of both modes, so
+synthesis, every layout stage and sign-off read it at every corner. The tree
+builder aims at the 60 ps target at SS with M5 wire estimates. The slowest
+pin by design is an SRAM clock pin, because its buffer is chosen by delay
+alone and may be the smallest one, a BUFx4. Into the pin's 25 fF and about
+1 um of wire, a BUFx4 gives about 85 ps at SS in LVT and 102 ps in RVT by
+its Liberty tables. The limit is 120 ps, which leaves 18 ps above the RVT
+case for a rebuilt tree, and stays far below the SRAM clock pin's own limit
+of 227 ps. Slew is lower at TT and FF, so the limit binds at SS. Sign-off
+separately holds the slew at the clock pins to 60 ps at TT (41.6 ps in R09).
+
+On the layout of R09 the own clock check found the worst slew at SS to be
+84.6 ps on ``clk``, at the output of the
+BUFx4 (LVT) that clocks SRAM bank 0 of copy 1, and 74.8 ps on ``axi_aclk``.
+At FF the worst was 72.2 ps on ``clk``, at the input of a buffer below the
+trunk, and 63.0 ps on ``axi_aclk``. Both modes gave the same figures.
 
 11.5 Core cycle
 ---------------
