@@ -572,9 +572,9 @@ utilization-bad: $(PLACED_DEF) $(FINAL_DEF)
 	$(call expect_fail,missing-def,cannot check,$(UTILIZATION) --placed "$$scratch/missing.def" --final $(FINAL_DEF))
 
 # Clock insertion, skew and clock-path slew of the final design on extracted
-# wires. The functional constraints are read from constraints/.
-# $(call clock_check,DATABASE,SDC,LOG)
-clock_check = $(LAYOUT_ENV) SDC_FILE=$(2) SDC_SHIFT_FILE=$(SDC_SHIFT) CLOCK_DB=$(1) \
+# wires. The constraints of both modes are read from constraints/.
+# $(call clock_check,DATABASE,SDC,LOG[,SHIFT SDC])
+clock_check = $(LAYOUT_ENV) SDC_FILE=$(2) SDC_SHIFT_FILE=$(or $(4),$(SDC_SHIFT)) CLOCK_DB=$(1) \
                   $(CHECK_TIMEOUT) $(call layout,scripts/check_clock.tcl,$(3))
 
 clock-tree: $(FINAL_DB)
@@ -584,16 +584,21 @@ clock-tree: $(FINAL_DB)
 	if [[ $$status -ne 0 ]] || ! grep -q '^clock-tree: PASS' $(CHECK_DIR)/clock/clock.log; then \
 	    tail -n 5 $(CHECK_DIR)/clock/clock.log; echo "clock-tree: failed with exit $$status"; exit 1; fi
 
-# The damaged design feeds one SRAM clock pin through a buffer chain, and the
-# damaged constraints ask for 20 ps of clock slew.
+# The damaged design feeds one SRAM clock pin through a buffer chain. The
+# damaged functional constraints lower the clock-path slew limit to 60 ps,
+# and the damaged shift constraints have lost theirs.
 clock-tree-bad: $(FINAL_DB)
 	@$(make_scratch); \
 	$(LAYOUT_ENV) CLOCK_DB=$(FINAL_DB) DAMAGED_DB="$$scratch/late_sram.odb" \
 	    $(call layout,scripts/clock_damage.tcl,$$scratch/damage.log) > /dev/null 2>&1 \
 	    || { tail -n 20 "$$scratch/damage.log"; echo "$@: the damaged design was not written"; exit 1; }; \
 	$(call expect_fail,late-sram-clock,^MISS  (insertion|skew),$(call clock_check,"$$scratch/late_sram.odb",$(SDC_FUNC),$$scratch/late.log)); \
-	{ cat $(SDC_FUNC); echo 'set_max_transition -clock_path 20 [get_clocks clk]'; } > "$$scratch/slew.sdc"; \
-	$(call expect_fail,clock-slew-20ps,^MISS  slew,$(call clock_check,$(FINAL_DB),"$$scratch/slew.sdc",$$scratch/slew.log)); \
+	sed 's/^\(set_max_transition -clock_path\) [0-9.]*/\1 60/' $(SDC_FUNC) > "$$scratch/slew.sdc"; \
+	! cmp -s $(SDC_FUNC) "$$scratch/slew.sdc" || { echo "$@: no clock-path slew limit to lower"; exit 1; }; \
+	$(call expect_fail,clock-slew-60ps,^MISS  slew,$(call clock_check,$(FINAL_DB),"$$scratch/slew.sdc",$$scratch/slew.log)); \
+	sed '/^set_max_transition -clock_path/d' $(SDC_SHIFT) > "$$scratch/shift.sdc"; \
+	! cmp -s $(SDC_SHIFT) "$$scratch/shift.sdc" || { echo "$@: no clock-path slew limit to remove"; exit 1; }; \
+	$(call expect_fail,shift-without-limit,sets no clock-path slew limit,$(call clock_check,$(FINAL_DB),$(SDC_FUNC),$$scratch/shift.log,"$$scratch/shift.sdc")); \
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
 
 # Each plain SDC, read with the hand-off netlist and parasitics, must give

@@ -31,7 +31,8 @@ proc fail {text} {
 
 set database $::env(CLOCK_DB)
 set sdc_file $::env(SDC_FILE)
-foreach file [list $database $sdc_file] {
+set shift_sdc_file $::env(SDC_SHIFT_FILE)
+foreach file [list $database $sdc_file $shift_sdc_file] {
   if {![file isfile $file]} {
     puts "clock-tree: FAIL (cannot check: no file $file)"
     exit 1
@@ -198,9 +199,8 @@ foreach figure_clock {clk axi_aclk} {
 # Clock-path slew
 # ------------------------------------------------------------------------------
 
-# Limits set with set_max_transition -clock_path in the functional
-# constraints, as {clock limit}. A line that names the option but cannot be
-# read fails the check.
+# Limits set with set_max_transition -clock_path, as {clock limit}. A line
+# that names the option but cannot be read fails the check.
 proc clock_slew_limits {sdc_file} {
   set limits {}
   set file [open $sdc_file]
@@ -241,43 +241,62 @@ proc pin_slew {pin scene} {
   return $worst
 }
 
-if {[catch {clock_slew_limits $sdc_file} slew_limits]} {
-  fail $slew_limits
-  set slew_limits {}
-}
-if {$slew_limits eq {}} {
-  puts "Clock-path slew: $sdc_file sets no limit"
-}
-foreach entry $slew_limits {
-  lassign $entry slew_clock limit
-  if {[$block findBTerm $slew_clock] eq "NULL"} {
-    fail "clock-path slew limit on $slew_clock, which has no port"
+# Every clock of both modes needs a limit. Each is judged at both corners of
+# its mode, and the worst at SS is kept for the verdict.
+set slew_modes [list func $sdc_file {SS FF} shift $shift_sdc_file {shift_SS shift_FF}]
+set scene_names [lmap scene [get_scenes *] {get_name $scene}]
+set worst_slew {}
+foreach {mode file scenes} $slew_modes {
+  if {[catch {clock_slew_limits $file} slew_limits]} {
+    fail $slew_limits
     continue
   }
-  set pins [concat {*}[clock_network $slew_clock]]
-  foreach scene [get_scenes *] {
-    set scene [get_name $scene]
-    set over 0
-    set worst {}
-    foreach pin $pins {
-      if {[catch {pin_slew $pin $scene} slew]} {
-        fail $slew
+  foreach slew_clock {clk axi_aclk} {
+    if {[lsearch -index 0 $slew_limits $slew_clock] < 0} {
+      fail "$file sets no clock-path slew limit on $slew_clock"
+    }
+  }
+  foreach entry $slew_limits {
+    lassign $entry slew_clock limit
+    if {[$block findBTerm $slew_clock] eq "NULL"} {
+      fail "clock-path slew limit on $slew_clock, which has no port"
+      continue
+    }
+    set pins [concat {*}[clock_network $slew_clock]]
+    foreach scene $scenes {
+      if {$scene ni $scene_names} {
+        fail "no scene $scene for the $mode mode"
         continue
       }
-      if {$worst eq {} || $slew > [lindex $worst 1]} {
-        set worst [list $pin $slew]
-      }
-      if {$slew > $limit} {
-        incr over
-        if {$over <= 5} {
-          fail [format "slew %.1f ps at %s in %s, limit %s" $slew $pin $scene $limit]
+      set over 0
+      set worst {}
+      foreach pin $pins {
+        if {[catch {pin_slew $pin $scene} slew]} {
+          fail $slew
+          continue
+        }
+        if {$worst eq {} || $slew > [lindex $worst 1]} {
+          set worst [list $pin $slew]
+        }
+        if {$slew > $limit} {
+          incr over
+          if {$over <= 5} {
+            fail [format "slew %.1f ps at %s in %s, limit %s" $slew $pin $scene $limit]
+          }
         }
       }
-    }
-    puts [format "Clock-path slew of %s in %s: %d pins, worst %.1f ps at %s, limit %s, %d over" \
-            $slew_clock $scene [llength $pins] [lindex $worst 1] [lindex $worst 0] $limit $over]
-    if {$over > 5} {
-      fail "[expr {$over - 5}] more pins of $slew_clock over the slew limit in $scene"
+      if {$worst eq {}} {
+        fail "no clock-path slew of $slew_clock read in $scene"
+        continue
+      }
+      puts [format "Clock-path slew of %s in %s: %d pins, worst %.1f ps at %s, limit %s, %d over" \
+              $slew_clock $scene [llength $pins] [lindex $worst 1] [lindex $worst 0] $limit $over]
+      if {$over > 5} {
+        fail "[expr {$over - 5}] more pins of $slew_clock over the slew limit in $scene"
+      }
+      if {[string match *SS $scene] && ($worst_slew eq {} || [lindex $worst 1] > [lindex $worst_slew 0])} {
+        set worst_slew [list [lindex $worst 1] $limit]
+      }
     }
   }
 }
@@ -290,5 +309,5 @@ if {$failures ne {}} {
   puts "clock-tree: FAIL ([llength $failures] misses)"
   exit 1
 }
-puts [format "clock-tree: PASS (insertion %.1f ps, skew %.1f ps over %d sinks of %s at %s)" \
-        $insertion $skew [llength $sinks] $clock $corner]
+puts [format "clock-tree: PASS (insertion %.1f ps, skew %.1f ps over %d sinks of %s, clock-path slew %.1f ps of %s, at %s)" \
+        $insertion $skew [llength $sinks] $clock {*}$worst_slew $corner]
