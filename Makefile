@@ -498,9 +498,9 @@ SIMULATE      := tools/simulate.sh
 CHECK_TIMEOUT := timeout 3600
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad \
-        slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad
-own-checks: xcheck scan-shift slvt utilization clock-tree
-own-checks-bad: xcheck-bad scan-shift-bad slvt-bad utilization-bad clock-tree-bad
+        slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad spares spares-bad
+own-checks: xcheck scan-shift slvt utilization clock-tree spares
+own-checks-bad: xcheck-bad scan-shift-bad slvt-bad utilization-bad clock-tree-bad spares-bad
 
 # $(call expect_fail,CASE,PATTERN,COMMAND)
 define expect_fail
@@ -600,6 +600,44 @@ clock-tree-bad: $(FINAL_DB)
 	! cmp -s $(SDC_SHIFT) "$$scratch/shift.sdc" || { echo "$@: no clock-path slew limit to remove"; exit 1; }; \
 	$(call expect_fail,shift-without-limit,sets no clock-path slew limit,$(call clock_check,$(FINAL_DB),$(SDC_FUNC),$$scratch/shift.log,"$$scratch/shift.sdc")); \
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
+
+# Spare cells of the final design: counts, reach over the standard-cell
+# area, tied inputs and open outputs (specification, Section 9.6)
+SPARE_CHECK = $(CHECK_TIMEOUT) python3 scripts/check_spares.py
+
+spares: $(FINAL_DEF)
+	$(SPARE_CHECK) $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEF)
+
+# The first damaged copy has lost the spare group nearest the middle of the
+# die, with its pins on the nets. The second has one NAND2 input taken off
+# its tie net onto a net of its own.
+spares-bad: $(FINAL_DEF)
+	@$(make_scratch); \
+	awk 'NR == FNR { if ($$1 == "DIEAREA") { middle_x = $$7 / 2; middle_y = $$8 / 2 } \
+	         if ($$1 == "COMPONENTS") inside = 1; if ($$1 == "END" && $$2 == "COMPONENTS") inside = 0; \
+	         if (inside && $$1 == "-" && $$2 ~ /^spare_g[0-9]+_/) { split($$2, part, "_"); \
+	             for (i = 3; i < NF; i++) if ($$i == "PLACED" || $$i == "FIXED") { \
+	                 sum_x[part[2]] += $$(i + 2); sum_y[part[2]] += $$(i + 3); count[part[2]]++ } } \
+	         next } \
+	     !chosen { for (g in count) { d = (sum_x[g] / count[g] - middle_x) ^ 2 + (sum_y[g] / count[g] - middle_y) ^ 2; \
+	                   if (group == "" || d < best) { best = d; group = g } } chosen = 1 } \
+	     $$1 == "COMPONENTS" { $$2 -= count[group]; listing = 1 } $$1 == "END" && $$2 == "COMPONENTS" { listing = 0 } \
+	     listing && $$1 == "-" && index($$2, "spare_" group "_") == 1 { removed++; next } \
+	     { gsub("\\( spare_" group "_[^ ]+ [^ ]+ \\)", "") } { print } \
+	     END { if (!removed || removed != count[group]) exit 1 }' $(FINAL_DEF) $(FINAL_DEF) > "$$scratch/holed.def" \
+	    || { echo "$@: no spare group to remove"; exit 1; }; \
+	$(call expect_fail,group-removed,^MISS  counts,$(SPARE_CHECK) "$$scratch/holed.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
+	awk '$$1 == "NETS" { $$2 += 1 } \
+	     !moved && match($$0, /\( spare_g[0-9]+_nand2_0 A \)/) { pin = substr($$0, RSTART, RLENGTH); sub(/\( spare_g[0-9]+_nand2_0 A \)/, ""); moved = 1 } \
+	     $$1 == "END" && $$2 == "NETS" { print "    - spare_untied " pin " + USE SIGNAL ;" } { print } \
+	     END { exit !moved }' $(FINAL_DEF) > "$$scratch/untied.def" || { echo "$@: no NAND2 spare input to untie"; exit 1; }; \
+	$(call expect_fail,input-untied,^MISS  inputs,$(SPARE_CHECK) "$$scratch/untied.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
+	awk '!done && $$1 == "-" && $$2 ~ /^spare_g/ { done = sub(/PLACED \( -?[0-9]+ /, "PLACED ( ") } { print }' \
+	    $(FINAL_DEF) > "$$scratch/garbled.def"; \
+	$(call expect_fail,garbled-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/garbled.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
+	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
+	$(call expect_fail,truncated-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/truncated.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
+	$(call expect_fail,missing-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/missing.def" --lef $(CELL_LEFS) $(SRAM_LEF))
 
 # Each plain SDC, read with the hand-off netlist and parasitics, must give
 # every port the slack of the flat timing under the mode's own SDC within
