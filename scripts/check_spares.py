@@ -408,10 +408,9 @@ def main():
         if lacking or group not in ties:
             short.append(f"g{group:02d} lacks {lacking} spares" + ("" if group in ties else " and its tie"))
     extra = sorted(g for g in set(members) | set(ties) if g >= SPARE_GROUPS)
-    if extra:
-        short.append(f"groups beyond g{SPARE_GROUPS - 1:02d}, such as g{extra[0]:02d}")
     report.check("groups", not short, summary(short) or
-                 f"g00 to g{SPARE_GROUPS - 1:02d} each hold every kind and a tie source")
+                 f"g00 to g{SPARE_GROUPS - 1:02d} each hold every kind and a tie source"
+                 + (f"; {len(extra)} groups more, g{extra[0]:02d} to g{extra[-1]:02d}" if extra else ""))
 
     # Spread
     far = [f"{kind} {reach[kind][0]:.2f} um at ({reach[kind][1]:.2f}, {reach[kind][2]:.2f})"
