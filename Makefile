@@ -235,11 +235,11 @@ handoff_corner = mkdir -p $(HANDOFF_DIR) $(LOG_DIR) && \
                  || { tail -n 30 $(LOG_DIR)/handoff_$(1).log; exit 1; }
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).gds $(HANDOFF_VIEW)_bumps.txt \
+handoff: $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).gds $(HANDOFF_VIEW)_bumps.txt $(HANDOFF_VIEW)_spares.txt \
          $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_VIEW)_$(corner).spef \
              $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_VIEW)_$(mode)_$(corner).lib $(HANDOFF_VIEW)_$(mode)_$(corner).sdc))
 
-$(HANDOFF_VIEW)_SS.spef $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v &: $(HANDOFF_INPUTS)
+$(HANDOFF_VIEW)_SS.spef $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_spares.txt &: $(HANDOFF_INPUTS)
 	$(call handoff_corner,SS)
 
 $(HANDOFF_VIEW)_FF.spef &: $(HANDOFF_INPUTS)

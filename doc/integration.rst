@@ -266,6 +266,9 @@ three of ``func``, ``shift``, SS, FF   corner, on the extracted wires
 three of ``func``, ``shift``, SS, FF   in plain SDC
 ``scca_bumps.txt``                     Supply bumps: net, center, pad size and
                                        layer
+``scca_spares.txt``                    Spare cells and their tie sources:
+                                       instance, cell, placed origin in um and
+                                       orientation
 ``scca.gds``                           Copy of the final GDS
 =====================================  ==========================================
 
