@@ -519,7 +519,7 @@ scan-shift: $(FINAL_NETLIST)
 
 scan-shift-bad: $(FINAL_NETLIST)
 	@$(make_scratch); \
-	awk '!done && /^ *\.SI\(/ { done = sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } { print }' \
+	awk '!done && /^ *\.SI\(/ && !/spare_g[0-9]+_tie_lo/ { done = sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") } { print }' \
 	    $(FINAL_NETLIST) > "$$scratch/open.v"; \
 	$(call expect_fail,open-chain,^scan-shift: FAIL .* 15 good chains,SIMULATE=$(SIMULATE) scripts/scan_shift.sh "$$scratch/open.v" "$$scratch/open"); \
 	head -n 200000 $(FINAL_NETLIST) > "$$scratch/truncated.v"; \

@@ -29,8 +29,10 @@ fail() {
 
 [[ -s $netlist ]] || fail "cannot check: no netlist $netlist"
 grep -q '^endmodule' "$netlist" || fail "cannot check: $netlist has no endmodule"
-# Every flip-flop must sit on a chain, so plain ones are counted too.
-flops=$(grep -cE '^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s' "$netlist")
+# Every flip-flop must sit on a chain, so plain ones are counted too. The
+# spare flops (spare_g*_sdff_*) are left out: they are tied off and kept off
+# the chains for a later metal-only change.
+flops=$(grep -E '^\s*(SDF|DFF)\w+_ASAP7_75t_\w+\s' "$netlist" | grep -cvE '^\s*\w+\s+spare_g[0-9]+_sdff_[0-9]+\s')
 (( flops > 0 )) || fail "no flip-flops in $netlist"
 
 # ------------------------------------------------------------------------------
