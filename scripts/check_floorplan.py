@@ -779,7 +779,9 @@ def main():
                 frontier = following
             return None
 
-        flops = [name for name in components if is_flop(name)]
+        # The spare flops are tied off and kept off the chains for a later
+        # metal-only change.
+        flops = [name for name in components if is_flop(name) and not re.match(r"spare_g\d+_sdff_\d+$", name)]
         plain = [name for name, (master, _) in components.items() if re.match(r"(DFF|ASYNC_DFF)", master)]
         domain = {flop: clock_root(flop) for flop in flops}
         clocks = settings["scan_clocks"].split()
