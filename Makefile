@@ -626,14 +626,14 @@ spares-bad: $(FINAL_DEF)
 	     { gsub("\\( spare_" group "_[^ ]+ [^ ]+ \\)", "") } { print } \
 	     END { if (!removed || removed != count[group]) exit 1 }' $(FINAL_DEF) $(FINAL_DEF) > "$$scratch/holed.def" \
 	    || { echo "$@: no spare group to remove"; exit 1; }; \
-	$(call expect_fail,group-removed,^MISS  counts,$(SPARE_CHECK) "$$scratch/holed.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
+	$(call expect_fail,group-removed,^MISS  groups,$(SPARE_CHECK) "$$scratch/holed.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
 	awk '$$1 == "NETS" { $$2 += 1 } \
 	     !moved && match($$0, /\( spare_g[0-9]+_nand2_0 A \)/) { pin = substr($$0, RSTART, RLENGTH); sub(/\( spare_g[0-9]+_nand2_0 A \)/, ""); moved = 1 } \
 	     $$1 == "END" && $$2 == "NETS" { print "    - spare_untied " pin " + USE SIGNAL ;" } { print } \
 	     END { exit !moved }' $(FINAL_DEF) > "$$scratch/untied.def" || { echo "$@: no NAND2 spare input to untie"; exit 1; }; \
 	$(call expect_fail,input-untied,^MISS  inputs,$(SPARE_CHECK) "$$scratch/untied.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
-	awk '!done && $$1 == "-" && $$2 ~ /^spare_g/ { done = sub(/PLACED \( -?[0-9]+ /, "PLACED ( ") } { print }' \
-	    $(FINAL_DEF) > "$$scratch/garbled.def"; \
+	awk '!done && $$1 == "-" && $$2 ~ /^spare_g/ { done = sub(/PLACED \( -?[0-9]+ /, "PLACED ( ") || sub(/FIXED \( -?[0-9]+ /, "FIXED ( ") } \
+	     { print } END { exit !done }' $(FINAL_DEF) > "$$scratch/garbled.def" || { echo "$@: no spare place to garble"; exit 1; }; \
 	$(call expect_fail,garbled-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/garbled.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
 	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
 	$(call expect_fail,truncated-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/truncated.def" --lef $(CELL_LEFS) $(SRAM_LEF)); \
