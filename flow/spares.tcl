@@ -102,7 +102,7 @@ foreach site $sites {
       set inst [odb::dbInst_create $block $master ${prefix}_${kind}_$index]
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+        if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT"} {
           $iterm connect $tie_net
         }
       }

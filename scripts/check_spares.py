@@ -15,8 +15,8 @@ from collections import Counter, defaultdict
 
 import numpy as np
 
-# Spare design of the Pademelon-SCCA specification, Section 9.6
-SPARE_GROUPS = 74
+# Spare design of the Pademelon-SCCA specification, Section 9.8
+SPARE_GROUPS = 88
 SPARE_KINDS = {
     "inv":   ("INVx2_ASAP7_75t_L",   2),
     "nand2": ("NAND2x1_ASAP7_75t_L", 2),
