@@ -24,7 +24,7 @@ hand-off views. The release run R10 (runs/r10_release.rst) rebuilt the same
 layout from an empty clone with ``make signoff``, passed the sign-off
 command with the release bars, and gave the same figures.
 Measured figures name the run that made them, and the open items are listed
-in Section 9.
+in Section 10.
 
 2 Outline and pins
 ==================
@@ -380,8 +380,47 @@ is 3% at 1.25 times that power.
 The drop maps of ``make ir-handoff`` are committed with run R09
 (``runs/r09_ir_vdd.png``, ``runs/r09_ir_vss.png``).
 
-9 Open items
-============
+9 Spare cells
+=============
+
+The base layers hold 1,496 spare cells in 88 groups, for a logic change
+made in metal alone after the base layers are made (Pademelon-SCCA
+specification, Section 9.8). Every point of the band and the east strip lies
+within 30 um (Manhattan) of a spare of each kind. The hand-off file
+``scca_spares.txt`` lists each spare and each group's tie cell with its cell,
+origin and orientation, as the flow reads them from the final database.
+
+A group holds two each of INVx2, NAND2x1, NOR2x1 and SDFHx1, and one each of
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, BUFx8, TIEHIx1 and
+TIELOx1, all LVT. Every input of a group's spares is on the net
+``spare_gNN_tie_lo`` of its tie cell ``spare_gNN_tie``, and every output is
+open. The spares are fixed and dont_touch in the final database.
+
+A metal-only change is made on the final database of the release, as
+listed below.
+
+#. Take the spares from the groups nearest the logic to be changed.
+#. Cut each used input from its group's tie net and connect it to its new
+   net. Inputs left unused stay on the tie net. Connect the output.
+#. For a spare flip-flop, connect CLK to the nearest leaf net of the clock
+   tree and D to its data. SE and SI stay tied, which leaves it off the scan
+   chains. Stitching it into a chain changes that chain's length and the
+   test patterns. The flip-flops have no reset pin, so a reset is built with
+   a spare gate at D.
+#. Clear dont_touch on the used spares and keep them fixed. Destroy the
+   wires of every net whose pins changed, and route them again with the
+   router's incremental global route and detailed route. The cells, fill
+   and taps must not move.
+#. Run the sign-off command with ``[frozen]`` and ``keep`` set to
+   ``base_layers`` against the final DEF of the release, then the whole
+   sign-off and the project's own checks on the changed RTL.
+
+A used flip-flop adds one load to a leaf buffer of the tree, so its
+insertion delay and the skew change by a few ps on that leaf, and timing
+must be run again.
+
+10 Open items
+=============
 
 The open items are listed below.
 
@@ -397,7 +436,7 @@ The open items are listed below.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
 
-10 What was run
+11 What was run
 ===============
 
 The closure run R09 ran, on one build from an empty folder, the whole
