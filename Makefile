@@ -602,7 +602,7 @@ clock-tree-bad: $(FINAL_DB)
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
 
 # Spare cells of the final design: counts, reach over the standard-cell
-# area, tied inputs and open outputs (specification, Section 9.6)
+# area, tied inputs and open outputs (specification, Section 9.8)
 SPARE_CHECK = $(CHECK_TIMEOUT) python3 scripts/check_spares.py
 
 spares: $(FINAL_DEF)
@@ -781,7 +781,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
 
 .PHONY: clean
 clean:

@@ -73,7 +73,7 @@ set sram_orient(1,1)    MX
 # ------------------------------------------------------------------------------
 
 # One group per lattice site over the band and the east strip (specification,
-# Section 9.6). Kind, cell and count of each group; every input goes to the
+# Section 9.8). Kind, cell and count of each group; every input goes to the
 # group's own tie cell and every output stays open.
 set spare_pitch         25.0     ;# largest lattice pitch, um
 set spare_tie           TIELOx1_ASAP7_75t_L
