@@ -328,16 +328,38 @@ $(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT)
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
-.PHONY: ir-handoff
+# $(call ir_peak,FOLDER,POWER TABLE,SOURCE FOLDER,LOG)
+ir_peak = $(LAYOUT_ENV) IR_STAGE=$(notdir $(FINAL_DB:.odb=)) IR_DIR=$(1) IR_POWER=$(2) IR_SOURCES=$(3) \
+              IR_SCALE=$(IR_PEAK) $(call layout,flow/ir.tcl,$(4))
+
+.PHONY: ir-handoff ir-handoff-bad
 ir-handoff: $(FINAL_DB) $(FINAL_DEF) $(BUMPS) $(POWER_TABLE)
 	@mkdir -p $(IR_HANDOFF_DIR) $(LOG_DIR)
-	$(LAYOUT_ENV) IR_STAGE=$(notdir $(FINAL_DB:.odb=)) IR_DIR=$(IR_HANDOFF_DIR) IR_POWER=$(POWER_TABLE) IR_SCALE=$(IR_PEAK) \
-	    $(call layout,flow/ir.tcl,$(LOG_DIR)/ir_handoff.log) > /dev/null 2>&1 \
+	$(call ir_peak,$(IR_HANDOFF_DIR),$(POWER_TABLE),$(BLOCK_DIR),$(LOG_DIR)/ir_handoff.log) > /dev/null 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/ir_handoff.log; exit 1; }
 	for rail in VDD VSS; do \
 	    python3 flow/ir_map.py $(IR_HANDOFF_DIR)/$$rail.voltage.csv $(IR_HANDOFF_DIR)/$$rail.png --rail $$rail \
 	        --report $(IR_HANDOFF_DIR)/$(notdir $(FINAL_DB:.odb=)).rpt --def $(FINAL_DEF); done
 	@cat $(IR_HANDOFF_DIR)/$(notdir $(FINAL_DB:.odb=)).rpt
+
+# The damaged feed has lost the two VDD bumps nearest SRAM A0 at the
+# southwest corner, and the damaged power table its second half. It needs
+# the routed build, so it does not run in CI.
+IR_LOST_BUMPS := 22.530,23.795 72.530,73.795
+
+ir-handoff-bad: $(FINAL_DB) $(FINAL_DEF) $(BUMPS) $(POWER_TABLE)
+	@$(make_scratch); \
+	cp $(BLOCK_DIR)/bumps_VSS.vsrc "$$scratch/"; \
+	awk -F, -v lost='$(IR_LOST_BUMPS)' 'BEGIN { count = split(lost, sites, " ") } \
+	     { for (i = 1; i <= count; i++) { split(sites[i], site, ","); \
+	           if (($$1 - site[1])^2 < 64 && ($$2 - site[2])^2 < 64) next } print }' \
+	    $(BLOCK_DIR)/bumps_VDD.vsrc > "$$scratch/bumps_VDD.vsrc"; \
+	test $$(( $$(wc -l < $(BLOCK_DIR)/bumps_VDD.vsrc) - $$(wc -l < "$$scratch/bumps_VDD.vsrc") )) -eq 48 \
+	    || { echo "$@: no two VDD bumps of 24 feed points to take away"; exit 1; }; \
+	$(call expect_fail,two-vdd-bumps-lost,over the limit of 3.0%,$(call ir_peak,"$$scratch/lost",$(POWER_TABLE),"$$scratch","$$scratch/lost.log")); \
+	head -n $$(( $$(wc -l < $(POWER_TABLE)) / 2 )) $(POWER_TABLE) > "$$scratch/half.tsv"; \
+	$(call expect_fail,half-power-table,has no instance,$(call ir_peak,"$$scratch/half","$$scratch/half.tsv",$(BLOCK_DIR),"$$scratch/half.log")); \
+	$(call expect_fail,missing-power-table,cannot read the power table,$(call ir_peak,"$$scratch/missing","$$scratch/missing.tsv",$(BLOCK_DIR),"$$scratch/missing.log"))
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -34,6 +34,7 @@ if {[info exists ::env(IR_LOGIC_MW)] && $::env(IR_LOGIC_MW) ne ""} {
 set power_table [expr {[info exists ::env(IR_POWER)] ? $::env(IR_POWER) : ""}]
 set scale       [expr {[info exists ::env(IR_SCALE)] ? $::env(IR_SCALE) : 1.0}]
 set ir_dir      [expr {[info exists ::env(IR_DIR)] ? $::env(IR_DIR) : "$block_dir/ir"}]
+set source_dir  [expr {[info exists ::env(IR_SOURCES)] ? $::env(IR_SOURCES) : $block_dir}]
 set ir_limit_pct [expr {$scale * $ir_limit_pct}]
 
 set srams 0
@@ -41,6 +42,9 @@ if {$power_table ne ""} {
   # Every instance takes its total from the table. An SRAM takes its own
   # Liberty power from the table plus sram_power_mw, as sign-off adds it. The
   # table names instances without the escapes of the database.
+  if {![file readable $power_table]} {
+    error "cannot read the power table $power_table"
+  }
   set source [open $power_table]
   if {[gets $source] ne "instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w"} {
     error "$power_table is no power table of instances"
@@ -141,11 +145,16 @@ if {$scale != 1.0} {
   puts $report [format "scale       %.2f, %.1f mW analyzed" $scale [expr {$scale * $total_mw}]]
 }
 puts $report [format "supply      %.3f V" $supply_volts]
-puts $report "sources     bumps_VDD.vsrc, bumps_VSS.vsrc"
+foreach net {VDD VSS} {
+  set file [open $source_dir/bumps_$net.vsrc]
+  set points($net) [llength [split [string trim [read $file]] \n]]
+  close $file
+}
+puts $report [format "sources     %d VDD and %d VSS feed points in %s" $points(VDD) $points(VSS) $source_dir]
 
 set worst 0.0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -vsrc $block_dir/bumps_$net.vsrc \
+  analyze_power_grid -net $net -vsrc $source_dir/bumps_$net.vsrc \
     -voltage_file $ir_dir/$net.voltage.csv -error_file $ir_dir/$net.error.rpt
 
   # Worst node from the voltage file
