@@ -31,37 +31,12 @@ proc lattice {length} {
 lassign [lattice $die_width]  columns x_first
 lassign [lattice $die_height] rows    y_first
 
-# Checkerboard, VDD on the corners. An odd lattice has one VDD site more than
-# VSS, so one VDD site is left empty: the one over the SRAM rows nearest the
-# middle of the die. The grid over the SRAMs is the densest, and the logic in
-# the band and the east strip keeps all its sites.
-set regions [floorplan_regions]
-lassign [dict get $regions band] band_lo band_hi
-set east_lo [lindex [dict get $regions east] 0]
-set empty {}
-if {($columns * $rows) % 2 == 1} {
-  set nearest 1e9
-  for {set row 0} {$row < $rows} {incr row} {
-    for {set column 0} {$column < $columns} {incr column} {
-      set x [expr {$x_first + $column * $bump_pitch}]
-      set y [expr {$y_first + $row * $bump_pitch}]
-      if {($row + $column) % 2 == 1 || $x > $east_lo || ($y > $band_lo && $y < $band_hi)} {
-        continue
-      }
-      set distance [expr {hypot($x - $die_width / 2, $y - $die_height / 2)}]
-      if {$distance < $nearest - 1e-6} {
-        set nearest $distance
-        set empty [list $column $row]
-      }
-    }
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Map and feed points
 # ------------------------------------------------------------------------------
 
-# Feed points on the M9 fingers under each pad, four along each finger
+# Feed points on the M9 fingers under each pad, four along each finger. The
+# own analysis takes each as a square as wide as the finger.
 set feed_x {}
 for {set finger 0} {$finger < $m9_fingers} {incr finger} {
   lappend feed_x [expr {($finger - ($m9_fingers - 1) / 2.0) * $m9_finger_pitch}]
@@ -84,11 +59,10 @@ set points(VSS) {}
 set count(VDD) 0
 set count(VSS) 0
 
+# Checkerboard with VDD on the corners and a bump on every site. An odd
+# lattice gives VDD one bump more than VSS.
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
-    if {[list $column $row] eq $empty} {
-      continue
-    }
     set rail [expr {($row + $column) % 2 == 0 ? "VDD" : "VSS"}]
     set x [expr {$x_first + $column * $bump_pitch}]
     set y [expr {$y_first + $row * $bump_pitch}]
@@ -100,7 +74,7 @@ for {set row 0} {$row < $rows} {incr row} {
         set px [expr {$x + $dx}]
         set py [expr {$y + $dy}]
         lappend points($rail) [format {["M9", %.3f, %.3f]} $px $py]
-        puts $vsrc($rail) [format "%.3f,%.3f,1.000,%.3f" $px $py [expr {$rail eq "VDD" ? $supply_volts : 0.0}]]
+        puts $vsrc($rail) [format "%.3f,%.3f,%.3f,%.3f" $px $py $m9_finger_width [expr {$rail eq "VDD" ? $supply_volts : 0.0}]]
       }
     }
   }
@@ -115,6 +89,3 @@ close $sources
 
 puts [format "Bumps: %d x %d lattice, first site at (%.3f, %.3f) um, VDD %d, VSS %d" \
         $columns $rows $x_first $y_first $count(VDD) $count(VSS)]
-if {$count(VDD) != $count(VSS)} {
-  error "rails have unequal bump counts"
-}
