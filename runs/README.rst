@@ -26,4 +26,6 @@ R07     1b84abf  sign-off     +31.6     0          +11.4    -          0      63
 R08     cc1de53  placement    -2900 gp  -          -        -          -      regions, no legal    r08_placement_regions.rst
 R09     f81db6b  sign-off     +27.6     0          +10.6    -          0      63.8%, PASS          r09_closure.rst
 R10     78da4aa  release      +27.6     0          +10.6    -          0      63.8%, PASS          r10_release.rst
+R11a    e228b7b  IR on R09    -         -          -        -          -      IR 2.76%, 34 pads    r11_ir_margin.rst
+R11b    5a30895  IR on R09    -         -          -        -          -      IR 2.23%, 35 pads    r11_ir_margin.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
