@@ -54,15 +54,14 @@ whole outline carry the block's grid.
 3 Supply
 ========
 
-VDD and VSS land on 16 um pads on M9, on one 50 um lattice with the two rails
-alternating (Pademelon-SCCA specification, Section 10.1). The grid is built
-to the 34 pads below, so the chip's bumps over the block must sit on them.
-The table is the hand-off file ``scca_bumps.txt`` of run R09, written by
-``flow/bumps.tcl``, which also writes the sign-off bump map. Centers are in um
-from the die's southwest corner. The VDD site at (172.530, 73.795) is left
-empty, so that both rails have 17 pads (Pademelon-SCCA specification,
-Section 10.1). The drop maps of Section 8.4 show the highest drop of the
-band beside it.
+VDD and VSS land on 16 um pads on M9, one on every site of a 50 um lattice
+over the outline, with the two rails alternating (Pademelon-SCCA
+specification, Section 10.1). The lattice has 7 x 5 sites with VDD on the
+corners, so VDD has 18 pads and VSS 17. The grid is built to the 35 pads
+below, so the chip's bumps over the block must sit on them. The table is the
+hand-off file ``scca_bumps.txt``, written by ``flow/bumps.tcl`` (run R11),
+which also writes the sign-off bump map. Centers are in um from the die's
+southwest corner.
 
 =====  ========  ========  =====  ===  =====  ========  ========  =====  =====
 Net    x         y         Pad    Lyr  Net    x         y         Pad    Lyr
@@ -72,19 +71,25 @@ VDD    122.530    23.795   16.0   M9   VSS    172.530    23.795   16.0   M9
 VDD    222.530    23.795   16.0   M9   VSS    272.530    23.795   16.0   M9
 VDD    322.530    23.795   16.0   M9   VSS     22.530    73.795   16.0   M9
 VDD     72.530    73.795   16.0   M9   VSS    122.530    73.795   16.0   M9
-VSS    222.530    73.795   16.0   M9   VDD    272.530    73.795   16.0   M9
-VSS    322.530    73.795   16.0   M9   VDD     22.530   123.795   16.0   M9
-VSS     72.530   123.795   16.0   M9   VDD    122.530   123.795   16.0   M9
-VSS    172.530   123.795   16.0   M9   VDD    222.530   123.795   16.0   M9
-VSS    272.530   123.795   16.0   M9   VDD    322.530   123.795   16.0   M9
-VSS     22.530   173.795   16.0   M9   VDD     72.530   173.795   16.0   M9
-VSS    122.530   173.795   16.0   M9   VDD    172.530   173.795   16.0   M9
-VSS    222.530   173.795   16.0   M9   VDD    272.530   173.795   16.0   M9
-VSS    322.530   173.795   16.0   M9   VDD     22.530   223.795   16.0   M9
-VSS     72.530   223.795   16.0   M9   VDD    122.530   223.795   16.0   M9
-VSS    172.530   223.795   16.0   M9   VDD    222.530   223.795   16.0   M9
-VSS    272.530   223.795   16.0   M9   VDD    322.530   223.795   16.0   M9
+VDD    172.530    73.795   16.0   M9   VSS    222.530    73.795   16.0   M9
+VDD    272.530    73.795   16.0   M9   VSS    322.530    73.795   16.0   M9
+VDD     22.530   123.795   16.0   M9   VSS     72.530   123.795   16.0   M9
+VDD    122.530   123.795   16.0   M9   VSS    172.530   123.795   16.0   M9
+VDD    222.530   123.795   16.0   M9   VSS    272.530   123.795   16.0   M9
+VDD    322.530   123.795   16.0   M9   VSS     22.530   173.795   16.0   M9
+VDD     72.530   173.795   16.0   M9   VSS    122.530   173.795   16.0   M9
+VDD    172.530   173.795   16.0   M9   VSS    222.530   173.795   16.0   M9
+VDD    272.530   173.795   16.0   M9   VSS    322.530   173.795   16.0   M9
+VDD     22.530   223.795   16.0   M9   VSS     72.530   223.795   16.0   M9
+VDD    122.530   223.795   16.0   M9   VSS    172.530   223.795   16.0   M9
+VDD    222.530   223.795   16.0   M9   VSS    272.530   223.795   16.0   M9
+VDD    322.530   223.795   16.0   M9
 =====  ========  ========  =====  ===  =====  ========  ========  =====  =====
+
+Up to release 1.0 the VDD site at (172.530, 73.795) was left empty so that
+both rails had 17 pads. The grid already held its M9 piece and vias, so
+filling it changes no supply wire. The layout of R09 predates the fill and
+has no pin shape on that pad. The next layout run adds it.
 
 The workload power of run R09 is given below by part, at SS and 0.63 V. The
 sign-off command's power check simulates the bench's workload run on the
@@ -360,25 +365,65 @@ R09 all four models passed.
 
 ``make ir-handoff`` takes each instance's power from the power check of the
 sign-off command on the final layout, multiplies it by 1.25 and computes the
-static drop of each rail from the 34 pads. Each SRAM draws its own Liberty
+static drop of each rail from the 35 pads. Each SRAM draws its own Liberty
 power on the workload (3.94 mW) plus the 6 mW that the sign-off command adds,
 so the SRAMs draw 238.5 mW of the 291.8 mW that the table sums to, and
-364.7 mW is analysed. The results of run R09 are listed below.
+364.7 mW is analysed. The results of run R11b, on the layout of R09 fed at
+every site, are listed below.
 
 ======  ==============  =======  ==============  ============================
 Rail    Drop            Limit    Worst at (um)   Pin
 ======  ==============  =======  ==============  ============================
-VDD     17.4 mV, 2.76%  3.0%     (167.6, 44.1)   VDD of SRAM copy 0, bank 7
-VSS     15.6 mV, 2.48%  3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
+VDD     14.1 mV, 2.23%  3.0%     (10.5, 44.1)    VDD of SRAM copy 0, bank 0
+VSS     15.5 mV, 2.46%  3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
 ======  ==============  =======  ==============  ============================
 
-The analysis runs on the flow's own model of the grid, whose layer
-resistances differ from the sign-off command's, so the two figures differ.
-The sign-off command's own IR check of R09 measured 1.44% (9.1 mV) on VDD
-and 0.79% on VSS at the workload power, against its limit of 2.4%, which
-is 3% at 1.25 times that power.
-The drop maps of ``make ir-handoff`` are committed with run R09
-(``runs/r09_ir_vdd.png``, ``runs/r09_ir_vss.png``).
+The sign-off command's IR check judges the workload power itself against
+2.4%, which is 3% at 1.25 times that power. Both analyses before the fill
+(run R11a, the same layout and power as R09) and after it (R11b) are listed
+below, each as the share of the supply at the analysed power.
+
+===========================  ======  =====================  =====================
+Analysis                     Load    VDD                    VSS
+===========================  ======  =====================  =====================
+Own, R11a (34 pads)          1.25    2.76%, SRAM A7         2.48%, SRAM B0
+Own, R11b (35 pads)          1.25    2.23%, SRAM A0         2.46%, SRAM B0
+Sign-off command, R11a       1.00    1.44%, SRAM A7         0.79%, clock buffer
+Sign-off command, R11b       1.00    0.68%, clock buffer    0.79%, clock buffer
+===========================  ======  =====================  =====================
+
+The two analyses see the same grid. The router's database and the one that
+the sign-off command reads from the DEF hold the same supply shapes and vias.
+Both take the same layer and via resistances (0.400 ohm a square on M8 and
+M9 in the own analysis, 0.401 in the sign-off command's), feed each rail at
+the same points under the pads and load each instance with the same power.
+They agree at the cells: the worst VSS cell is the clock buffer
+``clkbuf_leaf_61_clk`` at (6.5, 120.4) um in both, at 4.80 mV in the own
+analysis and 4.96 mV in the sign-off command's.
+
+They part at the SRAMs. Before the fill, each SRAM takes its 15.8 mA through
+the same 990 vias from its M4 pins to M5 in both, but the own solver's node
+for an SRAM supply pin reads 1.8 to 10.6 mV (5.0 mV on average) above the
+worst cell within 10 um of the SRAM on VSS, and 1.6 to 9.0 mV on VDD. The
+sign-off command's solver, which divides the grid into twice the resistors
+(1.70 million against 0.78 million a rail), puts no SRAM pin more than 1.6
+mV above those cells. On VSS the own figure is mostly that step, at the
+SRAMs on the west edge where the grid itself is low, so the figures differ
+2.5 times. On VDD the worst place of both lay at SRAM A7 beside the empty
+site, where the grid itself was worst, so they differed 1.5 times. After the
+fill the sign-off command's worst VDD place is a clock buffer in the band,
+and the two VDD figures at the workload power (1.79% and 0.68%) differ 2.6
+times as well. With the SRAMs drawing no current the own analysis reads
+0.71% and 0.75% at the workload power. Run R11 (runs/r11_ir_margin.rst)
+gives each factor.
+
+Neither figure at the SRAM pins can be checked against the SRAM, whose kit
+views have no layout and no supply network. The hand-off figure is
+therefore the own analysis's, the higher of the two. The drop maps of run
+R11b are ``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``.
+``make ir-handoff-bad`` runs the same analysis without the two VDD bumps at
+the southwest corner, on half of the power table and without a power
+table, and each run fails as intended (run R11).
 
 9 Spare cells
 =============
