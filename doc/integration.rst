@@ -279,7 +279,7 @@ three of ``func``, ``shift``, SS, FF   in plain SDC
 
 The extraction rules hold one model, so both SPEF files carry the same wires.
 The bump table is written by the generator of the sign-off bump map and holds
-the 17 VDD and 17 VSS pads of 16 um on M9.
+the 18 VDD and 17 VSS pads of 16 um on M9.
 
 8.2 Constraints
 ---------------

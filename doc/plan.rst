@@ -845,9 +845,8 @@ are therefore 70.7 um apart on the diagonals and 100 um apart along a row or
 column. Each pad is a 16 um square landing on M9. Along each side the lattice
 has the fewest sites that leave no point of the die more than half a pitch
 from a site, and it is centered, so the corner sites sit inside the corners'
-half-pitch squares. Where the site count is odd, one VDD site is left empty,
-the one over the SRAM rows nearest the middle of the die, so that both rails
-have equal counts and the band and the east strip keep all their sites.
+half-pitch squares. Every site carries a bump, so with an odd site count VDD
+has one bump more than VSS.
 
 The lattice of the frozen outline is listed below.
 
@@ -856,8 +855,7 @@ Item                    Value
 ======================  =================================
 Sites                   7 x 5
 First site              (22.530, 23.795) um
-Empty site              (172.530, 73.795) um, over copy A
-Bumps                   17 VDD, 17 VSS
+Bumps                   18 VDD, 17 VSS
 ======================  =================================
 
 The flow writes the bump map (rail, position and size of every bump) from the

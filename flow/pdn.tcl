@@ -110,7 +110,7 @@ set die_top [expr {[$die yMax] / double($dbu)}]
 set pitch_y [expr {[lindex $rows 1] - [lindex $rows 0]}]
 set pitch_x [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
-# The site left empty to balance the rails keeps its VDD piece.
+# A site missing from the map gets a VDD piece.
 foreach bump $bumps {
   set rail_at([lindex $bump 1],[lindex $bump 2]) [lindex $bump 0]
 }
