@@ -780,7 +780,14 @@ blocked to cells. The band is cut into 14 by 4 equal cells and each half of
 the east strip beside the band into 4 by 4, none wider or taller than 25 um,
 and a group sits at the middle of each cell in one row. The groups are
 fixed before the final global placement, so the logic is placed round them
-and no group is split. Each group holds the mix below.
+and no group is split. The spares are placed with the design, in a new base
+layout, rather than added by an ECO to the routed layout of release 1.0. An
+ECO could put a cell only where fill stood, so the groups would follow the
+gaps rather than the lattice, and it would have to take out fill and reroute
+round each new cell. Placed with the design, the groups stand where the
+spread needs them, and the release is closed and signed off as a whole.
+Release 1.0 stays buildable from its own commit. Each group holds the mix
+below.
 
 =========  ===================  =========  ========  ======================================
 Kind       Cell                 Per group  In all    Use
