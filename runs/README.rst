@@ -27,5 +27,6 @@ R08     cc1de53  placement    -2900 gp  -          -        -          -      re
 R09     f81db6b  sign-off     +27.6     0          +10.6    -          0      63.8%, PASS          r09_closure.rst
 R10     78da4aa  release      +27.6     0          +10.6    -          0      63.8%, PASS          r10_release.rst
 R11a    e228b7b  IR on R09    -         -          -        -          -      IR 2.76%, 34 pads    r11_ir_margin.rst
-R11b    5a30895  IR on R09    -         -          -        -          -      IR 2.23%, 35 pads    r11_ir_margin.rst
+R11b    581c866  IR on R09    -         -          -        -          -      IR 2.23%, 35 pads    r11_ir_margin.rst
+R12     b5fc048  sign-off     +26.5     0          +13.1    -          0      64.0%, PASS          r12_closure.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================

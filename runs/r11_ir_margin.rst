@@ -12,7 +12,7 @@ R11 Bump on every site and the two IR figures
 Both runs analyse the final layout of the closure run R09, copied with its
 build folder, at the workload power of R09's sign-off power check (291.8 mW).
 R11a is the bump map of release 1.0, 17 pads a rail with the VDD site at
-(172.530, 73.795) left empty. R11b is the map of commit 5a30895, with a pad
+(172.530, 73.795) left empty. R11b is the map of commit 581c866, with a pad
 on all 35 sites (VDD 18, VSS 17). Each ran ``make ir-handoff`` (1.25 times
 the power, limit 3%) and
 ``signoff run signoff/scca.toml -j 4 --only ir --out FOLDER`` (the workload
