@@ -630,6 +630,12 @@ SPARE_CHECK = $(CHECK_TIMEOUT) python3 scripts/check_spares.py
 spares: $(FINAL_DEF)
 	$(SPARE_CHECK) $(FINAL_DEF) --lef $(CELL_LEFS) $(SRAM_LEF)
 
+# Picture of the spares over the rows and SRAMs of the final DEF
+.PHONY: spare-map
+spare-map: $(FINAL_DEF)
+	@mkdir -p $(BLOCK_DIR)/reports
+	python3 scripts/spare_map.py $(FINAL_DEF) $(BLOCK_DIR)/reports/spares.png --lef $(CELL_LEFS) $(SRAM_LEF)
+
 # The first damaged copy has lost the spare group nearest the middle of the
 # die, with its pins on the nets. The second has one NAND2 input taken off
 # its tie net onto a net of its own.

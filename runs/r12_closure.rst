@@ -181,6 +181,12 @@ The clock figures for balancing at the chip's top are::
     PASS  inputs       3256 spare inputs on nets driven by tie cells alone, 3256 on their group's tie net
     PASS  outputs      1496 spare outputs open
 
+``make spare-map`` drew the spares of the final DEF into
+``r12_spares.png`` beside this record: the rows of the standard-cell area
+in dark grey, the SRAMs in grey, logic spares in green, flip-flops in
+orange, the BUFx8 in magenta and tie cells in blue. Where a tap stands at a
+group's site, the group continues past it.
+
 ``make spares-bad`` damaged copies of the final DEF, and the check failed
 on each as intended::
 
