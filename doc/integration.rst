@@ -17,12 +17,16 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-This is release 1.0. The figures below come from the closure run R09
-(runs/r09_closure.rst): the layout built from an empty build folder, a whole
-run of the sign-off command, the project's own checks and the checks of the
-hand-off views. The release run R10 (runs/r10_release.rst) rebuilt the same
-layout from an empty clone with ``make signoff``, passed the sign-off
-command with the release bars, and gave the same figures.
+This is release 1.1. It holds the RTL of release 1.0 in a new base layout
+with spare cells for a metal-only change (Section 9), a bump on every site
+of the supply lattice (Section 3) and a slew limit on the clock paths
+(Section 4). The figures below come from the closure run R12
+(runs/r12_closure.rst): the layout built from an empty build folder, a whole
+run of the sign-off command, the project's own checks and the hand-off
+views. The release run R13 (runs/r13_release.rst) rebuilt the same layout
+from an empty clone with ``make signoff`` and passed the sign-off command
+with the release bars. Release 1.0 (commit 78da4aa, runs R09 and R10)
+differs as the README lists.
 Measured figures name the run that made them, and the open items are listed
 in Section 10.
 
@@ -88,10 +92,10 @@ VDD    322.530   223.795   16.0   M9
 
 Up to release 1.0 the VDD site at (172.530, 73.795) was left empty so that
 both rails had 17 pads. The grid already held its M9 piece and vias, so
-filling it changes no supply wire. The layout of R09 predates the fill and
-has no pin shape on that pad. The next layout run adds it.
+filling it changes no supply wire. The layout of R12 carries the new pad's
+pin shapes.
 
-The workload power of run R09 is given below by part, at SS and 0.63 V. The
+The workload power of run R12 is given below by part, at SS and 0.63 V. The
 sign-off command's power check simulates the bench's workload run on the
 final netlist with its parasitics and adds the specification's 6 mW to each
 SRAM's own Liberty power. ``make power-report`` sums its per-instance table.
@@ -106,11 +110,11 @@ SRAM, own Liberty  94.5          17.6
 SRAM allowance     144.0         -
 Clock network      9.8           2.0
 Registers          26.1          8.8
-Logic              17.4          12.9
-Total              291.8         41.2
+Logic              18.2          13.4
+Total              292.6         41.8
 =================  ============  ============
 
-The sign-off command reports 291.8 mW for the functional mode, the sum of
+The sign-off command reports 292.6 mW for the functional mode, the sum of
 its table and the allowance. The specification's limit is a static drop of
 3% per rail at 1.25 times the workload power, measured from the pads down.
 Drop in the bumps, the package and the chip's supply network adds to the
@@ -136,18 +140,24 @@ shift mode both ports take one tester clock, in phase.
 
 The insertion delay of ``clk`` is at most 380 ps to every sink and its skew
 at most 60 ps, at SS, so the MAC and the PHY can balance against it. The
-figures of both clocks, from the clock tree check of run R09 on the extracted
+figures of both clocks, from the clock tree check of run R12 on the extracted
 wires, are listed below in ps. Insertion is the latest sink, skew spans every
 sink (SRAM clock pins included), and the mean is taken over the registers.
 
 ============  ======  =========  =======  ==============================
 Clock         Corner  Insertion  Skew     Mean register arrival
 ============  ======  =========  =======  ==============================
-``clk``       SS      334.8      41.6     319.8 (22,230 registers)
-``clk``       FF      211.6      30.2     201.8
-``axi_aclk``  SS      323.6      2.9      322.3 (700 registers)
-``axi_aclk``  FF      206.7      3.0      205.5
+``clk``       SS      342.8      48.7     318.4 (22,230 registers)
+``clk``       FF      218.2      35.9     202.7
+``axi_aclk``  SS      321.7      3.5      320.3 (700 registers)
+``axi_aclk``  FF      204.8      3.5      203.3
 ============  ======  =========  =======  ==============================
+
+The insertion delay and skew of ``clk`` at SS are over their targets of 340
+and 45 ps (Pademelon-SCCA specification, Section 11.4) and within their
+limits. The clock paths of both clocks carry a transition limit of 120 ps in
+both modes. The worst clock-path slew at SS is 104.6 ps, at the clock buffer
+of SRAM bank 5 of copy 1.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin, so they hold as given when the PHY and MAC
@@ -219,7 +229,7 @@ functional ports keep the same budgets in shift mode.
 Every flip-flop is a scan flip-flop on one of 16 chains. ``scan_in[c]`` enters
 chain ``c`` and ``scan_out[c]`` leaves it. No chain crosses between the two
 clocks, so the block holds no lockup latch (Pademelon-SCCA specification,
-Section 12). The chains of run R09 are listed below. Each chain inverts an
+Section 12). The chains of run R12 are listed below. Each chain inverts an
 even number of times, so a pattern leaves as it entered.
 
 =========  ============  ====================
@@ -229,7 +239,7 @@ Chains     Clock         Flip-flops per chain
 15         ``axi_aclk``  700
 =========  ============  ====================
 
-The scan shift check of R09 loads and unloads all 22,930 flip-flops of the
+The scan shift check of R12 loads and unloads all 22,930 flip-flops of the
 routed netlist through the 16 chains. A full load takes 1,482 shift cycles.
 
 In shift mode ``scan_en`` is high, both resets are held high and both clocks
@@ -297,14 +307,16 @@ each mode has one file for each corner. They are listed below in ps.
 Mode     Corner  ``clk``            ``axi_aclk``
                  early, late        early, late
 =======  ======  =================  =================
-func     SS      296.3, 343.2       299.7, 344.6
-func     FF      187.8, 215.6       191.4, 219.5
-shift    SS      296.3, 343.2       299.7, 344.6
-shift    FF      187.8, 215.6       191.4, 219.5
+func     SS      294.7, 342.1       298.3, 342.3
+func     FF      188.2, 217.0       189.9, 216.8
+shift    SS      294.7, 342.1       298.3, 342.3
+shift    FF      188.2, 217.0       189.9, 216.8
 =======  ======  =================  =================
 
-The numbers are those of run R09 and hold for the routed block with
-propagated clocks, as in the files. In R09 all four files passed. ``make handoff-sdc`` reads each file with the hand-off netlist and
+The numbers are those of run R12 and hold for the routed block with
+propagated clocks, as in the files. In R13 all four files passed.
+``make handoff-sdc`` reads each file
+with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
 every port, and of all paths, with those of the mode's own SDC on the same
 netlist. It fails on a difference above 2 ps or on any warning while the file
@@ -358,7 +370,7 @@ chip would then miss a failing path, and at most 20 ps worse, because the
 router's hold arcs at the PHY port registers come out up to 19 ps above the
 flat timing at SS. Ports whose flat worst path ends on an exception, and
 ports that the flat timing does not reach, are listed and not compared. In
-R09 all four models passed.
+R13 all four models passed.
 
 8.4 Static IR drop at peak power
 --------------------------------
@@ -367,9 +379,10 @@ R09 all four models passed.
 sign-off command on the final layout, multiplies it by 1.25 and computes the
 static drop of each rail from the 35 pads. Each SRAM draws its own Liberty
 power on the workload (3.94 mW) plus the 6 mW that the sign-off command adds,
-so the SRAMs draw 238.5 mW of the 291.8 mW that the table sums to, and
-364.7 mW is analysed. The results of run R11b, on the layout of R09 fed at
-every site, are listed below.
+so the SRAMs draw 238.5 mW of the 292.6 mW that the table sums to, and
+365.8 mW is analysed. The results of run R12 are listed below. They equal
+those of run R11b, the layout of release 1.0 fed at every site, to the
+precision shown.
 
 ======  ==============  =======  ==============  ============================
 Rail    Drop            Limit    Worst at (um)   Pin
@@ -390,6 +403,8 @@ Own, R11a (34 pads)          1.25    2.76%, SRAM A7         2.48%, SRAM B0
 Own, R11b (35 pads)          1.25    2.23%, SRAM A0         2.46%, SRAM B0
 Sign-off command, R11a       1.00    1.44%, SRAM A7         0.79%, clock buffer
 Sign-off command, R11b       1.00    0.68%, clock buffer    0.79%, clock buffer
+Own, R12                     1.25    2.23%, SRAM A0         2.46%, SRAM B0
+Sign-off command, R12        1.00    0.73%, clock buffer    0.83%, clock buffer
 ===========================  ======  =====================  =====================
 
 The two analyses see the same grid. The router's database and the one that
@@ -420,7 +435,8 @@ gives each factor.
 Neither figure at the SRAM pins can be checked against the SRAM, whose kit
 views have no layout and no supply network. The hand-off figure is
 therefore the own analysis's, the higher of the two. The drop maps of run
-R11b are ``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``.
+R12 are ``runs/r12_ir_vdd.png`` and ``runs/r12_ir_vss.png``, and those of
+R11b ``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``.
 ``make ir-handoff-bad`` runs the same analysis without the two VDD bumps at
 the southwest corner, on half of the power table and without a power
 table, and each run fails as intended (run R11).
@@ -434,6 +450,9 @@ specification, Section 9.8). Every point of the band and the east strip lies
 within 30 um (Manhattan) of a spare of each kind. The hand-off file
 ``scca_spares.txt`` lists each spare and each group's tie cell with its cell,
 origin and orientation, as the flow reads them from the final database.
+``runs/r12_spares.png`` shows the groups over the rows and SRAMs. Run R12
+measured the farthest point of the standard-cell area from a spare of each
+kind at 21.9 to 26.0 um.
 
 A group holds two each of INVx2, NAND2x1, NOR2x1 and SDFHx1, and one each of
 AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, BUFx8, TIEHIx1 and
@@ -472,7 +491,8 @@ The open items are listed below.
 * The SRAM has typical-only timing and power views, with a 10% timing
   derate, so every figure that rests on it is an estimate: the SRAM read
   and write paths, the SRAM part of the power and the IR drop. The kit has
-  no SRAM layout, so LVS takes the SRAM as a black box.
+  no SRAM layout, so LVS takes the SRAM as a black box, and no LVS deck, so
+  LVS traces the metal and vias to the cells' pins and extracts no device.
 * Both SPEF files carry the same wires, because the extraction rules hold
   one model, and the sign-off command times the fast corner on them too.
 * The LEF abstract blocks every used layer over the die, so the chip can
@@ -480,21 +500,35 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
+* The insertion delay (342.8 ps) and skew (48.7 ps) of ``clk`` at SS are over
+  their targets of 340 and 45 ps, within their limits (Section 4).
+* The two IR analyses differ at the SRAM supply pins, and neither can be
+  checked inside the SRAM (Section 8.4). The higher own figure is kept.
+* No metal-only change has been made with the spares, so the procedure of
+  Section 9 has not been run end to end.
+* The damaged twins of the hand-off checks, of ``make ir-handoff`` and of the
+  clock check's slew limit ran on the builds of R09 and R11, not in CI.
 
 11 What was run
 ===============
 
-The closure run R09 ran, on one build from an empty folder, the whole
+The closure run R12 ran, on one build from an empty folder, the whole
 sign-off command with its bench, mutants, coverage, gate-level simulation,
 equivalence, DRC, LVS, power, IR drop and timing of both modes at SS, TT and
-FF, then ``make own-checks``, ``make handoff``, ``make handoff-sdc``,
-``make handoff-model``, ``make ir-handoff``, ``make worst-endpoints`` and
-``make power-report``. The views are built by ``make handoff`` and are not
-committed, so none is named for the sign-off command's comparison of
-committed views. The damaged twins of the hand-off checks
-(``make handoff-sdc-bad``, ``make handoff-model-bad``) ran on the build of
-R09 and failed on each damage as intended: a flag_ready budget 10 ps later,
-a port name that does not exist, a missing SDC, tone_valid's setup tables
-20 ps lower and a missing model. They do not run in CI. No view was
-read into a chip top, no SRAM layout or corner views exist, and no shift
-workload was simulated for power.
+FF, then ``make own-checks`` (the spare check among them),
+``make spares-bad``, ``make handoff``, ``make ir-handoff``,
+``make worst-endpoints`` and ``make power-report``. The release run R13
+ran ``make signoff`` in an empty clone: the layout, the hand-off views, the
+sign-off command with the release bars, the own checks and
+``make handoff-sdc``, ``make handoff-model`` and ``make ir-handoff``. The
+views are built by ``make handoff`` and are not committed, so none is named
+for the sign-off command's comparison of committed views. The damaged twins
+of the hand-off checks (``make handoff-sdc-bad``, ``make handoff-model-bad``)
+ran on the build of R09 and failed on each damage as intended: a flag_ready
+budget 10 ps later, a port name that does not exist, a missing SDC,
+tone_valid's setup tables 20 ps lower and a missing model.
+``make ir-handoff-bad`` ran on the build of R09 (run R11), and the clock
+check's damaged twin with a lowered and a missing slew limit on the same
+build. None of these runs in CI. No view was read into a chip top, no SRAM
+layout or corner views exist, no shift workload was simulated for power, and
+no spare has been used in a metal-only change.

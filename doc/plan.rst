@@ -987,15 +987,19 @@ the MAC balance its own tree against the block.
 ==========================================  ===========  ===========  ==============
 Figure                                      Limit (ps)   Target (ps)  Measured
 ==========================================  ===========  ===========  ==============
-Insertion delay to the latest sink          380          340          334.8
-Skew over every sink                        60           45           41.6
+Insertion delay to the latest sink          380          340          342.8
+Skew over every sink                        60           45           48.7
 SRAM clock pins ahead of the register mean               20           9.3 to 25.9
-Slew at any clock-path pin, both clocks     120          60           84.6
+Slew at any clock-path pin, both clocks     120          60           104.6
 ==========================================  ===========  ===========  ==============
 
 Insertion delay, skew and slew are those of the layout of the closure run
-(R09), and the SRAM lead that of the first routed design (R04), all on
-extracted parasitics.
+of release 1.1 (R12), and the SRAM lead that of the first routed design
+(R04), all on extracted parasitics. Insertion delay and skew miss their
+targets by 2.8 and 3.7 ps. With the slew limit in the constraints the tree
+builder makes fewer and deeper levels (632 buffers in place of 783 in a trial
+layout), which put the insertion delay up by about 25 ps against the layout
+of release 1.0 (334.8 ps, 41.6 ps of skew in R09).
 
 The slew limit is set on both clocks in the constraints of both modes, so
 synthesis, every layout stage and sign-off read it at every corner. The tree
@@ -1008,11 +1012,12 @@ case for a rebuilt tree, and stays far below the SRAM clock pin's own limit
 of 227 ps. Slew is lower at TT and FF, so the limit binds at SS. Sign-off
 separately holds the slew at the clock pins to 60 ps at TT (41.6 ps in R09).
 
-On the layout of R09 the own clock check found the worst slew at SS to be
-84.6 ps on ``clk``, at the output of the
-BUFx4 (LVT) that clocks SRAM bank 0 of copy 1, and 74.8 ps on ``axi_aclk``.
-At FF the worst was 72.2 ps on ``clk``, at the input of a buffer below the
-trunk, and 63.0 ps on ``axi_aclk``. Both modes gave the same figures.
+On the layout of R12 the own clock check found the worst slew at SS to be
+104.6 ps on ``clk``, at the output of the BUFx4 (RVT) that clocks SRAM bank
+5 of copy 1, the case above, and 67.8 ps on ``axi_aclk``. At FF the worst
+was 79.2 ps on ``clk``, at the input of a buffer below the trunk, and
+60.7 ps on ``axi_aclk``. Both modes gave the same figures. On the layout of
+R09 the worst at SS had been 84.6 ps, at a BUFx4 (LVT) of an SRAM.
 
 11.5 Core cycle
 ---------------

@@ -29,4 +29,5 @@ R10     78da4aa  release      +27.6     0          +10.6    -          0      63
 R11a    e228b7b  IR on R09    -         -          -        -          -      IR 2.76%, 34 pads    r11_ir_margin.rst
 R11b    581c866  IR on R09    -         -          -        -          -      IR 2.23%, 35 pads    r11_ir_margin.rst
 R12     b5fc048  sign-off     +26.5     0          +13.1    -          0      64.0%, PASS          r12_closure.rst
+R13     c1bbb6e  release      +26.5     0          +13.1    -          0      64.0%, PASS          r13_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
