@@ -516,7 +516,7 @@ The closure run R12 ran, on one build from an empty folder, the whole
 sign-off command with its bench, mutants, coverage, gate-level simulation,
 equivalence, DRC, LVS, power, IR drop and timing of both modes at SS, TT and
 FF, then ``make own-checks`` (the spare check among them),
-``make spares-bad``, ``make handoff``, ``make ir-handoff``,
+``make own-checks-bad``, ``make handoff``, ``make ir-handoff``,
 ``make worst-endpoints`` and ``make power-report``. The release run R13
 ran ``make signoff`` in an empty clone: the layout, the hand-off views, the
 sign-off command with the release bars, the own checks and

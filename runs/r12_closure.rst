@@ -219,6 +219,14 @@ figure, the higher one, is the project's.
 7 Not run
 =========
 
-The damaged twins of the other own checks and of the hand-off checks ran in
-CI or on earlier builds (R09, R11), not on this one. No ECO was needed, so
-the scripted ECO stage left the routed design as it was.
+``make own-checks-bad`` ran on this build after the release run R13, and
+each own check failed on every damaged input as intended: a flag output
+left unknown after reset, a missing RTL list and a time-out (four-state
+run), an open chain, a truncated and a missing netlist and a time-out (scan
+shift), RVT cells taken as SLVT, a truncated and a missing DEF (SLVT share,
+utilization), lost SRAMs (utilization), a late SRAM clock, a 60 ps slew
+limit, a shift SDC without a limit and a missing database (clock tree), and
+the five damages of the spare check. The damaged twins of the hand-off
+checks ran on the build of R09 and ``make ir-handoff-bad`` in R11, not on
+this one. No ECO was needed, so the scripted ECO stage left the routed
+design as it was.

@@ -125,7 +125,8 @@ The own checks, the checks of the hand-off views and the static drop at
 =========
 
 The damaged twins of the own checks and of the hand-off checks are not part
-of ``make signoff``. Those of the own checks, the spare check among them,
-ran in CI. The hand-off checks' twins and ``make ir-handoff-bad`` ran on the
-builds of R09 and R11. No view was read into a chip top, and no spare has
-been used in a metal-only change.
+of ``make signoff``. Those of the own checks ran on the identical build of
+R12 (``make own-checks-bad``), and the spare check's twin also runs in CI.
+The hand-off checks' twins and ``make ir-handoff-bad`` ran on the builds of
+R09 and R11. No view was read into a chip top, and no spare has been used
+in a metal-only change.
