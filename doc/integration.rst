@@ -506,8 +506,9 @@ The open items are listed below.
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
 * No metal-only change has been made with the spares, so the procedure of
   Section 9 has not been run end to end.
-* The damaged twins of the hand-off checks, of ``make ir-handoff`` and of the
-  clock check's slew limit ran on the builds of R09 and R11, not in CI.
+* The damaged twins of the hand-off checks and of ``make ir-handoff`` ran on
+  the builds of R09 and R11, and those of the own checks on the build of
+  R12. Of these only the spare check's runs in CI.
 
 11 What was run
 ===============
@@ -527,8 +528,7 @@ of the hand-off checks (``make handoff-sdc-bad``, ``make handoff-model-bad``)
 ran on the build of R09 and failed on each damage as intended: a flag_ready
 budget 10 ps later, a port name that does not exist, a missing SDC,
 tone_valid's setup tables 20 ps lower and a missing model.
-``make ir-handoff-bad`` ran on the build of R09 (run R11), and the clock
-check's damaged twin with a lowered and a missing slew limit on the same
-build. None of these runs in CI. No view was read into a chip top, no SRAM
+``make ir-handoff-bad`` ran on the build of R09 (run R11). Neither runs in
+CI. No view was read into a chip top, no SRAM
 layout or corner views exist, no shift workload was simulated for power, and
 no spare has been used in a metal-only change.
