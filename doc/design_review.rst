@@ -177,3 +177,94 @@ and the specification now carries the fix.
        (8.2, 8.3).
      - ``axi_reset``, with the reset order checker beside it
        (``make reset-order``), which fails on the old clear timing
+
+3 Release 1.2 cases
+===================
+
+Release 1.2 makes a U-SIG of BSS color 0 of class own (specification,
+Section 6.5). Before the RTL was changed, the new text was read against the
+rest of the specification with the cases below, the commonest first: color 0
+with ``OWN_COLOR`` at 0 and not 0, with bit 0 of the SRG bitmap set, in the
+cycle that a configuration is applied, after a core reset and at a window
+report in the same cycle. The first three cases showed faults in the wording,
+which the specification now carries fixed. The behaviour of the RTL was not
+changed by them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - W = 1. A foreign U-SIG sets OBSS and SR on subchannel 3, and a later
+       report sets ``low_3``. A color-0 U-SIG is decided in the cycle of the
+       next report. The report goes first, so its window record shows OBSS
+       and reuse at 1, and it is loaded after the U-SIG record with a higher
+       sequence number. Read by sequence, the records grant reuse during the
+       color-0 PPDU, against "neither sets OBSS nor grants reuse".
+     - medium
+     - The window record's bits are the state after its report and before a
+       U-SIG decided in the same cycle, and can be older than a U-SIG record
+       of lower sequence number. The current state is that of
+       ``flag_obss``/``flag_reuse`` or of the latest U-SIG record (6.1,
+       interface Section 3).
+     - ``obss``: a color-0 U-SIG at nine offsets around a report, exactly
+       one of which is decided with it
+   * - T2
+     - ``SRG_BITMAP_LO`` is written with all ones. The register table called
+       bit 0 "unused", which reads as reserved, while Section 7.2 says reads
+       return the staged value.
+     - medium
+     - Bit 0 is stored and reads back as written, and has no effect (7.2,
+       6.5).
+     - ``regs`` (byte strobes on every read-write register), ``obss``
+       (read of ``SRG_BITMAP_LO``)
+   * - T3
+     - The flag port holds a record with ``flag_ready`` low. A color-0 U-SIG
+       and then a foreign U-SIG are accepted. The one U-SIG record that
+       carries both reads class 2, against "its record's class field reads
+       0".
+     - medium
+     - A U-SIG record whose last U-SIG had color 0 reads class 0 (6.5,
+       6.6).
+     - ``directed`` case 5 of the scenario file, both orders
+   * - T4
+     - The reason given for the rule read as if color 0 changed nothing,
+       while it clears OBSS, SR, the old count and ``low_s``.
+     - low
+     - Color 0 is treated as an own PPDU, which clears OBSS and reuse on the
+       subchannels that it covers (6.5).
+     - ``directed`` case 5
+   * - T5
+     - The interface description said the flags read 0 from edge ``n+4``,
+       with no end.
+     - low
+     - Until a later SRG or foreign U-SIG covers the subchannels
+       (interface 2.3).
+     - ``directed`` cases 0x0092 to 0x0099 of the U-SIG mask file, which
+       alternate foreign and SRG colors with color 0
+   * - T6
+     - ``ID`` stays 0x5CCA0001, so software cannot tell release 1.2 from
+       1.1, and what ``OWN_COLOR`` = 0 now means was not stated.
+     - low
+     - Stated in 6.5: the ``ID`` is unchanged, and with ``OWN_COLOR`` at 0
+       color 0 is the only own color. No new ``ID`` is taken, since that
+       would change more than the color class.
+     - ``directed`` case 5 (``OWN_COLOR`` = 0)
+   * - T7
+     - The stage at which the applied ``OWN_COLOR`` and SRG bitmap are
+       sampled was not stated (older than release 1.2).
+     - low
+     - A U-SIG is classed with the configuration applied when it reaches
+       the class stage, edge ``n+2`` (6.5).
+     - ``obss``: colors 0 and 0x2A alternating through three commits
+
+Two further points were read and left as they are: ``STAT_USIG`` counts at
+acceptance and ``STAT_USIG_OBSS`` at the class stage, so a snapshot can take
+one U-SIG into the first counter only (the bench lets the pipeline drain
+before it compares them), and class 0 no longer tells the MAC whether a
+PPDU is its own or has color 0, which is what the change asks for.

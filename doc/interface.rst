@@ -65,6 +65,12 @@ shows in ``flag_obss`` and ``flag_reuse`` from edge ``n+4`` (sampled at
 ``n+5``). Two U-SIGs transferred at consecutive edges show at consecutive
 edges.
 
+A U-SIG whose ``usig_bss_color`` is 0 clears ``flag_obss`` and
+``flag_reuse`` on the subchannels that it covers after edge ``n+4``, as an own
+U-SIG does, until a later U-SIG of class SRG or foreign covers them
+(specification, Section 6.5, from release 1.2). Its timing is that of any
+U-SIG.
+
 2.4 Flag stream
 ---------------
 
@@ -120,7 +126,8 @@ follows.
        loaded next, ahead of any other waiting window record.
    * - A window report and a U-SIG decided in the same cycle
      - The report is applied first and the U-SIG second, so the U-SIG wins
-       on the subchannels that it covers.
+       on the subchannels that it covers in ``flag_obss``, ``flag_reuse`` and
+       the U-SIG record. The window record shows the state before the U-SIG.
    * - A configuration transfer and a radio's window start in the same cycle
      - The window takes the newly applied values.
    * - The ends of both radios' windows while the detector is busy

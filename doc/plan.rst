@@ -55,7 +55,7 @@ usig_ready             out  1      clk         U-SIG accepted when high
 usig_radio             in   1      clk         Radio that received the PPDU
 usig_chan              in   4      clk         Lowest 20 MHz subchannel of the PPDU
 usig_bw                in   3      clk         Bandwidth code
-usig_bss_color         in   6      clk         BSS color
+usig_bss_color         in   6      clk         BSS color (0: no BSS, class own, 6.5)
 usig_punct             in   5      clk         Puncturing code
 usig_sr                in   4      clk         Spatial reuse field
 flag_valid             out  1      clk         Record valid
@@ -283,6 +283,12 @@ with no interaction between subchannels.
 * The window record's reuse bit is ``OBSS_s and SR_s and low_s`` where the
   subchannel is not marked old, and 0 where it is.
 
+A window record's OBSS and reuse bits give the state after its report and
+before a U-SIG decided in the same cycle. A U-SIG record can be loaded ahead
+of a window record whose report came first (Section 6.3), so a window record
+can be older than a U-SIG record of lower sequence number. The current state
+is that of ``flag_obss`` and ``flag_reuse``, or of the latest U-SIG record.
+
 The thresholds and ``NDOM`` are those of the reported window's snapshot.
 
 6.2 Per-subchannel state
@@ -368,10 +374,22 @@ usig_punct ``p``                  Removed subchannels
 6.5 Color class
 ---------------
 
-A U-SIG is of class own when ``usig_bss_color`` equals ``OWN_COLOR``, SRG when
-it is not own and bit ``usig_bss_color`` of the SRG color bitmap is set, and
-foreign otherwise. Own-color and SRG settings take effect as soon as the core
-applies a configuration.
+A U-SIG is of class own when ``usig_bss_color`` is 0 or equals
+``OWN_COLOR``, SRG when it is not own and bit ``usig_bss_color`` of the SRG
+color bitmap is set, and foreign otherwise. A U-SIG is classed with the
+configuration that the core has applied when it reaches the class stage (edge
+``n+2``, Section 6.3), and the same class serves its state update, its record
+and ``STAT_USIG_OBSS``.
+
+A BSS color of 0 identifies no BSS, so a PPDU that carries it cannot be shown
+to come from an overlapping BSS. It is treated as an own PPDU whatever
+``OWN_COLOR`` and the SRG bitmap hold, so bit 0 of the bitmap has no effect,
+and on the subchannels that it covers the own row of Section 6.2 clears OBSS
+and reuse. A U-SIG record whose last U-SIG had color 0 reads class 0 (Section
+6.6), and ``STAT_USIG_OBSS`` does not count such a U-SIG. With ``OWN_COLOR``
+at 0, color 0 is the only own color. This rule is new in release 1.2, whose
+``ID`` is unchanged. Release 1.1 classed color 0 by the same rules as any
+other color.
 
 6.6 Records
 -----------
@@ -388,7 +406,7 @@ Bits     Window record (01)  U-SIG record (10)
 31:24    OBSS, s = 8..15     reuse of subchannels 0..7
 47:32    reuse, s = 0..15    reuse of subchannels 8..23
 48       radio               0
-50:49    0                   class of the last U-SIG (0 own, 1 SRG, 2 foreign)
+50:49    0                   class of the last U-SIG (0 own, 1 SRG, 2 foreign; 6.5)
 53:51    0                   0
 61:54    sequence            sequence
 63:62    01                  10
@@ -424,7 +442,7 @@ Offset  Name              Access  Reset        Fields
 0x000   ID                RO      0x5CCA0001   Block identifier
 0x004   CTRL              RW      0x00000003   [0] EN0, [1] EN1, [5:4] W - 1
 0x008   OWN_COLOR         RW      0x00000000   [5:0] own BSS color
-0x00C   SRG_BITMAP_LO     RW      0x00000000   SRG colors 0 to 31
+0x00C   SRG_BITMAP_LO     RW      0x00000000   SRG colors 0 to 31 (bit 0 reads back, no effect, 6.5)
 0x010   SRG_BITMAP_HI     RW      0x00000000   SRG colors 32 to 63
 0x014   ENERGY_THR        RW      0x00010000   Energy threshold
 0x018   OBSS_PD_THR       RW      0x00040000   OBSS-PD threshold
@@ -439,7 +457,7 @@ Offset  Name              Access  Reset        Fields
 0x040   STAT_TONES        RO      0            Beats accepted, dropped ones included
 0x044   STAT_DROPPED      RO      0            Beats dropped for a disabled radio
 0x048   STAT_USIG         RO      0            U-SIGs accepted
-0x04C   STAT_USIG_OBSS    RO      0            U-SIGs of class SRG or foreign
+0x04C   STAT_USIG_OBSS    RO      0            U-SIGs of class SRG or foreign (6.5)
 0x050   STAT_WINDOWS0     RO      0            Window records of radio 0
 0x054   STAT_WINDOWS1     RO      0            Window records of radio 1
 0x058   STAT_SWAP_HOLD    RO      0            Cycles that a close waited for the detector
