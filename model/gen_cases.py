@@ -53,6 +53,9 @@ WAIT_CYCLES = 100000
 SNAPSHOT_IDLE = 32
 SNAPSHOT_SETTLE = 100
 
+# A USIG line ends at acceptance and its state shows five edges later
+USIG_SETTLE = 8
+
 # Register values after both resets
 RESET_CONFIG = Config(obss_pd_thr=0x00040000)
 
@@ -179,6 +182,8 @@ class CaseFile:
 
     def flags(self):
         self.sync()
+        if self.lines[-1].startswith("%02x" % OP_USIG):
+            self.idle(USIG_SETTLE)
         payload = self.model.flag_obss() | self.model.flag_reuse() << 32
         self.lines.append(line(OP_FLAGS, 0, payload))
 
@@ -484,7 +489,7 @@ def dominance_cases(seed):
 MASK_CONFIG = Config(own_color=0x2A,
                      srg_bitmap=(1 << 0x11) | (1 << 0x2A) | (1 << 0x1F)
                      | (1 << 0x20) | (1 << 0x3F))
-FOREIGN_COLORS = [0x00, 0x15, 0x29, 0x2B, 0x3E]
+FOREIGN_COLORS = [0x01, 0x15, 0x29, 0x2B, 0x3E]
 SRG_COLORS = [0x11, 0x1F, 0x20, 0x3F]
 
 
@@ -550,6 +555,19 @@ def usig_mask_cases(seed):
         mask, usig_class = out.usig(1, 2, 0, color, sr=15)
         listing.append((number, 1, 2, 0, 0, CLASS_NAMES[usig_class], mask))
         number += 1
+
+    # Color 0 is own with bit 0 of the bitmap set, each time after a color
+    # that sets the subchannel
+    for own_color in (0x11, 0x00):
+        out.apply(replace(changed, own_color=own_color,
+                          srg_bitmap=MASK_CONFIG.srg_bitmap | 1))
+        for color in (0x15, 0x00, 0x20, 0x00):
+            out.case(number, "color %#04x, OWN_COLOR %#04x, bitmap bit 0 set"
+                     % (color, own_color))
+            mask, usig_class = out.usig(1, 3, 0, color, sr=3)
+            listing.append((number, 1, 3, 0, 0, CLASS_NAMES[usig_class],
+                            mask))
+            number += 1
     out.statistics()
     return out, listing
 
@@ -765,6 +783,66 @@ def dropped_beat_scenario(out, rng, number):
     out.statistics()
 
 
+def color_zero_scenario(out, rng, number):
+    """Color 0 over subchannels that SRG and foreign PPDUs opened for reuse."""
+    config = Config(en0=0, w=1, own_color=0x2A, srg_bitmap=1 | 1 << 0x11,
+                    energy_thr=0x2000, obss_pd_thr=0x8000, ndom=0,
+                    tr_min=0x40)
+    out.case(number, "color 0 over reuse granted to SRG and foreign PPDUs")
+    out.reset()
+    out.configure(config)
+    loud = random_vector(rng, 20)
+    out.comment("energy 25,600 per subchannel and window, between ENERGY_THR "
+                "and OBSS_PD_THR, so OBSS holds and reuse follows")
+
+    def window():
+        for s in range(8):
+            out.group(1, 128 + 8 * s + 2, rank_one(rng, loud, 8),
+                      last=s == 7)
+
+    out.comment("SRG PPDU on 0 and 1 (SR 15), foreign PPDUs on 2 to 7 (SR 4)")
+    out.usig(1, 0, 1, 0x11, sr=15)
+    out.usig(1, 2, 1, 0x15, sr=4)
+    out.usig(1, 4, 2, 0x16, sr=4)
+    window()
+    window()
+    out.flags()
+
+    out.comment("color 0 on 0 to 3 with bit 0 of the bitmap set, SR 3")
+    out.usig(1, 0, 2, 0x00, sr=3)
+    out.flags()
+
+    out.comment("bit 0 cleared, color 0 on 4 and 5 with SR 3")
+    out.apply(replace(config, srg_bitmap=1 << 0x11))
+    out.usig(1, 4, 1, 0x00, sr=3)
+    window()
+    out.flags()
+    window()
+    out.flags()
+
+    out.comment("OWN_COLOR 0 with bit 0 set: color 0 on 6 and 7 after a "
+                "foreign PPDU there")
+    out.apply(replace(config, own_color=0x00))
+    out.usig(1, 6, 0, 0x15, sr=4)
+    out.usig(1, 6, 1, 0x00, sr=4)
+    window()
+    out.flags()
+
+    out.comment("flag_ready low with a record waiting: color 0 and a foreign "
+                "color leave one owed record, of the class of the later one")
+    for colors in ((0x00, 0x16), (0x16, 0x00)):
+        out.set_ready(0)
+        out.usig(1, 7, 0, 0x15, sr=4)
+        out.usig(1, 0, 1, colors[0], sr=4)
+        out.usig(1, 2, 1, colors[1], sr=4)
+        out.idle(20)
+        out.set_ready(1)
+        out.idle(20)
+        out.flags()
+    out.statistics()
+    out.closes()
+
+
 def scenario_cases(seed):
     rng = random.Random(seed + 1)
     out = CaseFile("scenarios.hex", seed)
@@ -772,6 +850,7 @@ def scenario_cases(seed):
     overlap_scenario(out, rng, 2)
     enable_scenario(out, rng, 3)
     dropped_beat_scenario(out, rng, 4)
+    color_zero_scenario(out, rng, 5)
     return out
 
 

@@ -260,7 +260,8 @@ def subchannel_mask(radio, chan, bw, punct):
 
 
 def color_class(color, own_color, srg_bitmap):
-    if color == own_color:
+    # Color 0 names no BSS, so it is own even where bit 0 of the bitmap is set.
+    if color == 0 or color == own_color:
         return CLASS_OWN
     if (srg_bitmap >> color) & 1:
         return CLASS_SRG

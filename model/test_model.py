@@ -10,6 +10,7 @@ import subprocess
 import sys
 import tempfile
 import traceback
+from dataclasses import replace
 
 import numpy as np
 
@@ -333,7 +334,14 @@ def test_color_class():
     assert sm.color_class(0x1F, 0x2A, bitmap) == sm.CLASS_SRG
     assert sm.color_class(0x20, 0x2A, bitmap) == sm.CLASS_SRG
     assert sm.color_class(0x21, 0x2A, bitmap) == sm.CLASS_FOREIGN
-    assert sm.color_class(0x00, 0x2A, bitmap) == sm.CLASS_FOREIGN
+
+    # Color 0 is own whatever the own color and bit 0 of the bitmap
+    assert sm.color_class(0x00, 0x2A, bitmap) == sm.CLASS_OWN
+    assert sm.color_class(0x00, 0x2A, bitmap | 1) == sm.CLASS_OWN
+    assert sm.color_class(0x00, 0x00, 0) == sm.CLASS_OWN
+    assert sm.color_class(0x00, 0x00, 1) == sm.CLASS_OWN
+    assert sm.color_class(0x2A, 0x00, bitmap | 1) == sm.CLASS_SRG
+    assert sm.color_class(0x21, 0x00, bitmap | 1) == sm.CLASS_FOREIGN
 
 
 def test_record_layout():
@@ -532,6 +540,56 @@ def test_flag_port_owes_one_record():
     assert sm.decode_record(second.value)["obss"] == 0xB
     assert [r.sequence for r in model.records] == [0, 1]
     assert sm.decode_record(second.value)["usig_class"] == sm.CLASS_FOREIGN
+
+
+def test_color_zero_usig_clears_like_own():
+    # Energy 36,864 per window lies between the thresholds, so OBSS stays set
+    # and reuse is granted once the old count has run out.
+    config = Config(en1=0, w=1, own_color=0x2A, srg_bitmap=1 | 1 << 0x11,
+                    energy_thr=0x8000, obss_pd_thr=0x10000, ndom=0)
+    model = Model(config, start_rule=START_RULE)
+
+    def window():
+        for s in range(4, 8):
+            group(model, 0, 8 * s, constant((12, 12), 16))
+        group(model, 0, 120, constant((0, 0), 1), last=True)
+        return sm.decode_record(model.report())
+
+    assert model.usig(0, 4, 2, 0x11, sr=15) == (0x00F0, sm.CLASS_SRG)
+    assert window()["reuse"] == 0
+    assert window()["reuse"] == 0x00F0
+    assert model.usig(0, 2, 2, 0x15, sr=3) == (0x003C, sm.CLASS_FOREIGN)
+    assert model.flag_obss() == 0x00FC and model.flag_reuse() == 0x00C0
+
+    mask, usig_class = model.usig(0, 4, 2, 0x00, sr=3)
+    assert mask == 0x00F0 and usig_class == sm.CLASS_OWN
+    assert model.flag_obss() == 0x000C and model.flag_reuse() == 0
+    assert model.sr[4:8] == [0] * 4 and model.old[4:8] == [0] * 4
+    assert model.low[4:8] == [0] * 4
+    record = sm.decode_record(model.records[-1].value)
+    assert record["usig_class"] == sm.CLASS_OWN and record["obss"] == 0x000C
+    assert model.stats["usig"] == 3 and model.stats["usig_obss"] == 2
+    after = window()
+    assert after["obss"] == 0x000C and after["reuse"] == 0
+
+    # With OWN_COLOR 0 and bit 0 set the same holds, and the bit grants no
+    # other color anything
+    model.apply_config(replace(config, own_color=0))
+    assert model.usig(0, 4, 0, 0x00, sr=3)[1] == sm.CLASS_OWN
+    assert model.usig(0, 5, 0, 0x2A, sr=3)[1] == sm.CLASS_FOREIGN
+    assert model.flag_obss() == 0x002C and model.stats["usig_obss"] == 3
+
+    # One owed record carries the class of the last U-SIG, color 0 or not
+    for colors, last_class in (((0x00, 0x15), sm.CLASS_FOREIGN),
+                               ((0x15, 0x00), sm.CLASS_OWN)):
+        model.set_ready(False)
+        model.usig(0, 8, 0, 0x15)
+        model.usig(0, 9, 0, colors[0])
+        model.usig(0, 10, 0, colors[1])
+        model.set_ready(True)
+        record = sm.decode_record(model.records[-1].value)
+        assert record["usig_class"] == last_class
+        assert record["obss"] >> 8 & 7 == (0x5 if colors[1] else 0x3)
 
 
 def test_window_record_waits_behind_usig_record():
