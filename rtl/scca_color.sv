@@ -162,7 +162,8 @@ module scca_color (
   logic       srg;
   logic [1:0] color_class;
 
-  assign own = move_color == cfg_own_color;
+  // Color 0 identifies no BSS, so it is never taken as an overlapping one
+  assign own = (move_color == cfg_own_color) | (move_color == 6'd0);
   assign srg = cfg_srg_bitmap[move_color];
   assign color_class = own ? 2'd0 : (srg ? 2'd1 : 2'd2);
 
