@@ -366,6 +366,7 @@ module scca_tb;
   int                stat_dropped;
   int                stat_usig;
   int                stat_usig_obss;
+  int                stat_usig_open;
   int                stat_windows [2];
   int                stat_records;
   int                last_beat_cycle;
@@ -373,6 +374,12 @@ module scca_tb;
   int                commit_window_guard;
   int                closes_counted;
   bit                after_split;
+  int                window_end_cycle [2];
+  int                window_record_cycle [2];
+  int                usig_record_cycle;
+  int                usigs_accepted;
+  int                zero_accepted;
+  int                last_usig_cycle;
 
   function automatic int word_of(logic radio, logic [11:0] index);
     return radio ? 128 + int'(index[10:5]) : int'(index[11:5]);
@@ -470,6 +477,7 @@ module scca_tb;
     push_event(3 + radio, start_ev);
     push_event(1 + radio, report_ev);
     windows_ended[radio]++;
+    window_end_cycle[radio] = cycle;
     if (commit_window_guard > 0) begin
       fail("scenario error: a window started while a commit that changes window settings was in flight");
     end
@@ -536,6 +544,7 @@ module scca_tb;
 
   typedef struct packed {
     int    accepted;
+    int    case_number;
     usig_t usig;
     logic  [23:0] flips;
   } pending_usig_t;
@@ -869,6 +878,7 @@ module scca_tb;
     stat_dropped = 0;
     stat_usig = 0;
     stat_usig_obss = 0;
+    stat_usig_open = 0;
     stat_windows[0] = 0;
     stat_windows[1] = 0;
     stat_records = 0;
@@ -960,6 +970,7 @@ module scca_tb;
     bit            usig_due;
     bit            have_usig;
     pending_usig_t decided;
+    int            case_now;
     state_t        kept[$];
     state_t        c;
     bit            ok;
@@ -1070,6 +1081,7 @@ module scca_tb;
         radio = fd[48];
         window_log.push_back(fd);
         window_records_seen[radio]++;
+        window_record_cycle[radio] = cycle;
         stat_windows[radio]++;
         foreach (expected_windows[i]) begin
           if (expected_windows[i].radio == radio) begin
@@ -1081,12 +1093,17 @@ module scca_tb;
             break;
           end
         end
+      end else begin
+        usig_record_cycle = cycle;
       end
     end
     if (fv && fr) stat_records++;
 
-    // Explicit five-cycle check of the U-SIG decided now
+    // Explicit five-cycle check of the U-SIG decided now. A case file has
+    // moved on by then, so failures name the case of the U-SIG.
+    case_now = current_case;
     if (have_usig) begin
+      current_case = decided.case_number;
       u = decided.usig;
       mask = usig_mask(u.radio, u.chan, u.bw, u.punct);
       cls = usig_class_now(u, agreed);
@@ -1114,6 +1131,7 @@ module scca_tb;
         end
       end
     end
+    current_case = case_now;
 
     // Keep the decision states that the ports allow
     kept.delete();
@@ -1152,6 +1170,17 @@ module scca_tb;
     end
     cands = kept;
     if (loaded && fd[63:62] == 2'b01) record_option_count[fd[48]] = 0;
+
+    // STAT_USIG_OBSS follows the class of the decision, which a commit under
+    // U-SIG traffic can leave open until the ports have ruled out a state
+    if (have_usig) begin
+      ok = 1;
+      foreach (cands[i]) begin
+        if ((cands[i].last_class == CLASS_OWN) != (cands[0].last_class == CLASS_OWN)) ok = 0;
+      end
+      if (!ok) stat_usig_open++;
+      else if (cands[0].last_class != CLASS_OWN) stat_usig_obss++;
+    end
     compact_record_options();
     if (cands.size() > 256) begin
       fail($sformatf("scoreboard holds %0d decision states: the scenario hides too much order", cands.size()));
@@ -1208,8 +1237,10 @@ module scca_tb;
       u = usig_offered;
       if (trace) $display("cycle %0d: U-SIG %032h", cycle, u);
       stat_usig++;
+      usigs_accepted++;
+      if (u.color == 6'd0) zero_accepted++;
+      last_usig_cycle = cycle;
       cls = usig_class_now(u, agreed);
-      if (cls != CLASS_OWN) stat_usig_obss++;
       mask = usig_mask(u.radio, u.chan, u.bw, u.punct);
       predicted = fo;
       foreach (usig_pipe[i]) begin
@@ -1221,6 +1252,7 @@ module scca_tb;
       end
       decided = '0;
       decided.accepted = cycle;
+      decided.case_number = current_case;
       decided.usig = u;
       decided.flips = (cls != CLASS_OWN && agreed) ? (mask & ~predicted) : 24'd0;
       usig_pipe.push_back(decided);
@@ -1824,7 +1856,10 @@ module scca_tb;
     reg_read(REG_STAT_USIG, value);
     if (value !== 32'(stat_usig)) fail($sformatf("STAT_USIG %0d, expected %0d", value, stat_usig));
     reg_read(REG_STAT_OBSS, value);
-    if (value !== 32'(stat_usig_obss)) fail($sformatf("STAT_USIG_OBSS %0d, expected %0d", value, stat_usig_obss));
+    if ($isunknown(value) || value < 32'(stat_usig_obss) || value > 32'(stat_usig_obss + stat_usig_open)) begin
+      if (stat_usig_open == 0) fail($sformatf("STAT_USIG_OBSS %0d, expected %0d", value, stat_usig_obss));
+      else fail($sformatf("STAT_USIG_OBSS %0d, expected %0d to %0d", value, stat_usig_obss, stat_usig_obss + stat_usig_open));
+    end
     reg_read(REG_STAT_WIN0, value);
     if (value !== 32'(stat_windows[0])) fail($sformatf("STAT_WINDOWS0 %0d, expected %0d", value, stat_windows[0]));
     reg_read(REG_STAT_WIN1, value);
@@ -2526,6 +2561,68 @@ module scca_tb;
     return 'x;
   endfunction
 
+  // Commits only colors while U-SIGs flow. The color change is queued before
+  // COMMIT is written, because U-SIGs decided from then on may see either set,
+  // and gets its deadline once the core has applied the set.
+  task automatic commit_colors(input config_t c);
+    event_t ev;
+    int     order;
+    int     end_cycle;
+    if (c.en != applied.en || c.wlen != applied.wlen || c.energy_thr != applied.energy_thr
+        || c.obss_pd_thr != applied.obss_pd_thr || c.tau != applied.tau || c.tr_min != applied.tr_min
+        || c.ndom != applied.ndom) begin
+      fail("scenario error: a commit under U-SIG traffic changes more than the colors");
+    end
+    stage_config(c, 0);
+    ev = tb_lib::new_event(EVENT_COLOR, cycle - 2, NEVER);
+    ev.own = c.own;
+    ev.srg = c.srg;
+    order = events_pushed;
+    push_event(0, ev);
+    reg_write(REG_COMMIT, 32'd1);
+    held = staged;
+    wait_commit_done(end_cycle);
+    foreach (pending[i]) begin
+      if (pending[i].order == order) pending[i].deadline = end_cycle + 4;
+    end
+    applied = held;
+  endtask
+
+  // Color 0 and the own color alternate in every cycle on radio 0 while a
+  // commit changes the colors, so that U-SIGs of both meet the commit's edge
+  task automatic color_zero_commit(input config_t c);
+    bit streaming;
+    int start_count;
+    start_count = usigs_accepted;
+    streaming = 1;
+    fork
+      begin
+        commit_colors(c);
+        streaming = 0;
+      end
+      begin
+        while (streaming) begin
+          if (usig_queue.size() < 2) begin
+            usig_queue.push_back(tb_lib::make_usig(1'b0, 0, 3, 0, 6'h00, 3, 0));
+            usig_queue.push_back(tb_lib::make_usig(1'b0, 0, 3, 0, 6'h2A, 3, 0));
+          end
+          wait_cycles(1);
+        end
+      end
+    join
+    wait_usigs_sent();
+    $display("obss: commit of OWN_COLOR %02h, bitmap bit 0 %b among %0d U-SIGs", c.own, c.srg[0],
+             usigs_accepted - start_count);
+  endtask
+
+  // One symbol of radio 1, a word in each subchannel
+  task automatic radio1_symbol();
+    int words0[$];
+    int words1[$];
+    for (int s = 0; s < 8; s++) words1.push_back(8 * s + 3);
+    gen.symbols(tone_queue, words0, words1, 0, 0, 0);
+  endtask
+
   task automatic test_obss();
     config_t     c;
     int          amp0 [16] = '{2, 2, 2, 2, 16, 16, 16, 16, 128, 128, 128, 128, 0, 0, 0, 0};
@@ -2533,8 +2630,17 @@ module scca_tb;
     int          window;
     logic [63:0] rec;
     logic [23:0] earlier;
+    int          delay [2];
+    int          report_cycle;
+    int          amplitude1 [8];
+    int          accepted_offset;
+    int          order;
+    int          phase;
+    int          same_cycle;
+    int          usig_first;
+    int          report_first;
 
-    watchdog_cycles = 80000;
+    watchdog_cycles = 200000;
     for (int s = 0; s < 16; s++) gen.amplitude[0][s] = amp0[s];
     for (int s = 0; s < 8; s++) gen.amplitude[1][s] = amp1[s];
     c = held;
@@ -2597,6 +2703,100 @@ module scca_tb;
     if (flag_obss[23:16] !== 8'hFF || flag_obss[7:0] !== 8'hFB) begin
       fail($sformatf("radio 1 PPDUs and a punctured 160 MHz PPDU: flag_obss %06h", flag_obss));
     end
+
+    // Color 0 across commits: OWN_COLOR 0 with bit 0 set, OWN_COLOR 2A with
+    // bit 0 set, then bit 0 cleared
+    usig_queue.push_back(tb_lib::make_usig(1'b0, 0, 4, 0, 6'h13, 3, 0));
+    wait_usigs_sent();
+    c.own = 6'h00;
+    c.srg[0] = 1'b1;
+    color_zero_commit(c);
+    c.own = 6'h2A;
+    color_zero_commit(c);
+    check_read(REG_SRG_LO, c.srg[31:0], 32'hFFFF_FFFF, 2'b00);
+    c.srg[0] = 1'b0;
+    color_zero_commit(c);
+    if (flag_obss[7:0] !== 8'h00) begin
+      fail($sformatf("after color 0 and the own color on 0-7: flag_obss %06h", flag_obss));
+    end
+
+    // One color-0 U-SIG at each offset around a window report of radio 1
+    // that keeps OBSS and grants reuse on all subchannels. With no other
+    // tones the report follows the last beat after a fixed time, measured on
+    // two windows. In the cycle of the report the report goes first, so its
+    // record keeps the bits yet waits behind the U-SIG record.
+    wait_tones_sent();
+    wait_records(20000);
+    for (int s = 0; s < 8; s++) begin
+      amplitude1[s] = gen.amplitude[1][s];
+      gen.amplitude[1][s] = 16;
+    end
+    c.en = 2'b10;
+    commit_config(c, 1);
+    for (int k = 0; k < 2; k++) begin
+      radio1_symbol();
+      wait_tones_sent();
+      wait_records(20000);
+      delay[k] = window_record_cycle[1] - window_end_cycle[1];
+    end
+    if (delay[0] != delay[1]) fail($sformatf("scenario error: report delays %0d and %0d differ", delay[0], delay[1]));
+    phase = 0;
+    same_cycle = NEVER;
+    usig_first = 0;
+    report_first = 0;
+    accepted_offset = 0;
+    for (int offset = -4; offset <= 4; offset++) begin
+      usig_queue.push_back(tb_lib::make_usig(1'b1, 0, 3, 0, 6'h13, 3, 0));
+      wait_usigs_sent();
+      radio1_symbol();
+      wait_tones_sent();
+      wait_records(20000);
+      window = windows_ended[1];
+      radio1_symbol();
+      while (windows_ended[1] == window) wait_cycles(1);
+      report_cycle = window_end_cycle[1] + delay[0];
+      while (cycle < report_cycle - 7 + offset) wait_cycles(1);
+      usig_queue.push_back(tb_lib::make_usig(1'b1, 0, 3, 0, 6'h00, 3, 0));
+      wait_usigs_sent();
+      wait_records(20000);
+      if (offset > -4 && last_usig_cycle - report_cycle != accepted_offset + 1) begin
+        fail($sformatf("scenario error: color 0 accepted %0d cycles from the report, after %0d", last_usig_cycle - report_cycle,
+                       accepted_offset));
+      end
+      accepted_offset = last_usig_cycle - report_cycle;
+      rec = window_record(1'b1, window);
+      if (rec[23:16] === 8'h00 && rec[39:32] === 8'h00 && window_record_cycle[1] > usig_record_cycle) begin
+        order = 0;
+      end else if (rec[23:16] === 8'hFF && rec[39:32] === 8'hFF && window_record_cycle[1] > usig_record_cycle) begin
+        order = 1;
+        same_cycle = accepted_offset;
+      end else if (rec[23:16] === 8'hFF && rec[39:32] === 8'hFF && window_record_cycle[1] < usig_record_cycle) begin
+        order = 2;
+      end else begin
+        order = 3;
+      end
+      if (verbose) $display("obss: color 0 accepted %0d cycles from the report, record %016h, order %0d", accepted_offset, rec, order);
+      if (order == 3 || order < phase || (order == 1 && phase == 1)) begin
+        fail($sformatf("color 0 accepted %0d cycles from a report: window record %016h %s the U-SIG record", accepted_offset,
+                       rec, (window_record_cycle[1] > usig_record_cycle) ? "after" : "before"));
+      end
+      if (order > phase) phase = order;
+      if (order == 0) usig_first++;
+      if (order == 2) report_first++;
+      if (flag_obss[23:16] !== 8'h00 || flag_reuse[23:16] !== 8'h00) begin
+        fail($sformatf("after color 0 near a report: flag_obss %06h flag_reuse %06h", flag_obss, flag_reuse));
+      end
+    end
+    if (usig_first == 0 || report_first == 0) begin
+      fail($sformatf("scenario error: the offsets did not span the report (%0d before, %0d after)", usig_first, report_first));
+    end else if (phase != 2 || same_cycle == NEVER) begin
+      fail("no color-0 U-SIG was decided in the cycle of a report with the report first");
+    end
+    $display("obss: report %0d cycles after the last beat, color 0 in its cycle when accepted %0d cycles before its record",
+             delay[0], -same_cycle);
+    for (int s = 0; s < 8; s++) gen.amplitude[1][s] = amplitude1[s];
+    c.en = 2'b11;
+    commit_config(c, 1);
 
     // Random overlapping PPDUs while windows run
     start_usig_traffic(30, 30, 20);
@@ -2889,7 +3089,7 @@ module scca_tb;
     reset_axi(axi_reset_ns());
     repeat (40) @(posedge axi_aclk);
     check_reset_registers();
-    probe_colors('{6'h34, 6'h00});
+    probe_colors('{6'h34, 6'h03, 6'h23, 6'h00});
     expect_own(6'h34, "AXI reset alone");
   endtask
 
@@ -2922,7 +3122,7 @@ module scca_tb;
     c.wlen = 2'd1;
     c.ndom = 4'd0;
     c.own = 6'h2A;
-    c.srg = (64'd1 << 1) | (64'd1 << 48);
+    c.srg = (64'd1 << 0) | (64'd1 << 1) | (64'd1 << 48);
     c.energy_thr = 32'd300_000;
     c.obss_pd_thr = 32'd900_000;
     commit_config(c, 1);
@@ -3055,6 +3255,19 @@ module scca_tb;
         wait (rst_n === 1'b0);
         wait_cycles(6);
         usig_queue.push_back(gen.usig(1'b0, 0, 50, 1, held.own, held.srg));
+        usig_unguarded = 1;
+      end
+    join
+    wait_configured_core();
+    wait_cycles(2000);
+
+    // Color 0 waiting through the reset, with bit 0 of the bitmap set
+    fork
+      reset_core(core_reset_ns());
+      begin
+        wait (rst_n === 1'b0);
+        wait_cycles(6);
+        usig_queue.push_back(tb_lib::make_usig(1'b0, 0, 4, 0, 6'h00, 3, 0));
         usig_unguarded = 1;
       end
     join
@@ -3224,6 +3437,7 @@ module scca_tb;
     for (int offset = 0; offset < 13; offset++) begin
       c = held;
       c.own = 6'(1 + offset);
+      c.srg[33 + offset] = 1'b1;
       stage_config(c, 0);
       fork
         axi_write(REG_COMMIT, 32'd1, 4'hF, resp, done);
@@ -3235,7 +3449,8 @@ module scca_tb;
         end
       join
       check_read(REG_OWN_COLOR, 32'd0, 32'h0000_003F, 2'b00);
-      probe_colors('{6'd0, 6'(1 + offset)});
+      check_read(REG_SRG_HI, 32'd0, 32'hFFFF_FFFF, 2'b00);
+      probe_colors('{6'd0, 6'(1 + offset), 6'(33 + offset)});
     end
     check_statistics(0);
   endtask
@@ -3382,10 +3597,16 @@ module scca_tb;
     fail($sformatf("%s has no END", name));
   endtask
 
+  // +file=NAME replays one case file alone
   task automatic test_directed();
+    string name;
     watchdog_cycles = 250000;
     usig_guard = 0;
     ready_level = 1;
+    if ($value$plusargs("file=%s", name)) begin
+      play_file({"tests/cases/", name});
+      return;
+    end
     play_file("tests/cases/dominance.hex");
     play_file("tests/cases/usig_mask.hex");
     play_file("tests/cases/scenarios.hex");
@@ -3443,6 +3664,12 @@ module scca_tb;
     commit_writes_done = 0;
     windows_ended = '{0, 0};
     windows_reported = '{0, 0};
+    window_end_cycle = '{0, 0};
+    window_record_cycle = '{0, 0};
+    usig_record_cycle = 0;
+    usigs_accepted = 0;
+    zero_accepted = 0;
+    last_usig_cycle = -1;
     window_records_seen = '{0, 0};
     transfers = 0;
     writes_issued = 0;
@@ -3521,6 +3748,10 @@ module scca_tb;
       "both_reset":   test_both_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("U-SIG color 0: %0d of %0d accepted, %0d of %0d random draws", zero_accepted, usigs_accepted,
+             gen.zero_draws, gen.usig_draws);
+    if (usigs_accepted > 0 && zero_accepted == 0) fail("no U-SIG of color 0 was accepted");
+    if (gen.usig_draws > 0 && gen.zero_draws == 0) fail("random U-SIG traffic never drew color 0");
     if (gate_checks) begin
       $display("clock gates: lanes checked in %0d samples, detector in %0d", lane_gate_samples,
                detector_gate_samples);

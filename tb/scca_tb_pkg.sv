@@ -232,8 +232,10 @@ package scca_tb_pkg;
     return {8'd0, local_mask};
   endfunction
 
+  // Color 0 names no BSS, so it is own whatever the set and bit 0 of the
+  // bitmap hold.
   function automatic logic [1:0] color_class(logic [5:0] color, logic [5:0] own, logic [63:0] srg);
-    if (color == own) return CLASS_OWN;
+    if (color == 6'd0 || color == own) return CLASS_OWN;
     if (srg[color]) return CLASS_SRG;
     return CLASS_FOREIGN;
   endfunction
@@ -646,9 +648,13 @@ package scca_tb_pkg;
 
     longint unsigned state;
     int              amplitude [2][16];
+    int              usig_draws;
+    int              zero_draws;
 
     function new(longint unsigned seed);
       state = (seed == 0) ? 64'd1 : seed;
+      usig_draws = 0;
+      zero_draws = 0;
       for (int r = 0; r < 2; r++) begin
         for (int s = 0; s < 16; s++) amplitude[r][s] = 128;
       end
@@ -865,16 +871,24 @@ package scca_tb_pkg;
       else if (pick < 70 && n >= 4) u.punct = 5'(range(1, n));
       else if (pick < 90 && n >= 8) u.punct = 5'(range(n + 1, n + n / 2));
       else u.punct = 5'(next());
-      pick = below(100);
-      if (pick < own_percent) begin
-        u.color = own;
-      end else if (pick < own_percent + srg_percent && (srg & ~(64'd1 << own)) != 0) begin
-        do u.color = 6'(next());
-        while (!srg[u.color] || u.color == own);
+      // Color 0 in one U-SIG of eight, then own, SRG or foreign colors
+      pick = below(8);
+      if (pick == 0) begin
+        u.color = 6'd0;
       end else begin
-        do u.color = 6'(next());
-        while (srg[u.color] || u.color == own);
+        pick = below(100);
+        if (pick < own_percent) begin
+          u.color = own;
+        end else if (pick < own_percent + srg_percent && (srg & ~(64'd1 << own) & ~64'd1) != 0) begin
+          do u.color = 6'(next());
+          while (!srg[u.color] || u.color == own || u.color == 6'd0);
+        end else begin
+          do u.color = 6'(next());
+          while (srg[u.color] || u.color == own || u.color == 6'd0);
+        end
       end
+      usig_draws++;
+      if (u.color == 6'd0) zero_draws++;
       pick = below(4);
       if (pick == 0) u.sr = 4'd15;
       else u.sr = 4'(below(15));
