@@ -14,7 +14,8 @@ TOOL_VERSIONS = { gatesyn --version; laypnr --version; eqcheck --version; poppy 
 
 # The run record makes the exit code follow the end of the run, so a refused
 # library or SDC line stops make.
-SYNTHESIZE = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl
+# $(call synthesize,FOLDER)
+synthesize = gatesyn --run-record $(1)/run.json tools/synth.tcl
 
 # ------------------------------------------------------------------------------
 # Layout
