@@ -122,6 +122,24 @@ endef
 $(eval $(call synthesis,synth,$(SYNTH_DIR),$(RTL_FILES)))
 $(eval $(call synthesis,base-synth,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES)))
 
+# The registers whose next state the current RTL changes against the base,
+# found by evaluating both netlists on the same random register states and
+# inputs. The change in metal feeds exactly these.
+CHANGE_CONE := 'u_color.cu_class[0]$$_DFFE_PP_' 'u_color.cu_class[1]$$_DFFE_PP_' 'u_color.stat_usig_obss$$_SDFF_PP0_'
+CONE_CHECK   = $(CHECK_TIMEOUT) python3 scripts/change_cone.py
+
+.PHONY: change-cone change-cone-bad
+change-cone: $(BASE_NETLIST) $(NETLIST)
+	$(CONE_CHECK) $(BASE_NETLIST) $(NETLIST) --lib $(LIBS_SLOW) --expect $(CHANGE_CONE)
+
+# The base against itself must show no changed register, and a netlist cut
+# short must not be read.
+change-cone-bad: $(BASE_NETLIST) $(NETLIST)
+	@$(make_scratch); \
+	$(call expect_fail,no-change,^MISS  changed endpoints none,$(CONE_CHECK) $(BASE_NETLIST) $(BASE_NETLIST) --lib $(LIBS_SLOW) --expect $(CHANGE_CONE)); \
+	head -n 100000 $(NETLIST) > "$$scratch/truncated.v"; \
+	$(call expect_fail,truncated-netlist,^MISS  cannot check,$(CONE_CHECK) $(BASE_NETLIST) "$$scratch/truncated.v" --lib $(LIBS_SLOW) --expect $(CHANGE_CONE))
+
 # Each base unit must equal the file of release 1.1, which needs the
 # repository's history.
 BASE_RELEASE := c1bbb6e
@@ -886,7 +904,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth base-synth floorplan floorplan-bad place bumps-check early ir check check-bad final change route-check route-check-bad bench bench-on-base reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
+ci: synth base-synth change-cone change-cone-bad floorplan floorplan-bad place bumps-check early ir check check-bad final change route-check route-check-bad bench bench-on-base reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
 
 .PHONY: clean
 clean:
