@@ -460,28 +460,109 @@ TIELOx1, all LVT. Every input of a group's spares is on the net
 ``spare_gNN_tie_lo`` of its tie cell ``spare_gNN_tie``, and every output is
 open. The spares are fixed and dont_touch in the final database.
 
-A metal-only change is made on the final database of the release, as
-listed below.
+9.1 Change of release 1.2
+-------------------------
 
-#. Take the spares from the groups nearest the logic to be changed.
-#. Cut each used input from its group's tie net and connect it to its new
-   net. Inputs left unused stay on the tie net. Connect the output.
+Release 1.2 changes the color class in metal alone (Pademelon-SCCA
+specification, Section 6.5): a U-SIG of color 0 is own. The base layout
+computes the inverse of the own match, ~own, as an OR5 of the color bits'
+mismatches (``_174766_``), which an INVx1 (``rebuffer7429``) and an INVx4
+(``rebuffer7430``) take to the two class registers and the OBSS statistic.
+The change feeds the INVx1 with the inverse of (own or color 0) from seven
+spares of group 81, which stands 2 to 4 um from the six move registers of the
+color and from the OR5. The gates are listed below. A color bit's QN comes
+from its move register and its true value from the inverter that the base
+already hangs on that QN.
+
+===================  =======  ======================================  =========================
+Spare                Kind     Inputs                                  Output net
+===================  =======  ======================================  =========================
+spare_g81_nand2_1    NAND2    QN of color bits 0 and 1                change_color_low
+spare_g81_nor2_0     NOR2     change_color_low, color bit 2           change_color_low3
+spare_g81_oai21_0    OAI21    QN of color bits 4 (A1) and 5 (B),      change_color_high
+                              A2 tied low, so a NAND2
+spare_g81_nor2_1     NOR2     change_color_high, color bit 3          change_color_high3
+spare_g81_aoi21_0    AOI21    change_color_low3, change_color_high3,  change_color_set
+                              B tied low, so a NAND2
+spare_g81_nand2_0    NAND2    ~own (OR5 output), change_color_set     change_own_or_zero
+spare_g81_inv_1      INV      change_own_or_zero                      change_not_own, to the
+                                                                      INVx1's input
+===================  =======  ======================================  =========================
+
+No cell was added, removed, moved or resized, and no fill or tap moved. The
+used spares lost dont_touch and stay fixed, and the other 1,489 spares are
+as they were: tied, open, fixed and dont_touch. The spares left reach every
+point of the standard-cell area within 25.95 um for every kind, as before the
+change. The hand-off spare table marks the seven as used, with the net that
+each drives.
+
+Fifteen nets changed: the seven new ones, the six color nets and the ~own
+net that gained an input, and the tie net of group 81, which lost the inputs
+that the change took. Every other net keeps its wiring. The change added
+41.4 um of wire (1,356,624 to 1,356,666 um in the whole block), on M2 and M3
+alone.
+
+The layers that the change touched are M1, V1, M2, V2 and M3: the new wire
+is on M2 and M3, and each new via to a pin lands on M1. Every layer from V3
+up to M9 is unchanged, which sign-off's ``[frozen]`` check confirms against
+the base DEF. A fab would remake five masks, one for each changed layer,
+since the kit states no layer made in several exposures.
+
+The changed paths run from the move registers through the class logic to
+the class registers and the OBSS statistic. Their worst slack before and
+after the change, from the change stage's extraction, is listed below.
+
+=======================  ==========  ==========  ==========  ==========
+Endpoint                 Setup SS    Setup SS    Hold FF     Hold FF
+                         before      after       before      after
+=======================  ==========  ==========  ==========  ==========
+``cu_class[0]``          +115.4 ps   +102.0 ps   +45.4 ps    +45.4 ps
+``cu_class[1]``          +129.8 ps   +98.1 ps    +49.3 ps    +49.3 ps
+``stat_usig_obss``       +151.2 ps   +93.6 ps    +78.5 ps    +78.5 ps
+=======================  ==========  ==========  ==========  ==========
+
+The shift mode gives the same hold figures and over 4 ns of setup. The
+worst hold paths into these registers are their own hold loops, which the
+change does not touch, and its new gates only lengthen the paths through
+them, so no hold fix was needed.
+
+Of the hand-off views, the netlist, both SPEF files, the timing models of
+both modes, the GDS and the spare table changed. The LEF and the bump table
+are byte for byte those of release 1.1. The constraints are unchanged, and
+the plain SDC files written from the layout differ only in the port delays
+of the AXI and scan ports, which follow the tree's mean register arrival:
+by at most 0.25 ps at SS and 0.011 ps at FF.
+
+9.2 Procedure
+-------------
+
+The flow makes a change in metal as the change stage of release 1.2 does
+(``flow/change.tcl``, ``make change``), on the final database of the
+release, as listed below.
+
+#. Synthesize the new RTL and find the registers whose next state it
+   changes (``make change-cone``, which evaluates both netlists on the same
+   random register states).
+#. Write the change as a table of spare gates, each with its kind and the
+   base pins or earlier gates that feed its inputs, and the base pins that
+   take a gate's output. Each gate takes the nearest free spare of its kind.
+   Inputs left unused stay on the tie net.
 #. For a spare flip-flop, connect CLK to the nearest leaf net of the clock
    tree and D to its data. SE and SI stay tied, which leaves it off the scan
-   chains. Stitching it into a chain changes that chain's length and the
-   test patterns. The flip-flops have no reset pin, so a reset is built with
-   a spare gate at D.
-#. Clear dont_touch on the used spares and keep them fixed. Destroy the
-   wires of every net whose pins changed, and route them again with the
-   router's incremental global route and detailed route. The cells, fill
-   and taps must not move.
-#. Run the sign-off command with ``[frozen]`` and ``keep`` set to
-   ``base_layers`` against the final DEF of the release, then the whole
-   sign-off and the project's own checks on the changed RTL.
-
-A used flip-flop adds one load to a leaf buffer of the tree, so its
-insertion delay and the skew change by a few ps on that leaf, and timing
-must be run again.
+   chains. The flip-flops have no reset pin, so a reset is built with a
+   spare gate at D. A used flip-flop adds one load to a leaf buffer, so the
+   insertion delay and skew of that leaf change by a few ps.
+#. Clear dont_touch on the used spares and keep them fixed. Take off the
+   wire that led to pins a net lost, and keep the rest.
+#. Route the changed nets with every other net held as special wiring, so
+   the router cannot move it. The router lays anew a net with wire above its
+   top layer, so a changed net with wire above M3 is held too, and its new
+   pins are joined to one of its M2 or M3 segments through a temporary block
+   pin. Every layer above the change's stays unchanged.
+#. Run the sign-off command with ``[frozen]`` against the final DEF of the
+   release, ``keep`` at least ``base_layers``, ``ports``, ``pins``,
+   ``pin_order``, ``outline`` and ``clock_tree``, and ``layers`` naming the
+   held layers, then the whole sign-off and the project's own checks.
 
 10 Open items
 =============

@@ -858,6 +858,14 @@ A group and its tie cell take 2.4 um2, so the spares add 209 um2 (0.25% of
 the core) to the placed area. The spread and the ties are checked on the
 routed layout by ``make spares``.
 
+A change in metal takes the spares nearest the logic that it changes, and
+lists the ones that it used. An input that the change does not need stays
+on the tie net, so an AOI21 or OAI21 with one input tied low serves as a
+NAND2. After a change, the spares left must still meet the 30 um reach for
+every kind, and every spare off the list must still be tied and open.
+Release 1.2 used seven spares of group 81 (integration notes, Section 9),
+and the reach of the spares left is that of release 1.1.
+
 10 Power grid
 =============
 
