@@ -249,6 +249,15 @@ $(eval $(call layout_stage,change,flow/change.tcl,$(CHANGE_DB),$(BASE_DB) $(STAG
 $(CHANGE_USED): $(CHANGE_DB)
 	@test -s $@ || { echo "flow/change.tcl wrote no $@"; exit 1; }
 
+# Picture of the changed wires over the cells round spare group 81, window in um
+CHANGE_WINDOW := 284 210 296 224
+
+.PHONY: change-map
+change-map: $(BASE_DEF) $(CHANGE_DB) $(CHANGE_USED)
+	@mkdir -p $(BLOCK_DIR)/reports
+	python3 scripts/change_map.py $(BASE_DEF) $(CHANGE_DB:.odb=.def) $(BLOCK_DIR)/reports/change.png \
+	    --lef $(CELL_LEFS) $(SRAM_LEF) --used $(CHANGE_USED) --window $(CHANGE_WINDOW) --scale 60
+
 FINAL_DB     := $(CHANGE_DB)
 FINAL_DEF    := $(FINAL_DB:.odb=.def)
 FINAL_GDS    := $(FINAL_DB:.odb=.gds)
