@@ -11,6 +11,6 @@ scca,max_delays_ns,0.709
 scca,period_ns,0.709
 scca,power_mw,292.637
 scca,setup_slack_ns,0.026499
-scca,synth_cells,104091
+scca,synth_cells,104528
 scca,timed_endpoints,121123
-scca,wire_length_um,1.35662e+06
+scca,wire_length_um,1.35667e+06
