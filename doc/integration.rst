@@ -263,8 +263,9 @@ edge. The same holds from capture back to shift.
 8.1 Views
 ---------
 
-``make handoff`` writes the views of the final layout into the folder
-``handoff`` of the block's build folder. Every view describes the cell
+``make handoff`` writes the views of the final layout, which from release
+1.2 is the changed layout of the change stage, into the folder ``handoff``
+of the block's build folder. Every view describes the cell
 ``scca_top``. The files are listed below.
 
 =====================================  ==========================================
@@ -282,8 +283,9 @@ three of ``func``, ``shift``, SS, FF   in plain SDC
 ``scca_bumps.txt``                     Supply bumps: net, center, pad size and
                                        layer
 ``scca_spares.txt``                    Spare cells and their tie sources:
-                                       instance, cell, placed origin in um and
-                                       orientation
+                                       instance, cell, placed origin in um,
+                                       orientation and state (free, tie, or
+                                       used with the net that it drives)
 ``scca.gds``                           Copy of the final GDS
 =====================================  ==========================================
 
@@ -585,24 +587,40 @@ The open items are listed below.
   their targets of 340 and 45 ps, within their limits (Section 4).
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
-* No metal-only change has been made with the spares, so the procedure of
-  Section 9 has not been run end to end.
+* The clock-path slew target of 60 ps (specification, Section 11.4) is
+  missed at 104.6 ps at SS, on the SRAM clock buffer ``sram_clock_1_5``, a
+  BUFx4 in RVT that the tree builder chose by delay alone. An SRAM clock
+  buffer of BUFx8 drive or more meets it (58.8 ps in RVT, 48.7 ps in LVT,
+  by replacing the cell in a timing session on the parasitics of R13). That
+  changes the base layers, so it is the first item for the next base
+  layout.
 * The damaged twins of the hand-off checks and of ``make ir-handoff`` ran on
-  the builds of R09 and R11, and those of the own checks on the build of
-  R12. Of these only the spare check's runs in CI.
+  the builds of R09 and R11, and those of the own checks on the builds of
+  R12 and R15. Of these only the spare check's and the route check's run in
+  CI.
+* The backpressure run of the bench overflows its scoreboard at some seeds
+  other than its own (11 of 16 seeds tried, and 7 of 16 with the bench of
+  release 1.1 on its RTL).
+* ``make change-cone`` finds the registers that a change of RTL touches by
+  random evaluation of both netlists, which does not prove the others
+  unchanged. The equivalence checks of the changed layout against the new
+  RTL do that.
 
 11 What was run
 ===============
 
-The closure run R12 ran, on one build from an empty folder, the whole
-sign-off command with its bench, mutants, coverage, gate-level simulation,
-equivalence, DRC, LVS, power, IR drop and timing of both modes at SS, TT and
-FF, then ``make own-checks`` (the spare check among them),
-``make own-checks-bad``, ``make handoff``, ``make ir-handoff``,
-``make worst-endpoints`` and ``make power-report``. The release run R13
-ran ``make signoff`` in an empty clone: the layout, the hand-off views, the
-sign-off command with the release bars, the own checks and
-``make handoff-sdc``, ``make handoff-model`` and ``make ir-handoff``. The
+The closure run R15 built the base layout of release 1.1 and the change of
+release 1.2 in one build from an empty folder, then ran the whole sign-off
+command with its bench, mutants, coverage, gate-level simulation,
+equivalence, ``[frozen]``, DRC, LVS, power, IR drop and timing of both modes
+at SS, TT and FF, then ``make own-checks``, ``make own-checks-bad``,
+``make handoff``, ``make handoff-sdc``, ``make handoff-model``,
+``make ir-handoff``, ``make worst-endpoints``, ``make power-report`` and
+``make change-map``. The release run R16 ran ``make signoff`` in an empty
+clone: the base layout, the change, the hand-off views, the sign-off command
+with the release bars, the own checks and ``make handoff-sdc``,
+``make handoff-model`` and ``make ir-handoff``. The bench of release 1.2 ran
+once on the RTL of release 1.1 (R14) and failed there as intended. The
 views are built by ``make handoff`` and are not committed, so none is named
 for the sign-off command's comparison of committed views. The damaged twins
 of the hand-off checks (``make handoff-sdc-bad``, ``make handoff-model-bad``)
@@ -610,6 +628,5 @@ ran on the build of R09 and failed on each damage as intended: a flag_ready
 budget 10 ps later, a port name that does not exist, a missing SDC,
 tone_valid's setup tables 20 ps lower and a missing model.
 ``make ir-handoff-bad`` ran on the build of R09 (run R11). Neither runs in
-CI. No view was read into a chip top, no SRAM
-layout or corner views exist, no shift workload was simulated for power, and
-no spare has been used in a metal-only change.
+CI. No view was read into a chip top, no SRAM layout or corner views exist,
+and no shift workload was simulated for power.

@@ -30,4 +30,6 @@ R11a    e228b7b  IR on R09    -         -          -        -          -      IR
 R11b    581c866  IR on R09    -         -          -        -          -      IR 2.23%, 35 pads    r11_ir_margin.rst
 R12     b5fc048  sign-off     +26.5     0          +13.1    -          0      64.0%, PASS          r12_closure.rst
 R13     c1bbb6e  release      +26.5     0          +13.1    -          0      64.0%, PASS          r13_release.rst
+R14     ccfe7a4  bench, 1.1   -         -          -        -          -      10 of 11 runs fail   r14_bench_on_base.rst
+R15     5bf384a  sign-off     +26.5     0          +13.1    -          0      7 spares, PASS       r15_closure.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
