@@ -66,3 +66,29 @@ color-0 U-SIG.
 
 ``make bench-on-base`` repeats the directed run on the base RTL, must see it
 fail on the five-cycle check, and runs in CI.
+
+On the RTL of release 1.2 the same eleven runs pass in the simulator, and in
+sign-off's simulator in R15. The random U-SIG traffic draws color 0 with a
+probability of 1/8 for each U-SIG, more where ``OWN_COLOR`` is 0, and every
+run prints how many U-SIGs of color 0 it accepted. Those runs on the 1.2 RTL
+accepted the counts below.
+
+==============  ===================================  =====================
+Run             Color 0 accepted of all U-SIGs       Of them drawn at random
+==============  ===================================  =====================
+workload        249 of 2,077                         249
+backpressure    315 of 2,512                         315
+windows         291 of 2,384                         291
+groups          49 of 398                            49
+obss            61 of 208                            11
+core_reset      208 of 1,656                         207
+both_reset      46 of 325                            33
+axi_reset       27 of 189                            none
+regs            1 of 20                              none
+directed        11 of 4,420                          none
+detector        no U-SIG                             none
+==============  ===================================  =====================
+
+A run whose random traffic draws no color 0 (axi_reset, regs, directed)
+reaches it through its directed U-SIGs, and a run with U-SIGs that accepts
+none of color 0 fails.
