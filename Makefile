@@ -851,7 +851,8 @@ route-check-bad: $(FINAL_DB) $(BASE_DB)
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# Everything from the checkout to the GDS and the hand-off views, the whole
+# Everything from the checkout to the GDS and the hand-off views, with the
+# netlist of the current RTL that sign-off compares the layout with, the whole
 # sign-off command with the release bars, the project's own checks and the
 # checks of the hand-off views, one after the other. A whole run of the
 # command needs about 36 GB at four jobs, so it takes fewer jobs than the
@@ -862,7 +863,7 @@ SIGNOFF_FLAGS     ?= --release
 .PHONY: signoff signoff-run handoff-checks
 signoff: signoff-run own-checks handoff-checks
 
-signoff-run: $(FINAL_GDS) $(FINAL_DEF) handoff
+signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST) handoff
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 handoff-checks: handoff-sdc handoff-model ir-handoff
