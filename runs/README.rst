@@ -32,4 +32,5 @@ R12     b5fc048  sign-off     +26.5     0          +13.1    -          0      64
 R13     c1bbb6e  release      +26.5     0          +13.1    -          0      64.0%, PASS          r13_release.rst
 R14     ccfe7a4  bench, 1.1   -         -          -        -          -      10 of 11 runs fail   r14_bench_on_base.rst
 R15     5bf384a  sign-off     +26.5     0          +13.1    -          0      7 spares, PASS       r15_closure.rst
+R16     d91d29e  release      +26.5     0          +13.1    -          0      7 spares, PASS       r16_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
