@@ -268,3 +268,155 @@ acceptance and ``STAT_USIG_OBSS`` at the class stage, so a snapshot can take
 one U-SIG into the first counter only (the bench lets the pipeline drain
 before it compares them), and class 0 no longer tells the MAC whether a
 PPDU is its own or has color 0, which is what the change asks for.
+
+4 Release 2.0 cases
+===================
+
+Release 2.0 passes each SRAM's clock through a clock gate of its own, open
+only in the SRAM's access cycles (specification, Section 4.6). Before the RTL
+was committed, the new text was read against the rest of the specification,
+with the RTL of the bank controller, the SRAM wrapper, its gate and the top
+level, and the SRAM model, as the reference for present behaviour. The cases
+were, the commonest first: a store's read and write, a detector read held
+behind a store on the same copy, the first access after a core reset and
+after an AXI reset, a swap of copies, ``scan_en`` rising and falling with a
+store in flight, a radio disabled mid-window, and the timing of the gate
+against the registers and the SRAM inputs. No simulation or layout was run
+for this reading.
+
+Most of these cases held. A store's read and its write are issued four cycles
+apart, and the gate passes one edge for each. The read word is on ``rd_out``
+in the DATA cycle and in the store's read register for the add, as planned,
+and ``rd_out`` is unknown after the write. One SRAM is accessed in consecutive
+cycles only by a store and a detector read, and the gate passes both edges. A
+store never takes its copy's port in two consecutive cycles, so a detector
+read held behind a store's read is granted in the store's READ cycle, and its
+word reaches the capture one cycle after the store's word reaches the read
+register, as in Section 4.4. After a core reset the gate's latch holds 0 and
+the first access opens it, so no access is lost. An AXI reset does not reach
+the chip enables (Section 8.3). A swap moves the stores to the other copy's
+gates, and a detector job's first read still comes at least four cycles after
+the write of its window's last close. A radio disabled between a store's read
+and its write leaves the read alone, which the gate passes (Section 4.5). The
+gate's clock input leads the register mean by about 20 ps plus the gate's
+delay, so its clock-gating hold check gains and its setup check loses that
+time, as Section 11.2 says. The SRAM inputs face their 50 ps hold against the
+same 20 ps lead target as in release 1.x. The clock-gating check at the gate
+is new, and the enable net that feeds it also carries the hold padding of the
+SRAM chip enable. Sign-off's timing check covers both. The faults that were
+found are listed below with the three found earlier for this release (P1 to
+P3). The wording faults are fixed in the specification, and the fixes of G5
+and G6 need changes to the checks that are not yet made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A register group beyond the SRAMs is gated through the existing
+       ICGx2 wrapper. The locked gate watcher of the bench binds to every
+       ICGx2 cell and knows only the 25 lane and detector gates, so the
+       bench fails.
+     - high
+     - Release 2.0 gates the SRAMs alone, each through a wrapper of its own
+       on a cell other than ICGx2 (4.6, 11.2). Further gating waits for a
+       release in which the bench may change.
+     - the bench's gate runs on the RTL and both netlists, unchanged
+   * - P2
+     - The SRAM gates alone do not reach the clock tree targets. The tree of
+       release 1.1 also had 67.8 ps on ``axi_aclk`` at SS and 79.2 ps at FF
+       at a buffer input below the ``clk`` trunk, and insertion delay and
+       skew rose with the slew limit.
+     - high
+     - The worst clock-path pins off the SRAMs are listed per clock at SS on
+       the first tree, and each is fixed at its cause in the tree stage.
+       Insertion delay and skew get a step of their own (11.4).
+     - the own clock check's slew, insertion and skew figures against the
+       targets of Section 11.4
+   * - P3
+     - A gated SRAM holds its last read instead of going unknown, so a slice
+       or the detector that takes the word a cycle late passes the bench and
+       the four-state run.
+     - high
+     - Assertions at the use. A store adds only in its planned cycle after
+       the read, and the detector's hold register loads only in the cycle
+       after a granted read (4.6).
+     - the SRAM use assertions (``tb/scca_sram_use.sv``), each to be seen
+       failing once on a capture one cycle late
+   * - G1
+     - The text said the gate is open in the cycles in which the chip
+       enable is high, without naming the edge. Read as the edge that starts
+       such a cycle, a check of the SRAM clock pins expects every pulse one
+       cycle early.
+     - low
+     - The gate latches its enable while ``clk`` is low and passes the
+       rising edge that ends each cycle in which the enable is high, and no
+       other (4.6).
+     - ``make sram-clocks``, which takes the enable at the edge and counts
+       the pulse that follows it
+   * - G2
+     - A store's write is in its port cycle as the core reset reaches the
+       slices. The chip enable clears as late as the third rising edge after
+       ``rst_n`` falls, and the gate passes that edge, against "the gate
+       stays closed through a core reset". A check built on that sentence,
+       such as the access-duty counter's rule of no access while the core
+       reset is asserted, fails on a ``core_reset`` run whenever an access is
+       in flight. At power-up the gates were not said to be unknown.
+     - low
+     - No SRAM is clocked from the fourth rising edge after ``rst_n`` falls
+       until its first access after the reset. An access issued before
+       still takes place, and the gates and arrays are unknown at power-up
+       until then (4.6).
+     - ``core_reset`` with the SRAM clock watch of ``make sram-clocks``
+       (G5)
+   * - G3
+     - ``scan_en`` rises with a store in flight and falls again. The text
+       said the store loses its remaining accesses and that the enable
+       returns where the chip enable register is high, as if the store went
+       on. In the netlist, shift replaces every flip-flop, so the store is
+       gone, and the capture edge reads or writes an array wherever the
+       shifted-in chip enable is 1. The RTL has no scan flip-flops and would
+       run the store on, adding the held word of an earlier access. Nothing
+       said that a core reset must follow test mode.
+     - low
+     - Shift loses every access in progress, a capture edge can read or
+       write the arrays as in release 1.x, and a core reset must follow test
+       mode before the tone stream is used (12.3).
+     - no run, since the functional mode holds ``scan_en`` at 0. Sign-off's
+       timing check in the shift mode times ``scan_en`` to every SRAM gate
+       enable
+   * - G4
+     - The text said the read registers of the bank slices load the read
+       data in every cycle. The detector's hold register loads it only at a
+       capture.
+     - low
+     - The store's read register loads in every cycle and the hold register
+       only at a capture (4.6).
+     - the SRAM use assertions of P3
+   * - G5
+     - ``make sram-clocks`` runs the workload alone, in which every close is
+       the first store of its word (run record R17). No store read, no
+       read-modify-write, no detector read held behind a store and no core
+       reset in traffic reaches a gated SRAM at gate level, so the first
+       three cases above are seen on the RTL only.
+     - low
+     - The SRAM clock watch also runs on the netlist runs ``windows``
+       (W = 1 to 4) and ``core_reset``. This is a change to the check, not
+       yet made.
+     - ``make sram-clocks`` on those runs
+   * - G6
+     - Section 11.2 says that the SRAM lead is measured in the closure run,
+       against the 20 ps target of Section 11.4. The own clock check reports
+       insertion delay, skew and slew but no lead, and the tree stage prints
+       the lead on estimated parasitics alone, so the lead with the gate's
+       delay in it is reported by no check on extracted parasitics.
+     - low
+     - The own clock check reports each SRAM clock pin's lead from the
+       register mean at SS and FF on the routed design. This is a change to
+       the check, not yet made.
+     - the own clock check

@@ -201,6 +201,31 @@ discarded, its window in progress is abandoned without a window record, and
 a job already given to the detector finishes normally. Setting the enable
 starts a new window.
 
+4.6 SRAM clocks
+---------------
+
+Each SRAM wrapper (``scca_sram``) passes ``clk`` to its macro through a clock
+gate of its own (``scca_sram_clock_gate``). The gate's enable is the SRAM's
+registered chip enable, held off while ``scan_en`` is high, and the macro's
+chip enable pin receives the same signal. The gate latches its enable while
+``clk`` is low and passes the rising edge that ends each cycle in which the
+enable is high, and no other, so each SRAM is clocked exactly at its
+accesses. The gate is closed throughout scan shift (Section 12.3).
+
+The chip enable register resets low, so no SRAM is clocked from the fourth
+rising edge after ``rst_n`` falls until its first access after the reset,
+which the gate passes. An access issued before the reset reaches the bank
+slices (Section 8.3) still takes place. At power-up the gates and the arrays
+are unknown until then, which is harmless because the reset clears the valid
+maps.
+
+Between accesses the macro's read data (``rd_out``) keeps the value of its
+last access, which is the word of a read and unknown after a write. The
+store's read register in each bank slice still loads the read data in every
+cycle, and the detector's hold register loads it only at a capture. A word
+is used only in its planned cycle (the add of a store or the detector's
+capture), and assertions in the bench check that no other cycle uses it.
+
 5 Detector
 ==========
 
@@ -562,9 +587,9 @@ each enabled radio.
 Every flip-flop is a scan flop. The 16 chains are stitched by placement after
 the floorplan, each inside one clock domain, so no lockup latch is needed, and
 no chain ends on a synchronizer's first stage. Clock gates (``scca_clock_gate``)
-take ``scan_en`` on their test enable. SRAM chip enables are held off while
-``scan_en`` is high. In shift mode ``scan_in[c]`` enters chain ``c`` and
-chain ``c`` leaves on ``scan_out[c]``.
+take ``scan_en`` on their test enable. SRAM chip enables, and with them the
+SRAM clocks, are held off while ``scan_en`` is high. In shift mode
+``scan_in[c]`` enters chain ``c`` and chain ``c`` leaves on ``scan_out[c]``.
 
 9 Floorplan
 ===========
@@ -610,7 +635,8 @@ core.
 The SRAM (``fakeram_256x128``) is 16.72 um wide and 84 um tall, with all its
 pins on M4 along one long edge. In R0 the pins lie on the west edge, with the
 clock, chip enable, write enable and address pins at the north end and the
-data pins below them.
+data pins below them. Each clock pin is driven by the SRAM's own clock gate
+(Section 4.6), which stands in the band 1 um from the pin (Section 11.2).
 
 Copy A forms the south row, flush with the south core edge, and copy B the
 north row, flush with the north core edge. Bank ``k`` of both copies stands at
@@ -937,11 +963,12 @@ spacing rule.
 10.3 Load and IR drop
 ---------------------
 
-The peak workload draws 144 mW in the SRAMs (24 at 6 mW) and about 50 mW in
-the logic, 194 mW in all. At 0.63 V (SS) that is about 308 mA on each rail, or
-about 18 mA per bump. The specification's limit is a static drop of 3% per
-rail at 1.25 times this power, which is 2.4% (15.1 mV) at the workload's own
-power, the figure that sign-off measures. The design target is 2.0%.
+The planned peak workload is 144 mW in the SRAMs (24 at 6 mW) and about
+50 mW in the logic, 194 mW in all. At 0.63 V (SS) that is about 308 mA on each
+rail, or about 18 mA per bump. The specification's limit is a static drop of
+3% per rail at 1.25 times this power, which is 2.4% (15.1 mV) at the
+workload's own power, the figure that sign-off measures. The design target is
+2.0%.
 
 The grid analysis loads each SRAM with its 6 mW and shares the logic's 50 mW
 by area over the placed cells, or before placement over the tap cells, each
@@ -958,6 +985,39 @@ Static drop on VSS      2.4%    1.20%            0.79%
 The grid analysis is that of this load on the placed design (run R03). The
 sign-off figures are at the power of the simulated workload on the routed
 design of the closure run (R09).
+
+10.4 Workload power
+-------------------
+
+The workload power is that of the bench's workload run, simulated on the
+routed design with its parasitics, at SS in the functional mode. It sums each
+SRAM's own Liberty power, the allowance of 6 mW for each SRAM that sign-off
+adds (144 mW in all), and the power of the clock network, registers and
+logic. The shift power is estimated on the same design with every net
+toggling in half of the 200 MHz cycles. The targets of release 2.0 are listed
+below with the figures of release 1.2, split by part as in run R12. Run R16
+gave the same total.
+
+====================================  ============  ==================
+Part                                  Target (mW)   Release 1.2 (mW)
+====================================  ============  ==================
+SRAMs, own Liberty power              at most 15    94.5
+SRAM allowance                        144.0         144.0
+Clock network, registers and logic    at most 54.1  54.1
+Workload power                        at most 215   292.6
+Shift power, estimate                 at most 41.8  41.8
+====================================  ============  ==================
+
+The part targets sum to 213.1 mW. The SRAM's Liberty view charges 1.345 pJ
+on every clock edge, whatever its chip enable. In release 1.2 the SRAM clocks
+ran in every cycle, so each SRAM drew 3.94 mW, although each bank is accessed
+in only a few cycles of every 64. With the gated clocks of Section 4.6 the
+SRAMs' own power follows their access duty, the share of cycles in which the
+chip enable is high. Run R17 measured the access duty on the workload run
+at 1.693% for every bank of copy A and 0.846% for every bank of copy B, and
+from it bounded the SRAMs' own power, with the SRAM gates' own power added,
+at 4.83 mW. Where such a bound exceeds 15 mW, it becomes the target of the
+SRAMs' own power, and the workload target rises by the same amount.
 
 11 Clock tree
 =============
@@ -978,19 +1038,36 @@ least width, because the width tables of M6 and M7 allow no double width.
 
 The 25 clock gates of the first full synthesis (``scca_clock_gate``, an ICGx2
 cell) stand below the buffers, one in each lane and seven in the detector.
+The 24 SRAM gates are placed as Section 11.2 describes.
 
 11.2 SRAM clock pins
 --------------------
 
-The SRAM clock pins are taken off ``clk`` before the tree is built, since the
-tree builder would give them a tree of their own far ahead of the registers.
-Once the tree stands, each SRAM gets its own BUFx12f buffer, placed 1 um into
-the band from its clock pin. The buffer is fed from the tree net within 40 um
-whose arrival, plus the buffer's delay, comes closest to 20 ps before the mean
-arrival at the registers at SS. The choice is made with a first guess of
-35 ps for the buffer and made again with its measured delay. The early
-arrival lets the SRAM inputs meet their 50 ps hold with fewer delay cells, and
-the 20 ps lead counts within the skew target.
+Each SRAM clock pin is driven by the SRAM's own gate (Section 4.6). The RTL
+instantiates an ICGx6p67DC (LVT), and the layout may resize each gate to any
+ICG cell whose Liberty tables give at most 60 ps of slew at the SRAM clock
+pin at SS (Section 11.4).
+
+The SRAM gates are taken off ``clk`` before the tree is built, since the tree
+builder would give them a tree of their own far ahead of the registers. Once
+the tree stands, each gate is placed 1 um into the band from its SRAM clock
+pin, where release 1.x placed a buffer. The gate is fed from the tree net
+within 40 um whose arrival, plus the gate's delay, comes closest to 20 ps
+before the mean arrival at the registers at SS. The choice is made with a
+first guess of 40 ps for the gate and made again with its measured delay.
+The early arrival lets the SRAM inputs meet their 50 ps hold with fewer
+delay cells, and the 20 ps lead counts within the skew target. The lead that
+results is measured in the closure run of release 2.0.
+
+The gate's enable path runs from the chip enable register in the bank slice
+through the AND with the inverted ``scan_en`` to the gate. It is timed by the
+clock-gating setup and hold checks of the gate cell against the gate's own
+early clock. The chip enable register is clocked by the register clock, which
+arrives about 20 ps after the gated edge at the SRAM clock pin and thus about
+20 ps plus the gate's delay after the edge at the gate's clock input. This
+helps the hold check and costs the setup check the same time plus the gate's
+setup. The path holds one AND gate, so this cost is small against the
+709 ps cycle.
 
 11.3 AXI clock
 --------------
@@ -1006,44 +1083,63 @@ together with a 15 ps hold margin.
 11.4 Limits and targets
 -----------------------
 
-The limits and targets of ``clk`` at SS are listed below. Insertion delay and
-skew count over every sink, SRAM clock pins included. The insertion limit lets
-the MAC balance its own tree against the block.
+The limits and targets of ``clk`` at SS are listed below with the figures
+of release 1.2. Insertion delay and skew count over every sink, SRAM clock
+pins included. The slew target holds at every clock-path pin of both clocks
+in both modes. The insertion limit lets the MAC balance its own tree against
+the block.
 
-==========================================  ===========  ===========  ==============
-Figure                                      Limit (ps)   Target (ps)  Measured
-==========================================  ===========  ===========  ==============
+==========================================  ===========  ===========  =================
+Figure                                      Limit (ps)   Target (ps)  Release 1.2 (R16)
+==========================================  ===========  ===========  =================
 Insertion delay to the latest sink          380          340          342.8
 Skew over every sink                        60           45           48.7
-SRAM clock pins ahead of the register mean               20           9.3 to 25.9
+SRAM clock pins ahead of the register mean               20           -
 Slew at any clock-path pin, both clocks     120          60           104.6
-==========================================  ===========  ===========  ==============
+==========================================  ===========  ===========  =================
 
-Insertion delay, skew and slew are those of the layout of the closure run
-of release 1.1 (R12), and the SRAM lead that of the first routed design
-(R04), all on extracted parasitics. Insertion delay and skew miss their
-targets by 2.8 and 3.7 ps. With the slew limit in the constraints the tree
-builder makes fewer and deeper levels (632 buffers in place of 783 in a trial
-layout), which put the insertion delay up by about 25 ps against the layout
-of release 1.0 (334.8 ps, 41.6 ps of skew in R09).
+The figures of release 1.2 are those of the tree of release 1.1 (R12), which
+release 1.2 kept, on extracted parasitics. Insertion delay and skew miss
+their targets by 2.8 and 3.7 ps. The SRAM lead of release 1.x was measured
+on the first routed design alone (R04), at 9.3 to 25.9 ps. With the slew
+limit in the constraints the tree builder makes fewer and deeper levels
+(632 buffers in place of 783 in a trial layout), which put the insertion
+delay up by about 25 ps against the layout of release 1.0 (334.8 ps, 41.6 ps
+of skew in R09).
 
 The slew limit is set on both clocks in the constraints of both modes, so
-synthesis, every layout stage and sign-off read it at every corner. The tree
-builder aims at the 60 ps target at SS with M5 wire estimates. The slowest
-pin by design is an SRAM clock pin, because its buffer is chosen by delay
-alone and may be the smallest one, a BUFx4. Into the pin's 25 fF and about
-1 um of wire, a BUFx4 gives about 85 ps at SS in LVT and 102 ps in RVT by
-its Liberty tables. The limit is 120 ps, which leaves 18 ps above the RVT
-case for a rebuilt tree, and stays far below the SRAM clock pin's own limit
-of 227 ps. Slew is lower at TT and FF, so the limit binds at SS. Sign-off
+synthesis, every layout stage and sign-off read it at every corner. It stays
+at 120 ps, far below the SRAM clock pin's own limit of 227 ps. The tree
+builder aims at the 60 ps target at SS with M5 wire estimates. Sign-off
 separately holds the slew at the clock pins to 60 ps at TT (41.6 ps in R09).
+
+Some of the ICG cells that meet the target at an SRAM clock pin are listed
+below, with the slew and delay that their Liberty tables give at SS into the
+pin's 25 fF and about 1 um of wire, at 50 ps of input slew.
+
+=============  ==========  ==========  ==========
+Cell           Flavour     Slew (ps)   Delay (ps)
+=============  ==========  ==========  ==========
+ICGx8DC        LVT         42.5        38
+ICGx6p67DC     LVT         50          40
+ICGx8DC        RVT         52          51
+ICGx5p33DC     SLVT        53          36
+=============  ==========  ==========  ==========
+
+An ICGx4 (LVT) would give 81 ps and the ICGx2 of the other gates about
+150 ps. In release 1.x each SRAM clock pin was driven by a buffer chosen by
+delay alone, which could be a BUFx4, so the slowest pin by design was an
+SRAM clock pin.
 
 On the layout of R12 the own clock check found the worst slew at SS to be
 104.6 ps on ``clk``, at the output of the BUFx4 (RVT) that clocks SRAM bank
-5 of copy 1, the case above, and 67.8 ps on ``axi_aclk``. At FF the worst
-was 79.2 ps on ``clk``, at the input of a buffer below the trunk, and
-60.7 ps on ``axi_aclk``. Both modes gave the same figures. On the layout of
-R09 the worst at SS had been 84.6 ps, at a BUFx4 (LVT) of an SRAM.
+5 of copy 1, and 67.8 ps on ``axi_aclk``. At FF the worst was 79.2 ps on
+``clk``, at the input of a buffer below the trunk, and 60.7 ps on
+``axi_aclk``. Both modes gave the same figures. On the layout of R09 the
+worst at SS had been 84.6 ps, at a BUFx4 (LVT) of an SRAM. The pins off the
+SRAMs missed the target as well, so the tree stage of release 2.0 repairs
+the slew of the clock nets at SS on extracted wire and drives the trunk and
+the root harder.
 
 11.5 Core cycle
 ---------------
@@ -1126,6 +1222,8 @@ The last column is the last cycle in which the enable can still be high,
 counted from the last cycle of the work, so a lane gate is closed from the
 fifth cycle after its last slot. These figures follow from the RTL and
 equal the largest values that the simulator showed in the eleven bench runs.
+The 24 SRAM gates are not in the table, because each follows its chip enable
+cycle by cycle (Section 4.6).
 
 At the ports, a lane slot follows the beat that the tone port issues, and
 the port issues its last beat in the cycle before ``tone_ready`` can rise
@@ -1185,20 +1283,31 @@ each and chain 15 holds 700.
 12.3 Test mode
 --------------
 
-Every clock gate takes ``scan_en`` on its test enable, so every gated clock
-runs during shift. Each SRAM wrapper holds the chip enable off while
-``scan_en`` is high, so shift neither reads nor writes the arrays. In shift
+Each of the 25 clock gates takes ``scan_en`` on its test enable, so every
+gated clock of the logic runs during shift. The 24 SRAM gates have their test
+enable tied low. Each SRAM wrapper holds the chip enable, and with it the
+gate's enable, off while ``scan_en`` is high, so the SRAM clocks are closed
+throughout shift and shift neither reads nor writes the arrays. In shift
 mode both clocks run at 200 MHz from one tester clock, in phase, and both
 resets are held high.
 
+Shift replaces the contents of every flip-flop, so a store or detector read
+in progress when ``scan_en`` rises is lost with the rest of the core's state.
+When ``scan_en`` falls, each chip enable register holds the value shifted
+into it, and the capture edge reads or writes an array wherever that value
+is 1, as in release 1.x. The arrays and valid maps are therefore undefined
+after test mode, and a core reset (Section 8.2) must follow it before the
+tone stream is used.
+
 ``scan_en`` drives the scan enable of every flip-flop (21,995 at the first
-full synthesis), the 25 clock gates and the 24 SRAM wrappers. The flow builds
-no tree of its own for it. The design repair after placement buffers the net
-to the slew and capacitance limits of the libraries. The functional mode
-holds ``scan_en`` at 0. The shift mode times it as an input on the shift
-clock, with an input delay of 0 to 1000 ps (a fifth of the period) from the
-mean clock arrival at the ``clk`` registers, to every scan enable, clock-gate
-test enable and SRAM enable hold-off at SS and FF. The tester therefore
+full synthesis), the test enables of the 25 clock gates and the enable
+hold-offs of the 24 SRAM wrappers. The flow builds no tree of its own for it.
+The design repair after placement buffers the net to the slew and capacitance
+limits of the libraries. The functional mode holds ``scan_en`` at 0. The
+shift mode times it as an input on the shift clock, with an input delay of
+0 to 1000 ps (a fifth of the period) from the mean clock arrival at the
+``clk`` registers, to every scan enable, clock-gate test enable, SRAM gate
+enable and SRAM chip enable at SS and FF. The tester therefore
 changes ``scan_en`` at most 1000 ps after a shift edge, and one shift cycle
 separates the last shift edge from the capture edge and the capture edge
 from the next shift edge.
@@ -1233,6 +1342,9 @@ The detector and the bank controller account for the growth, about 24,000
 cells together, while the other units came close to their estimates or under
 them. The planned size is corrected to about 104,000 synthesized cells. Layout adds the clock tree and hold
 buffers, for which the floorplan allows 8,000 (Section 9.1).
+
+The synthesis of release 2.0 gives 106,908 cells, 24 of them SRAMs and 49
+clock gates (the 25 above and the 24 SRAM gates).
 
 13.2 Lane count
 ---------------
