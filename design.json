@@ -4,6 +4,7 @@
     "rtl/scca_sync.sv",
     "rtl/scca_clock_gate.sv",
     "rtl/scca_cdc_handshake.sv",
+    "rtl/scca_sram_clock_gate.sv",
     "rtl/scca_sram.sv",
     "rtl/scca_tone_in.sv",
     "rtl/scca_mac_lane.sv",

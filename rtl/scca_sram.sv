@@ -1,5 +1,5 @@
 // ============================================================================
-// scca_sram.sv           SRAM bank with chip enable blocked in scan
+// scca_sram.sv           SRAM bank with gated clock and scan block
 // ============================================================================
 
 module scca_sram (
@@ -14,15 +14,23 @@ module scca_sram (
 
   // Scan shift must not write the array.
   logic enable;
+  logic sram_clk;
 
   assign enable = ce & ~scan_en;
+
+  // The clock reaches the array only in its access cycles.
+  scca_sram_clock_gate u_gate (
+    .clk  (clk),
+    .en   (enable),
+    .gclk (sram_clk)
+  );
 
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
     .addr_in (addr),
     .we_in   (we),
     .wd_in   (wdata),
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (enable)
   );
 
