@@ -84,16 +84,8 @@ FORCE:
 # Synthesis
 # ------------------------------------------------------------------------------
 
-# The base layout of release 1.1 is built from that release's RTL: base/rtl
-# holds the units that have changed since, and the rest come from rtl/. The
-# current RTL is synthesized as well, for the change in metal and for the
-# equivalence checks.
-BASE_RTL_FILES := $(foreach name,$(RTL_FILES),$(firstword $(wildcard base/rtl/$(notdir $(name))) $(name)))
-
 SYNTH_DIR        := $(BLOCK_DIR)/synth
 NETLIST          := $(SYNTH_DIR)/$(DESIGN).v
-BASE_SYNTH_DIR   := $(BLOCK_DIR)/base_synth
-BASE_NETLIST     := $(BASE_SYNTH_DIR)/$(DESIGN).v
 
 # $(call synth_env,FOLDER,RTL FILES)
 synth_env = TOP=$(TOP) SYNTH_DIR=$(1) NETLIST=$(1)/$(DESIGN).v \
@@ -120,36 +112,6 @@ $(2)/$(DESIGN).v: $(STAMP_DIR)/$(1)
 endef
 
 $(eval $(call synthesis,synth,$(SYNTH_DIR),$(RTL_FILES)))
-$(eval $(call synthesis,base-synth,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES)))
-
-# The registers whose next state the current RTL changes against the base,
-# found by evaluating both netlists on the same random register states and
-# inputs. The change in metal feeds exactly these.
-CHANGE_CONE := 'u_color.cu_class[0]$$_DFFE_PP_' 'u_color.cu_class[1]$$_DFFE_PP_' 'u_color.stat_usig_obss$$_SDFF_PP0_'
-CONE_CHECK   = $(CHECK_TIMEOUT) python3 scripts/change_cone.py
-
-.PHONY: change-cone change-cone-bad
-change-cone: $(BASE_NETLIST) $(NETLIST)
-	$(CONE_CHECK) $(BASE_NETLIST) $(NETLIST) --lib $(LIBS_SLOW) --expect $(CHANGE_CONE)
-
-# The base against itself must show no changed register, and a netlist cut
-# short must not be read.
-change-cone-bad: $(BASE_NETLIST) $(NETLIST)
-	@$(make_scratch); \
-	$(call expect_fail,no-change,^MISS  changed endpoints none,$(CONE_CHECK) $(BASE_NETLIST) $(BASE_NETLIST) --lib $(LIBS_SLOW) --expect $(CHANGE_CONE)); \
-	head -n 100000 $(NETLIST) > "$$scratch/truncated.v"; \
-	$(call expect_fail,truncated-netlist,^MISS  cannot check,$(CONE_CHECK) $(BASE_NETLIST) "$$scratch/truncated.v" --lib $(LIBS_SLOW) --expect $(CHANGE_CONE))
-
-# Each base unit must equal the file of release 1.1, which needs the
-# repository's history.
-BASE_RELEASE := c1bbb6e
-
-.PHONY: base-rtl-check
-base-rtl-check:
-	@for unit in base/rtl/*.sv; do \
-	    git show $(BASE_RELEASE):rtl/$$(basename $$unit) | cmp - $$unit \
-	        || { echo "$$unit differs from rtl/$$(basename $$unit) of $(BASE_RELEASE)"; exit 1; }; \
-	done; echo "base-rtl-check: base/rtl equals the RTL of $(BASE_RELEASE)"
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -172,8 +134,8 @@ LOG_DIR       := $(BLOCK_DIR)/logs
 PLACE_REGIONS ?= 0
 
 LAYOUT_ENV     = BLOCK_DIR=$(BLOCK_DIR) THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_DIR) PLACE_REGIONS=$(PLACE_REGIONS) \
-                 SYNTH_NETLIST=$(BASE_NETLIST) SDC_FILE=$(BASE_SYNTH_DIR)/$(notdir $(SDC_FUNC)) \
-                 SDC_SHIFT_FILE=$(BASE_SYNTH_DIR)/$(notdir $(SDC_SHIFT)) DONT_USE_CELLS='$(DONT_USE)'
+                 SYNTH_NETLIST=$(NETLIST) SDC_FILE=$(SYNTH_DIR)/$(notdir $(SDC_FUNC)) \
+                 SDC_SHIFT_FILE=$(SYNTH_DIR)/$(notdir $(SDC_SHIFT)) DONT_USE_CELLS='$(DONT_USE)'
 
 # $(call layout_stage,TARGET,SCRIPT,DATABASE,PREVIOUS DATABASE AND OTHER INPUTS)
 define layout_stage
@@ -191,7 +153,7 @@ $(3) $(3:.odb=.def) &: $(STAMP_DIR)/$(1)
 	@test -s $(3) -a -s $(3:.odb=.def) || { echo "$(2) wrote no $(3) and $(3:.odb=.def)"; exit 1; }
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB),$(BASE_NETLIST)))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(FLOORPLAN_DB),$(NETLIST)))
 # The grid lands its M9 pieces under the bumps, so it follows the bump map.
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(PDN_DB),$(FLOORPLAN_DB) $(BUMP_MAP)))
 $(eval $(call layout_stage,place,flow/place.tcl,$(PLACE_DB),$(PDN_DB) flow/spares.tcl))
@@ -204,7 +166,7 @@ $(BLOCK_DIR)/%.v: $(BLOCK_DIR)/%.odb $(EXPORT_SCRIPT)
 
 # The README's picture of the final layout. The router draws no pictures, so
 # OpenROAD renders the DEF.
-PICTURE_STAGE ?= 7_change
+PICTURE_STAGE ?= 6_final
 PICTURE := doc/images/$(DESIGN)_$(PICTURE_STAGE).png
 
 .PHONY: picture
@@ -224,43 +186,15 @@ picture: $(BLOCK_DIR)/$(PICTURE_STAGE).def
 CTS_DB       := $(BLOCK_DIR)/4_cts.odb
 ROUTE_DB     := $(BLOCK_DIR)/5_route.odb
 ECO_DB       := $(BLOCK_DIR)/6_eco.odb
-BASE_DB      := $(BLOCK_DIR)/6_final.odb
-BASE_DEF     := $(BASE_DB:.odb=.def)
+FINAL_DB     := $(BLOCK_DIR)/6_final.odb
+FINAL_DEF    := $(FINAL_DB:.odb=.def)
+FINAL_GDS    := $(FINAL_DB:.odb=.gds)
 STAGE_STEPS  := flow/stages.tcl
 
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(CTS_DB),$(PLACE_DB) $(STAGE_STEPS)))
 $(eval $(call layout_stage,route,flow/route.tcl,$(ROUTE_DB),$(CTS_DB) $(STAGE_STEPS)))
 $(eval $(call layout_stage,eco,flow/eco.tcl,$(ECO_DB),$(ROUTE_DB) $(STAGE_STEPS)))
-$(eval $(call layout_stage,final,flow/final.tcl,$(BASE_DB),$(ECO_DB) $(STAGE_STEPS)))
-
-# ------------------------------------------------------------------------------
-# Change in metal
-# ------------------------------------------------------------------------------
-
-# The final stage gives the base layout of release 1.1. Release 1.2 changes it
-# in metal alone: the change stage wires spare cells into the changed logic
-# and routes the changed nets, holding every other wire, and lists the spares
-# that it used.
-CHANGE_DB    := $(BLOCK_DIR)/7_change.odb
-CHANGE_USED  := $(BLOCK_DIR)/7_change_spares.txt
-
-$(eval $(call layout_stage,change,flow/change.tcl,$(CHANGE_DB),$(BASE_DB) $(STAGE_STEPS)))
-
-$(CHANGE_USED): $(CHANGE_DB)
-	@test -s $@ || { echo "flow/change.tcl wrote no $@"; exit 1; }
-
-# Picture of the changed wires over the cells round spare group 81, window in um
-CHANGE_WINDOW := 284 210 296 224
-
-.PHONY: change-map
-change-map: $(BASE_DEF) $(CHANGE_DB) $(CHANGE_USED)
-	@mkdir -p $(BLOCK_DIR)/reports
-	python3 scripts/change_map.py $(BASE_DEF) $(CHANGE_DB:.odb=.def) $(BLOCK_DIR)/reports/change.png \
-	    --lef $(CELL_LEFS) $(SRAM_LEF) --used $(CHANGE_USED) --window $(CHANGE_WINDOW) --scale 60
-
-FINAL_DB     := $(CHANGE_DB)
-FINAL_DEF    := $(FINAL_DB:.odb=.def)
-FINAL_GDS    := $(FINAL_DB:.odb=.gds)
+$(eval $(call layout_stage,final,flow/final.tcl,$(FINAL_DB),$(ECO_DB) $(STAGE_STEPS)))
 
 # The GDS is the final DEF with the cells' layouts merged in. The SRAM has a
 # LEF view alone and stays an empty cell, which sign-off takes as a black box.
@@ -481,17 +415,25 @@ reset-order-bad:
 	    "+test=axi_reset +seed=8" scca_tb axi_reset_order
 	grep -q 'AXI reset order: configuration toggle' $(BLOCK_DIR)/reset_order/bad/run/run.log
 
-# The bench of release 1.2 on the RTL of the base layout, whose color unit
-# classes color 0 by the rule of release 1.1. The directed run must fail on
-# the five-cycle check of its first color-0 U-SIG.
-BASE_BENCH := $(BLOCK_DIR)/bench_on_base
+# SRAM access duty on the workload run (run R17), then on a copy of the RTL
+# whose SRAM gates are held open, which must fail.
+ACCESS_DUTY = EXTRA_FILES=tests/duty/scca_access_duty.sv $(SIMULATE_RTL)
+DUTY_DIR    = $(BLOCK_DIR)/access_duty
 
-.PHONY: bench-on-base
-bench-on-base:
-	@rm -rf $(BASE_BENCH) && mkdir -p $(BASE_BENCH)/rtl
-	cp $(BASE_RTL_FILES) $(BASE_BENCH)/rtl/
-	! $(SIMULATE_RTL) $(BASE_BENCH)/run $(BASE_BENCH)/rtl 1 "+test=directed +seed=1" scca_tb
-	grep -m1 'lacks class 0' $(BASE_BENCH)/run/run.log
+.PHONY: access-duty access-duty-bad
+access-duty:
+	@rm -f $(DUTY_DIR)/workload/run.log
+	$(ACCESS_DUTY) $(DUTY_DIR)/workload rtl 1 "+test=workload +seed=1" scca_tb scca_access_duty
+	grep -q '^SRAM access duty: both copies together' $(DUTY_DIR)/workload/run.log
+	grep '^SRAM access duty' $(DUTY_DIR)/workload/run.log
+
+access-duty-bad:
+	@rm -rf $(DUTY_DIR)/bad && mkdir -p $(DUTY_DIR)/bad/rtl
+	cp rtl/*.sv $(DUTY_DIR)/bad/rtl/
+	sed -i "s/\.en   (enable),/.en   (1'b1),/" $(DUTY_DIR)/bad/rtl/scca_sram.sv
+	grep -q "en   (1'b1)" $(DUTY_DIR)/bad/rtl/scca_sram.sv
+	! $(ACCESS_DUTY) $(DUTY_DIR)/bad/run $(DUTY_DIR)/bad/rtl 1 "+test=workload +seed=1" scca_tb scca_access_duty
+	grep -q 'SRAM access duty: copy A bank 0 took' $(DUTY_DIR)/bad/run/run.log
 
 # Closing of the clock gates (specification, Section 11.7), checked by the
 # gate watchers on two runs, then on a copy of the RTL whose lane 10 keeps its
@@ -551,10 +493,10 @@ check-bad: $(PLACED_DEF)
 # A netlist that has lost two SRAMs fills 3.4 points less of the frozen
 # core, so the floorplan must stop on it.
 .PHONY: floorplan-bad
-floorplan-bad: $(BASE_NETLIST)
+floorplan-bad: $(NETLIST)
 	@$(make_scratch); \
 	awk '/^ *fakeram_256x128 / && dropped < 2 { skip = 1; dropped++ } !skip { print } skip && /\);$$/ { skip = 0 }' \
-	    $(BASE_NETLIST) > "$$scratch/short.v"; \
+	    $(NETLIST) > "$$scratch/short.v"; \
 	$(call expect_fail,two-srams-lost,outside 63,$(LAYOUT_ENV) BLOCK_DIR=$$scratch SYNTH_NETLIST=$$scratch/short.v \
 	    $(call layout,flow/floorplan.tcl,$$scratch/floorplan.log))
 
@@ -687,7 +629,7 @@ clock_check = $(LAYOUT_ENV) SDC_FILE=$(2) SDC_SHIFT_FILE=$(or $(4),$(SDC_SHIFT))
 clock-tree: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)/clock
 	@status=0; $(call clock_check,$(FINAL_DB),$(SDC_FUNC),$(CHECK_DIR)/clock/clock.log) > /dev/null 2>&1 || status=$$?; \
-	grep -E '^(Sinks|Insertion|Skew|Balance|Clock-path|MISS|NOTE|clock-tree:)' $(CHECK_DIR)/clock/clock.log | cut -c1-160 || true; \
+	grep -E '^(Sinks|Insertion|Skew|Balance|SRAM lead|Clock-path|MISS|NOTE|clock-tree:)' $(CHECK_DIR)/clock/clock.log | cut -c1-400 || true; \
 	if [[ $$status -ne 0 ]] || ! grep -q '^clock-tree: PASS' $(CHECK_DIR)/clock/clock.log; then \
 	    tail -n 5 $(CHECK_DIR)/clock/clock.log; echo "clock-tree: failed with exit $$status"; exit 1; fi
 
@@ -709,14 +651,12 @@ clock-tree-bad: $(FINAL_DB)
 	$(call expect_fail,missing-database,cannot check,$(call clock_check,"$$scratch/missing.odb",$(SDC_FUNC),$$scratch/missing.log))
 
 # Spare cells of the final design: counts, reach over the standard-cell
-# area, tied inputs and open outputs (specification, Section 9.8). The change
-# in metal lists the spares that it used. Their connections are checked
-# against the list, and the reach is taken over the spares left.
+# area, tied inputs and open outputs (specification, Section 9.8)
 SPARE_CHECK  = $(CHECK_TIMEOUT) python3 scripts/check_spares.py
 SPARE_LEFS   = --lef $(CELL_LEFS) $(SRAM_LEF)
 
-spares: $(FINAL_DEF) $(CHANGE_USED)
-	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_LEFS) --used $(CHANGE_USED)
+spares: $(FINAL_DEF)
+	$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_LEFS)
 
 # Picture of the spares over the rows and SRAMs of the final DEF
 .PHONY: spare-map
@@ -726,12 +666,8 @@ spare-map: $(FINAL_DEF)
 
 # The first damaged copy has lost the spare group nearest the middle of the
 # die, with its pins on the nets. The second has one NAND2 input taken off
-# its tie net onto a net of its own. The input is taken from a tie net, so
-# that a spare used by the change is never the one damaged. The damaged list
-# has lost its first used spare, which is still connected in the DEF. It is
-# read with --allow-empty, so that a change of a single spare still reaches
-# the check of connected spares.
-spares-bad: $(FINAL_DEF) $(CHANGE_USED)
+# its tie net onto a net of its own.
+spares-bad: $(FINAL_DEF)
 	@$(make_scratch); \
 	awk 'NR == FNR { if ($$1 == "DIEAREA") { middle_x = $$7 / 2; middle_y = $$8 / 2 } \
 	         if ($$1 == "COMPONENTS") inside = 1; if ($$1 == "END" && $$2 == "COMPONENTS") inside = 0; \
@@ -746,23 +682,19 @@ spares-bad: $(FINAL_DEF) $(CHANGE_USED)
 	     { gsub("\\( spare_" group "_[^ ]+ [^ ]+ \\)", "") } { print } \
 	     END { if (!removed || removed != count[group]) exit 1 }' $(FINAL_DEF) $(FINAL_DEF) > "$$scratch/holed.def" \
 	    || { echo "$@: no spare group to remove"; exit 1; }; \
-	$(call expect_fail,group-removed,^MISS  groups,$(SPARE_CHECK) "$$scratch/holed.def" $(SPARE_LEFS) --used $(CHANGE_USED)); \
+	$(call expect_fail,group-removed,^MISS  groups,$(SPARE_CHECK) "$$scratch/holed.def" $(SPARE_LEFS)); \
 	awk '$$1 == "NETS" { $$2 += 1 } $$1 == "-" { net = $$2 } \
 	     !moved && net ~ /^spare_g[0-9]+_tie_lo$$/ && match($$0, /\( spare_g[0-9]+_nand2_0 A \)/) { \
 	         pin = substr($$0, RSTART, RLENGTH); sub(/\( spare_g[0-9]+_nand2_0 A \)/, ""); moved = 1 } \
 	     $$1 == "END" && $$2 == "NETS" { print "    - spare_untied " pin " + USE SIGNAL ;" } { print } \
 	     END { exit !moved }' $(FINAL_DEF) > "$$scratch/untied.def" || { echo "$@: no NAND2 spare input to untie"; exit 1; }; \
-	$(call expect_fail,input-untied,^MISS  inputs,$(SPARE_CHECK) "$$scratch/untied.def" $(SPARE_LEFS) --used $(CHANGE_USED)); \
+	$(call expect_fail,input-untied,^MISS  inputs,$(SPARE_CHECK) "$$scratch/untied.def" $(SPARE_LEFS)); \
 	awk '!done && $$1 == "-" && $$2 ~ /^spare_g/ { done = sub(/PLACED \( -?[0-9]+ /, "PLACED ( ") || sub(/FIXED \( -?[0-9]+ /, "FIXED ( ") } \
 	     { print } END { exit !done }' $(FINAL_DEF) > "$$scratch/garbled.def" || { echo "$@: no spare place to garble"; exit 1; }; \
-	$(call expect_fail,garbled-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/garbled.def" $(SPARE_LEFS) --used $(CHANGE_USED)); \
+	$(call expect_fail,garbled-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/garbled.def" $(SPARE_LEFS)); \
 	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
-	$(call expect_fail,truncated-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/truncated.def" $(SPARE_LEFS) --used $(CHANGE_USED)); \
-	$(call expect_fail,missing-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/missing.def" $(SPARE_LEFS) --used $(CHANGE_USED)); \
-	awk '!dropped && NF && $$1 !~ /^#/ { dropped = 1; next } { print } END { exit !dropped }' \
-	    $(CHANGE_USED) > "$$scratch/omitted.txt" || { echo "$@: no used spare to leave off the list"; exit 1; }; \
-	$(call expect_fail,used-omitted,^MISS  unlisted,$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_LEFS) --used "$$scratch/omitted.txt" --allow-empty); \
-	$(call expect_fail,missing-used,^MISS  cannot check,$(SPARE_CHECK) $(FINAL_DEF) $(SPARE_LEFS) --used "$$scratch/missing.txt")
+	$(call expect_fail,truncated-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/truncated.def" $(SPARE_LEFS)); \
+	$(call expect_fail,missing-def,^MISS  cannot check,$(SPARE_CHECK) "$$scratch/missing.def" $(SPARE_LEFS))
 
 # Each plain SDC, read with the hand-off netlist and parasitics, must give
 # every port the slack of the flat timing under the mode's own SDC within
@@ -825,10 +757,10 @@ handoff-model-bad: handoff
 # Router DRC and final slack, failing on a miss that signoff/pending does not
 # list, then on damaged copies of the logs, which must fail.
 .PHONY: route-check route-check-bad
-route-check: $(FINAL_DB) $(BASE_DB)
+route-check: $(FINAL_DB)
 	python3 scripts/check_route.py $(LOG_DIR) signoff/pending
 
-route-check-bad: $(FINAL_DB) $(BASE_DB)
+route-check-bad: $(FINAL_DB)
 	@scratch=$$(mktemp -d); trap 'rm -rf "$$scratch"' EXIT; \
 	mkdir -p "$$scratch/drc" "$$scratch/slack" "$$scratch/none"; \
 	cp $(LOG_DIR)/route.log $(LOG_DIR)/final.log "$$scratch/drc/"; \
@@ -838,14 +770,7 @@ route-check-bad: $(FINAL_DB) $(BASE_DB)
 	cp $(LOG_DIR)/route.log $(LOG_DIR)/final.log "$$scratch/slack/"; \
 	sed -i -E 's/^(Timing, final, extracted, SS: setup )[-0-9.]+/\1-3.2/' "$$scratch/slack/final.log"; \
 	$(call expect_fail,negative-setup,^MISS  setup slack,python3 scripts/check_route.py "$$scratch/slack" /dev/null); \
-	$(call expect_fail,missing-log,cannot check,python3 scripts/check_route.py "$$scratch/none" /dev/null); \
-	mkdir -p "$$scratch/change"; \
-	cp $(LOG_DIR)/route.log $(LOG_DIR)/final.log $(LOG_DIR)/change.log "$$scratch/change/"; \
-	sed -i 's/^Router violations: .*/Router violations: 2/' "$$scratch/change/change.log"; \
-	$(call expect_fail,change-drc,^MISS  router DRC,python3 scripts/check_route.py "$$scratch/change" /dev/null); \
-	cp $(LOG_DIR)/change.log "$$scratch/change/"; \
-	sed -i 's/^Wiring faults: .*/Wiring faults: 1/' "$$scratch/change/change.log"; \
-	$(call expect_fail,change-wiring,^MISS  wiring faults,python3 scripts/check_route.py "$$scratch/change" /dev/null)
+	$(call expect_fail,missing-log,cannot check,python3 scripts/check_route.py "$$scratch/none" /dev/null)
 
 # ------------------------------------------------------------------------------
 # Sign-off
@@ -914,7 +839,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth base-synth change-cone change-cone-bad floorplan floorplan-bad place bumps-check early ir check check-bad final change route-check route-check-bad bench bench-on-base reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
 
 .PHONY: clean
 clean:

@@ -1,5 +1,5 @@
 # ==============================================================================
-# cts.tcl          Clock trees, SRAM clock pins and timing repair
+# cts.tcl          Clock trees, SRAM clock gates and timing repair
 # ==============================================================================
 
 source [file dirname [info script]]/tables.tcl
@@ -20,22 +20,25 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Times in ps, as the libraries give them
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer        BUFx16f_ASAP7_75t_L
+set root_buffer        BUFx12f_ASAP7_75t_L   ;# less load on the 80 um port net than a BUFx16f
 set tree_skew          35
-set tree_slew          60       ;# clock pin slew aimed at SS, the limit at TT
+set tree_slew          45       ;# aimed at SS on M5 estimates, which extract about 25% slower
 set trunk_vt           SL
 set delay_buffer       BUFx4_ASAP7_75t_L
 set delay_buffers_max  8
 set sram_lead          20       ;# SRAM clock pins ahead of the register mean
-set sram_reach         40.0     ;# um from an SRAM clock pin to the net that feeds it
-set sram_buffer        BUFx12f_ASAP7_75t_L
-set sram_buffer_delay  35       ;# first guess, into the pin's 25 fF
-set sram_cells         {}
-foreach size {BUFx4 BUFx6f BUFx8 BUFx12f} {
+set sram_reach         {25.0 40.0}  ;# um from an SRAM clock pin to the net that feeds it, nearest first
+set sram_gate_delay    40       ;# first guess, into the pin's 25 fF
+set sram_gate_slew     48       ;# at the SRAM clock pin at SS on estimates, 12 ps under the target
+set sram_gate_cells    {}
+foreach size {ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
   foreach vt {SL L R} {
-    lappend sram_cells ${size}_ASAP7_75t_$vt
+    lappend sram_gate_cells ${size}_ASAP7_75t_$vt
   }
 }
+set clock_slew_goal    50       ;# sink slew on placement estimates, about 60 ps extracted
+set trunk_span         100.0    ;# um of trunk wire that gets a repeater at its middle
+set clock_buffer_sizes {BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24}
 set setup_margin       5
 set hold_margin        15
 
@@ -98,18 +101,34 @@ foreach bterm [$block getBTerms] {
 puts "Port buffers: [llength $port_buffers]"
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ------------------------------------------------------------------------------
 
-# The tree builder would give the SRAMs a macro tree of their own, far ahead of
-# the registers. Their pins are taken off the clock here and put back on the
-# register tree once it stands.
+# The tree builder would give the SRAM gates a macro tree of their own, far
+# ahead of the registers. Their clock inputs are taken off the clock here and
+# put back on the register tree once it stands.
+proc sram_gate {sram} {
+  set net [[$sram findITerm clk] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  error "[$sram getName] is clocked by [$net getName], which no clock gate drives"
+}
+
+set sram_gates {}
+set sram_copies {}
 foreach entry [find_srams] {
-  set pin [[lindex $entry 2] findITerm clk]
+  set sram [lindex $entry 2]
+  dict set sram_copies $sram [lindex $entry 0]
+  set gate [sram_gate $sram]
+  set pin [$gate findITerm CLK]
   if {[[$pin getNet] getName] ne "clk"} {
-    error "[[lindex $entry 2] getName] is clocked by [[$pin getNet] getName], not clk"
+    error "[$gate getName] is clocked by [[$pin getNet] getName], not clk"
   }
   $pin disconnect
+  dict set sram_gates $sram $gate
 }
 
 # ------------------------------------------------------------------------------
@@ -129,21 +148,52 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
 # width, since the layers' width tables allow no double width (M6 and M7 go
 # from 32 nm to 160 nm).
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
-set trunk_nets [list [[$block findBTerm clk] getNet]]
-set trunk_buffers {}
-while {1} {
-  set loads {}
-  foreach iterm [[lindex $trunk_nets end] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
+proc trunk {} {
+  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+  set buffers {}
+  while {1} {
+    set loads {}
+    foreach iterm [[lindex $nets end] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
+      break
+    }
+    lappend buffers [lindex $loads 0]
+    lappend nets [output_net [lindex $loads 0]]
+  }
+  return [list $buffers $nets]
+}
+
+# A trunk net longer than trunk_span crosses the band with one load, and its
+# slew at the far end runs 30 ps over the target, so it gets a repeater at
+# its middle.
+lassign [trunk] trunk_buffers trunk_nets
+set repeaters 0
+foreach net [lrange $trunk_nets 1 end-1] {
+  set driver {}
+  set load {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      set load [$iterm getInst]
     }
   }
-  if {[llength $loads] != 1 || ![string match BUF* [[[lindex $loads 0] getMaster] getName]]} {
-    break
+  lassign [location $driver] x0 y0
+  lassign [location $load] x1 y1
+  if {abs($x1 - $x0) + abs($y1 - $y0) > $trunk_span} {
+    set name [$net getName]_repeater
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr repeaters
   }
-  lappend trunk_buffers [lindex $loads 0]
-  lappend trunk_nets [output_net [lindex $loads 0]]
 }
+
+lassign [trunk] trunk_buffers trunk_nets
 foreach inst $trunk_buffers {
   regsub {_[A-Z]+$} [[$inst getMaster] getName] _$trunk_vt faster
   replace_cell [$inst getName] $faster
@@ -151,7 +201,94 @@ foreach inst $trunk_buffers {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "Trunk: [llength $trunk_buffers] buffers, [join [lmap net $trunk_nets {$net getName}] {, }]"
+puts "Trunk: [llength $trunk_buffers] buffers, $repeaters repeaters, [join [lmap net $trunk_nets {$net getName}] {, }]"
+
+# ------------------------------------------------------------------------------
+# Clock-net slew
+# ------------------------------------------------------------------------------
+
+# The tree builder sizes with M5 estimates and leaves long nets with weak
+# drivers, which extract 20 to 30 ps slower. Every buffer of both trees whose
+# worst sink slew at SS exceeds the goal is made one size larger, in its own
+# threshold flavour, until none does or it is the largest.
+proc tree_buffers {} {
+  set found {}
+  foreach port {clk axi_aclk} {
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {$nets ne {}} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          if {[string match BUF* $master]} {
+            lappend found $inst
+            lappend next [output_net $inst]
+          } elseif {[string match ICG* $master]} {
+            lappend next [output_net $inst]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+
+# Worst slew at a pin, rise or fall, in ps
+proc pin_slew {pin} {
+  return [get_property [get_pins $pin] slew_max]
+}
+
+proc worst_sink_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set worst [expr {max($worst, [pin_slew $pin])}]
+    }
+  }
+  return $worst
+}
+
+proc repair_clock_slew {title} {
+  set resized 0
+  for {set pass 0} {$pass < 5} {incr pass} {
+    estimate_parasitics -placement
+    set changed 0
+    foreach inst [tree_buffers] {
+      if {[worst_sink_slew [output_net $inst]] <= $::clock_slew_goal} {
+        continue
+      }
+      regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour
+      set step [lsearch $::clock_buffer_sizes $size]
+      if {$step < 0 || $step == [llength $::clock_buffer_sizes] - 1} {
+        continue
+      }
+      replace_cell [$inst getName] [lindex $::clock_buffer_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
+      incr changed
+    }
+    incr resized $changed
+    if {$changed == 0} {
+      break
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set left {}
+  foreach inst [tree_buffers] {
+    set slew [worst_sink_slew [output_net $inst]]
+    if {$slew > $::clock_slew_goal} {
+      lappend left [format "%s %s %.1f" [$inst getName] [[$inst getMaster] getName] $slew]
+    }
+  }
+  puts "Clock-net slew, $title: $resized buffers made larger, [llength $left] nets over $::clock_slew_goal ps: [join $left {, }]"
+}
+
+repair_clock_slew "tree"
 
 # ------------------------------------------------------------------------------
 # Small clock branches
@@ -162,7 +299,7 @@ puts "Trunk: [llength $trunk_buffers] buffers, [join [lmap net $trunk_nets {$net
 # gets one buffer.
 set small_branches 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || $inst in [dict values $sram_gates]} {
     continue
   }
   set net [output_net $inst]
@@ -238,28 +375,30 @@ puts [format "axi_aclk: %d delay buffers at the root, register means %.1f ps apa
         [llength $delay_buffers] $gap]
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock gates on the register tree
 # ------------------------------------------------------------------------------
 
 set register_mean [report_insertion clk "tree"]
 
 # Tree nets with a pin within reach, as {net arrival}
 proc nearby_taps {x y} {
-  set taps {}
-  foreach inst [clock_buffers clk] {
-    if {[string match sram_clock_* [$inst getName]]} {
-      continue
+  foreach reach $::sram_reach {
+    set taps {}
+    foreach inst [clock_buffers clk] {
+      lassign [location $inst] tap_x tap_y
+      if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach} {
+        lappend taps [list [[$inst findITerm A] getNet] [arrival [$inst getName]/A]]
+        lappend taps [list [output_net $inst] [arrival [$inst getName]/Y]]
+      }
     }
-    lassign [location $inst] tap_x tap_y
-    if {abs($tap_x - $x) + abs($tap_y - $y) <= $::sram_reach} {
-      lappend taps [list [[$inst findITerm A] getNet] [arrival [$inst getName]/A]]
-      lappend taps [list [output_net $inst] [arrival [$inst getName]/Y]]
+    if {$taps ne {}} {
+      return $taps
     }
   }
-  return $taps
+  return {}
 }
 
-# Best of the taps and buffer cells, as {net cell}, for the delays of each cell
+# Best of the taps and gate cells, as {net cell}, for the delays of each cell
 proc best_choice {taps delays target} {
   set best {}
   foreach tap $taps {
@@ -273,83 +412,98 @@ proc best_choice {taps delays target} {
   return [lrange $best 0 1]
 }
 
-# Delay from buffer input to SRAM clock pin of every driver, for each cell
-proc driver_delays {drivers cells} {
+# Delay from gate clock input to SRAM clock pin of every gate, for each cell
+# whose slew at the pin stays within sram_gate_slew
+proc gate_delays {gates cells} {
   set delays {}
   foreach cell $cells {
-    dict for {sram driver} $drivers {
-      replace_cell [$driver getName] $cell
+    dict for {sram gate} $gates {
+      replace_cell [$gate getName] $cell
     }
     estimate_parasitics -placement
-    dict for {sram driver} $drivers {
-      dict set delays $sram $cell [expr {[arrival [$sram getName]/clk] - [arrival [$driver getName]/A]}]
+    dict for {sram gate} $gates {
+      if {[pin_slew [$sram getName]/clk] <= $::sram_gate_slew} {
+        dict set delays $sram $cell [expr {[arrival [$sram getName]/clk] - [arrival [$gate getName]/CLK]}]
+      }
     }
   }
   return $delays
 }
 
-# Each SRAM gets a buffer of its own at its clock pin, fed from a tree net
-# nearby, so that it comes sram_lead before the register mean at SS and the
-# pins need less padding on their 50 ps input hold. The taps lie some 20 ps
-# apart, so the buffer's size and threshold flavour take up the rest. A first
-# choice with a guessed delay places the buffers, the delays of every cell are
-# then read in place and the choice is made again. A last pass corrects the
-# cell alone by the arrival that the pin gets.
+# Each SRAM gate stands at its SRAM's clock pin, fed from a tree net nearby,
+# so that the pin comes sram_lead before the register mean at SS and the
+# SRAM inputs need less padding on their 50 ps hold. The taps lie some 20 ps
+# apart, so the gate's size and threshold flavour take up the rest, among the
+# cells that keep the pin's slew within sram_gate_slew. A first choice with a
+# guessed delay places the gates, the delays of every cell are then read in
+# place and the choice is made again. A last pass corrects the cell alone by
+# the arrival that the pin gets.
+unset_dont_touch [lmap gate [dict values $sram_gates] {$gate getName}]
 set target [expr {$register_mean - $sram_lead}]
-set sram_drivers {}
-foreach entry [find_srams] {
-  lassign $entry copy bank sram
+dict for {sram gate} $sram_gates {
   lassign [location [$sram findITerm clk]] pin_x pin_y
   set taps [nearby_taps $pin_x $pin_y]
   if {$taps eq {}} {
-    error "no clock buffer within $sram_reach um of [$sram getName]"
+    error "no clock buffer within [lindex $sram_reach end] um of [$sram getName]"
   }
-  set name sram_clock_${copy}_$bank
-  set driver [odb::dbInst_create $block [$db findMaster $sram_buffer] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect [lindex [best_choice $taps [dict create $sram_buffer $sram_buffer_delay] $target] 0]
-  [$driver findITerm Y] connect $net
-  [$sram findITerm clk] connect $net
-  set row_y [expr {$copy == 0 ? $pin_y + 1.0 : $pin_y - 1.0}]
-  $driver setLocation [expr {round($pin_x * $dbu)}] [expr {round($row_y * $dbu)}]
-  $driver setPlacementStatus PLACED
-  dict set sram_drivers $sram $driver
+  [$gate findITerm CLK] connect [lindex [best_choice $taps [dict create [[$gate getMaster] getName] $sram_gate_delay] $target] 0]
+  set row_y [expr {[dict get $sram_copies $sram] == 0 ? $pin_y + 1.0 : $pin_y - 1.0}]
+  $gate setLocation [expr {round($pin_x * $dbu)}] [expr {round($row_y * $dbu)}]
+  $gate setPlacementStatus PLACED
 }
-global_connect
 detailed_placement
 estimate_parasitics -placement
 
-set delays [driver_delays $sram_drivers $sram_cells]
-dict for {sram driver} $sram_drivers {
-  lassign [location $driver] x y
+set delays [gate_delays $sram_gates $sram_gate_cells]
+dict for {sram gate} $sram_gates {
+  if {![dict exists $delays $sram]} {
+    error "no gate cell keeps the slew at [$sram getName]/clk within $sram_gate_slew ps"
+  }
+  lassign [location $gate] x y
   lassign [best_choice [nearby_taps $x $y] [dict get $delays $sram] $target] tap cell
-  set input [$driver findITerm A]
+  set input [$gate findITerm CLK]
   if {$tap ne [$input getNet]} {
     $input disconnect
     $input connect $tap
   }
-  replace_cell [$driver getName] $cell
+  replace_cell [$gate getName] $cell
+}
+detailed_placement
+estimate_parasitics -placement
+
+# The larger tap drivers move the arrivals, so taps and cells are chosen again.
+repair_clock_slew "SRAM gates"
+set delays [gate_delays $sram_gates $sram_gate_cells]
+set target [expr {[clock_mean clk SS] - $sram_lead}]
+dict for {sram gate} $sram_gates {
+  lassign [location $gate] x y
+  lassign [best_choice [nearby_taps $x $y] [dict get $delays $sram] $target] tap cell
+  set input [$gate findITerm CLK]
+  if {$tap ne [$input getNet]} {
+    $input disconnect
+    $input connect $tap
+  }
+  replace_cell [$gate getName] $cell
 }
 detailed_placement
 estimate_parasitics -placement
 
 set target [expr {[clock_mean clk SS] - $sram_lead}]
-dict for {sram driver} $sram_drivers {
-  set cell [[$driver getMaster] getName]
+dict for {sram gate} $sram_gates {
+  set cell [[$gate getMaster] getName]
   set reach [expr {[arrival [$sram getName]/clk] - [dict get $delays $sram $cell]}]
-  set choice [best_choice [list [list [[$driver findITerm A] getNet] $reach]] [dict get $delays $sram] $target]
-  replace_cell [$driver getName] [lindex $choice 1]
+  set choice [best_choice [list [list [[$gate findITerm CLK] getNet] $reach]] [dict get $delays $sram] $target]
+  replace_cell [$gate getName] [lindex $choice 1]
 }
 detailed_placement
-set_dont_touch [concat $delay_buffers [lmap driver [dict values $sram_drivers] {$driver getName}]]
+set_dont_touch [concat $delay_buffers [lmap gate [dict values $sram_gates] {$gate getName}]]
 
 estimate_parasitics -placement
 set register_mean [clock_mean clk SS]
-dict for {sram driver} $sram_drivers {
-  puts [format "SRAM clock: %-36s %-20s from %-20s %+6.1f ps from the register mean" [$sram getName] \
-          [[$driver getMaster] getName] [[[$driver findITerm A] getNet] getName] \
-          [expr {[arrival [$sram getName]/clk] - $register_mean}]]
+dict for {sram gate} $sram_gates {
+  puts [format "SRAM clock: %-36s %-24s from %-20s %+6.1f ps from the register mean, slew %.1f ps" [$sram getName] \
+          [[$gate getMaster] getName] [[[$gate findITerm CLK] getNet] getName] \
+          [expr {[arrival [$sram getName]/clk] - $register_mean}] [pin_slew [$sram getName]/clk]]
 }
 set sram_pins [sram_clock_pins]
 report_insertion clk "SRAMs on the tree" $sram_pins

@@ -20,8 +20,8 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 
 # Times in ps
-set setup_margin       0
-set hold_margin        5
+set setup_margin       22
+set hold_margin        9
 
 # ------------------------------------------------------------------------------
 # Timing on extracted wires

@@ -18,7 +18,7 @@ file mkdir $report_dir
 # ------------------------------------------------------------------------------
 
 # Times in ps
-set setup_margin       0
+set setup_margin       25
 set hold_margin        10
 set route_wns_floor    -35      ;# worst setup slack at which detailed routing starts
 

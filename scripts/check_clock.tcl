@@ -18,6 +18,7 @@ set insertion_limit   380
 set insertion_target  340
 set skew_limit        60
 set skew_target       45
+set slew_target       60       ;# every clock-path pin, both clocks and modes
 
 set failures {}
 proc fail {text} {
@@ -196,6 +197,29 @@ foreach figure_clock {clk axi_aclk} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM lead
+# ------------------------------------------------------------------------------
+
+# Each SRAM clock pin's arrival against the register mean of clk, reported
+# for the specification's 20 ps lead, not judged
+foreach lead_corner {SS FF} {
+  set mean [clock_mean $clock $lead_corner]
+  set leads {}
+  foreach pin $sram_pins {
+    if {[catch {arrival $pin $lead_corner} time]} {
+      fail "no arrival of $clock at $pin: $time"
+      continue
+    }
+    lappend leads [expr {$mean - $time}]
+  }
+  if {$leads ne {}} {
+    set leads [lsort -real $leads]
+    puts [format "SRAM lead %s: %d SRAM clock pins %.1f to %.1f ps ahead of the register mean %.1f ps" \
+            $lead_corner [llength $leads] [lindex $leads 0] [lindex $leads end] $mean]
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Clock-path slew
 # ------------------------------------------------------------------------------
 
@@ -270,6 +294,7 @@ foreach {mode file scenes} $slew_modes {
       }
       set over 0
       set worst {}
+      set over_target {}
       foreach pin $pins {
         if {[catch {pin_slew $pin $scene} slew]} {
           fail $slew
@@ -277,6 +302,9 @@ foreach {mode file scenes} $slew_modes {
         }
         if {$worst eq {} || $slew > [lindex $worst 1]} {
           set worst [list $pin $slew]
+        }
+        if {$slew > $slew_target} {
+          lappend over_target [list $pin $slew]
         }
         if {$slew > $limit} {
           incr over
@@ -293,6 +321,12 @@ foreach {mode file scenes} $slew_modes {
               $slew_clock $scene [llength $pins] [lindex $worst 1] [lindex $worst 0] $limit $over]
       if {$over > 5} {
         fail "[expr {$over - 5}] more pins of $slew_clock over the slew limit in $scene"
+      }
+      set over_target [lsort -real -decreasing -index 1 $over_target]
+      if {$over_target ne {}} {
+        puts [format "NOTE  %d clock-path pins of %s over the %d ps slew target in %s, worst: %s" \
+                [llength $over_target] $slew_clock $slew_target $scene \
+                [join [lmap entry [lrange $over_target 0 4] {format "%s %.1f" {*}$entry}] ", "]]
       }
       if {[string match *SS $scene] && ($worst_slew eq {} || [lindex $worst 1] > [lindex $worst_slew 0])} {
         set worst_slew [list [lindex $worst 1] $limit]

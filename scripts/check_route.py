@@ -10,20 +10,17 @@ Usage: check_route.py LOG_FOLDER PENDING_FILE
 
 The routing stage's log gives the router's violation count, and the ECO
 stage's log replaces it when the ECO rerouted. The final stage's log gives
-setup and hold slack of every scene. Where a change in metal follows the
-final stage, its log gives the last violation count, its wiring faults and
-the slack. Open items use the keys route_drc, route_wiring, route_setup and
-route_hold.
+setup and hold slack of every scene. Open items use the keys route_drc,
+route_setup and route_hold.
 """
 
 import re
 import sys
 from pathlib import Path
 
-TIMING = re.compile(r"^Timing, (?:final|change), extracted, (\S+): setup (-?[\d.]+) ps "
+TIMING = re.compile(r"^Timing, final, extracted, (\S+): setup (-?[\d.]+) ps "
                     r"\(TNS (-?[\d.]+)\), hold (-?[\d.]+) ps \(TNS (-?[\d.]+)\)$")
 VIOLATIONS = re.compile(r"^Router violations: (\d+)$")
-WIRING = re.compile(r"^Wiring faults: (\d+)$")
 
 
 def fail(message):
@@ -64,14 +61,6 @@ def main():
             counts += [int(m.group(1)) for line in read_log(logs / "eco.log")
                        if (m := VIOLATIONS.match(line))]
         final_lines = read_log(logs / "final.log")
-        change = (logs / "change.log").is_file()
-        if change:
-            change_lines = read_log(logs / "change.log")
-            change_counts = [int(m.group(1)) for line in change_lines if (m := VIOLATIONS.match(line))]
-            if not change_counts:
-                return fail("cannot check: the change log gives no violation count")
-            counts += change_counts
-            final_lines = change_lines
     except ValueError as error:
         return fail(str(error))
     if not counts:
@@ -81,16 +70,6 @@ def main():
         misses += fail(f"router DRC      {drc} violations, not in signoff/pending")
     else:
         print(f"PASS  router DRC      {drc} violations" + (" (open item)" if drc else ""))
-
-    # Wiring of the change in metal
-    if change:
-        faults = [int(m.group(1)) for line in change_lines if (m := WIRING.match(line))]
-        if not faults:
-            return fail("cannot check: the change log gives no wiring fault count")
-        if faults[-1] and "route_wiring" not in pending:
-            misses += fail(f"wiring faults   {faults[-1]} after the change, not in signoff/pending")
-        else:
-            print(f"PASS  wiring faults   {faults[-1]} after the change")
 
     # Final slack of every scene
     scenes = [m.groups() for line in final_lines if (m := TIMING.match(line))]

@@ -2,14 +2,10 @@
 # ==============================================================================
 # check_spares.py          Spare cells: counts, spread, ties and open outputs
 # ==============================================================================
-"""Usage: check_spares.py DEF --lef LEF... [--step UM] [--used LIST [--allow-empty]]
+"""Usage: check_spares.py DEF --lef LEF... [--step UM]
 
 Reads the DEF text and the cell and SRAM LEF views. Exits 1 on any miss and
 on anything that cannot be read.
-
-A change that uses spares lists them, one line each: instance, kind and the
-net its output drives. Lines that start with # are comments. A list that
-names no spare fails unless --allow-empty is given.
 """
 
 import argparse
@@ -288,31 +284,6 @@ def farthest(points, centres, chunk=20000):
 
 
 # ------------------------------------------------------------------------------
-# Used list
-# ------------------------------------------------------------------------------
-
-def read_used(path, allow_empty):
-    """(line, instance, kind, output net) for each spare the change uses"""
-    try:
-        with open(path) as handle:
-            lines = handle.read().splitlines()
-    except OSError as error:
-        raise Unreadable(f"cannot read the used list {path}: {error.strerror}")
-    entries = []
-    for number, line in enumerate(lines, 1):
-        words = line.split()
-        if not words or words[0].startswith("#"):
-            continue
-        if len(words) != 3 or words[1] not in SPARE_KINDS:
-            raise Unreadable(f"{path}:{number}: cannot read '{line.strip()[:60]}' "
-                             f"as instance, kind and output net")
-        entries.append((number, *words))
-    if not entries and not allow_empty:
-        raise Unreadable(f"the used list {path} names no spare")
-    return entries
-
-
-# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -342,15 +313,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--step", type=float, default=0.5)
-    parser.add_argument("--used")
-    parser.add_argument("--allow-empty", action="store_true")
     args = parser.parse_args()
     if not 0 < args.step <= 1.0:
         raise Unreadable(f"a grid of {args.step} um is not 1 um or finer")
-    if args.allow_empty and args.used is None:
-        raise Unreadable("--allow-empty is given without --used")
-    listed = args.used is not None
-    entries = read_used(args.used, args.allow_empty) if listed else []
 
     lef = Lef(args.lef)
     header, components, blockages, nets = read_def(args.def_file)
@@ -378,13 +343,9 @@ def main():
     missing_masters = [m for m, _ in SPARE_KINDS.values() if m not in lef.sizes]
     if missing_masters:
         raise Unreadable(f"no LEF view of {', '.join(missing_masters)}")
-    used = {name for _, name, _, _ in entries if name in spares}
-    left = {name: spare for name, spare in spares.items() if name not in used}
-    used_counts = Counter(spares[name][1] for name in used)
 
     # Centres of the placed spares, in um
     centres = defaultdict(list)
-    left_centres = defaultdict(list)
     counts = Counter()
     wrong_cell = []
     unplaced = []
@@ -397,8 +358,6 @@ def main():
             continue
         x0, y0, x1, y1 = box(lef, master, place, units)
         centres[kind].append(((x0 + x1) / 2, (y0 + y1) / 2))
-        if name in left:
-            left_centres[kind].append(((x0 + x1) / 2, (y0 + y1) / 2))
 
     # Standard-cell area: rows less SRAMs and hard blockages
     holes = [box(lef, master, place, units) for name, (master, place) in components.items()
@@ -410,108 +369,19 @@ def main():
         raise Unreadable("the rows leave no standard-cell area")
 
     # Table
-    # Reach is taken over the spares left. Before the change it is over all of
-    # them, and only kinds with a used spare need the second search.
-    before = {}
     reach = {}
-    if listed:
-        print(f"  {'kind':<7} {'cell':<22} {'count':>6} {'stated':>7} {'used':>5} {'left':>5} "
-              f"{'before um':>10} {'left um':>8}  at (x, y) um")
-    else:
-        print(f"  {'kind':<7} {'cell':<22} {'count':>6} {'stated':>7} {'worst um':>9}  at (x, y) um")
+    print(f"  {'kind':<7} {'cell':<22} {'count':>6} {'stated':>7} {'worst um':>9}  at (x, y) um")
     for kind, (master, per_group) in SPARE_KINDS.items():
         if centres[kind]:
             distance, (px, py) = farthest(points, np.array(centres[kind]))
-            before[kind] = (distance, px, py)
-        if not used_counts[kind] and kind in before:
-            reach[kind] = before[kind]
-        elif left_centres[kind]:
-            distance, (px, py) = farthest(points, np.array(left_centres[kind]))
             reach[kind] = (distance, px, py)
-        width = 8 if listed else 9
-        if kind in reach:
-            distance, px, py = reach[kind]
-            where = f"{distance:>{width}.2f}  ({px:.2f}, {py:.2f})"
+            where = f"{distance:>9.2f}  ({px:.2f}, {py:.2f})"
         else:
-            where = f"{'none':>{width}}"
-        if listed:
-            earlier = f"{before[kind][0]:>10.2f}" if kind in before else f"{'none':>10}"
-            print(f"  {kind:<7} {master:<22} {counts[kind]:>6} {per_group * SPARE_GROUPS:>7} "
-                  f"{used_counts[kind]:>5} {counts[kind] - used_counts[kind]:>5} {earlier} {where}")
-        else:
-            print(f"  {kind:<7} {master:<22} {counts[kind]:>6} {per_group * SPARE_GROUPS:>7} {where}")
+            where = f"{'none':>9}"
+        print(f"  {kind:<7} {master:<22} {counts[kind]:>6} {per_group * SPARE_GROUPS:>7} {where}")
     print(f"  {'tie':<7} {SPARE_TIE:<22} {len(ties):>6} {SPARE_GROUPS:>7}")
     print(f"  area of {len(points)} points on a grid of {args.step:g} um over rows less "
           f"{len(holes)} SRAMs and blockages; distances to cell centres")
-
-    # Nets and their drivers
-    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
-    masters = {name: master for name, (master, _) in components.items()}
-
-    def drivers(net):
-        found = []
-        for name, pin in nets[net]:
-            if name == "PIN":
-                found.append(("PIN", pin))
-            elif name in masters and pin in lef.outputs[masters[name]]:
-                found.append((name, pin))
-        return found
-
-    def tied(sources):
-        return sources and all(n != "PIN" and TIE_CELL.match(masters[n]) for n, _ in sources)
-
-    # Used spares, as listed
-    misused = []
-    still_tied = used_inputs = 0
-    if entries:
-        print(f"  {'used spare':<20} {'kind':<6} {'cell':<22} {'placed at um':<24} output net")
-    for name, times in Counter(name for _, name, _, _ in entries).items():
-        if times > 1:
-            misused.append(f"{name} listed {times} times")
-    for _, name, kind, output in entries:
-        if name not in spares:
-            why = (f"is {components[name][0]}, not a spare of a stated kind" if name in components
-                   else "is not in the DEF")
-            print(f"  {name:<20} {kind:<6} {why}")
-            misused.append(f"{name} {why}")
-            continue
-        _, own_kind, master, place = spares[name]
-        where = f"({place[0] / units:.3f}, {place[1] / units:.3f}) {place[2]}" if place else "unplaced"
-        print(f"  {name:<20} {kind:<6} {master:<22} {where:<24} {output}")
-        if master != SPARE_KINDS[kind][0]:
-            misused.append(f"{name} is {master}, not the {kind} cell {SPARE_KINDS[kind][0]}")
-        elif own_kind != kind:
-            misused.append(f"{name} is named {own_kind} but listed as {kind}")
-
-        outputs = [pin for pin in lef.outputs[master] if pin_net.get((name, pin)) == output]
-        if not outputs:
-            found = ", ".join(f"{pin} on {pin_net.get((name, pin), 'no net')}" for pin in lef.outputs[master])
-            misused.append(f"{name} does not drive {output} ({found or 'no output'})")
-        else:
-            own_pin = (name, outputs[0])
-            others = [pin for pin in drivers(output) if pin[0] != "PIN" and pin != own_pin]
-            loads = [pin for pin in nets[output] if pin != own_pin and pin not in others]
-            if others:
-                misused.append(f"{output} is driven by {name}/{outputs[0]} and {'/'.join(others[0])}")
-            if not loads:
-                misused.append(f"{name}/{outputs[0]} drives {output}, which reaches no load")
-
-        pins = []
-        for pin in lef.inputs[master]:
-            used_inputs += 1
-            net = pin_net.get((name, pin))
-            if net is None:
-                misused.append(f"{name}/{pin} on no net")
-                pins.append(f"{pin} open")
-            elif not drivers(net):
-                misused.append(f"{name}/{pin} on {net}, which nothing drives")
-                pins.append(f"{pin} on {net} (undriven)")
-            elif tied(drivers(net)):
-                still_tied += 1
-                pins.append(f"{pin} on {net} (tied)")
-            else:
-                pins.append(f"{pin} on {net}")
-        print(f"  {'':<20} inputs {', '.join(pins) or 'none'}")
 
     # Counts
     problems = [f"{kind} {counts[kind]} of {per_group * SPARE_GROUPS}"
@@ -524,11 +394,8 @@ def main():
     if unplaced:
         problems.append(f"{len(unplaced)} unplaced, such as {unplaced[0]}")
     stated = sum(n for _, n in SPARE_KINDS.values()) * SPARE_GROUPS
-    held = f"{len(spares)} spares (stated {stated})"
-    if listed:
-        held += f", {len(used)} used and {len(left)} left of the stated {stated},"
     report.check("counts", not problems, summary(problems) or
-                 f"{held} and {len(ties)} tie sources, each kind in its cell"
+                 f"{len(spares)} spares (stated {stated}) and {len(ties)} tie sources, each kind in its cell"
                  + (f"; {len(unknown)} of no stated kind, such as {unknown[0]}" if unknown else ""))
 
     # Groups
@@ -546,65 +413,54 @@ def main():
                  + (f"; {len(extra)} groups more, g{extra[0]:02d} to g{extra[-1]:02d}" if extra else ""))
 
     # Spread
-    if listed:
-        far = [f"{kind} {reach[kind][0]:.2f} um from the spares left at ({reach[kind][1]:.2f}, "
-               f"{reach[kind][2]:.2f}), over the {SPARE_REACH:g} um limit (before {before[kind][0]:.2f} um)"
-               for kind in SPARE_KINDS if kind in reach and reach[kind][0] > SPARE_REACH]
-        far += [f"no {kind} left" for kind in SPARE_KINDS if kind not in reach]
-    else:
-        far = [f"{kind} {reach[kind][0]:.2f} um at ({reach[kind][1]:.2f}, {reach[kind][2]:.2f})"
-               for kind in SPARE_KINDS if kind in reach and reach[kind][0] > SPARE_REACH]
-        far += [f"no {kind} placed" for kind in SPARE_KINDS if kind not in reach]
-    detail = ""
+    far = [f"{kind} {reach[kind][0]:.2f} um at ({reach[kind][1]:.2f}, {reach[kind][2]:.2f})"
+           for kind in SPARE_KINDS if kind in reach and reach[kind][0] > SPARE_REACH]
+    far += [f"no {kind} placed" for kind in SPARE_KINDS if kind not in reach]
     if reach:
         worst = max(reach, key=lambda kind: reach[kind][0])
         detail = (f"every kind within {SPARE_REACH:g} um of the standard-cell area, "
                   f"worst {worst} {reach[worst][0]:.2f} um at ({reach[worst][1]:.2f}, {reach[worst][2]:.2f})")
-    if listed and reach:
-        first = max(before, key=lambda kind: before[kind][0])
-        detail = (f"every kind's spares left within {SPARE_REACH:g} um of the standard-cell area, "
-                  f"worst {worst} {reach[worst][0]:.2f} um at ({reach[worst][1]:.2f}, {reach[worst][2]:.2f}); "
-                  f"before the change {first} {before[first][0]:.2f} um")
+    else:
+        detail = ""
     report.check("spread", not far, summary(far) or detail)
 
-    # Used
-    if listed:
-        if entries:
-            detail = (f"{len(entries)} spares used as listed, each in its kind's cell and driving its net; "
-                      f"{still_tied} of their {used_inputs} inputs still on a tie net")
-        else:
-            detail = "the list names no spare"
-        report.check("used", not misused, summary(misused, 4) or detail)
-
     # Inputs on tie nets
+    pin_net = {pin: net for net, pins in nets.items() for pin in pins}
+    masters = {name: master for name, (master, _) in components.items()}
+
+    def drivers(net):
+        found = []
+        for name, pin in nets[net]:
+            if name == "PIN":
+                found.append(("PIN", pin))
+            elif name in masters and pin in lef.outputs[masters[name]]:
+                found.append((name, pin))
+        return found
+
     untied = []
-    connected = set()
     inputs = own = 0
-    for name, (group, kind, master, _) in sorted(left.items()):
+    for name, (group, kind, master, _) in sorted(spares.items()):
         for pin in lef.inputs[master]:
             inputs += 1
             net = pin_net.get((name, pin))
             if net is None:
                 untied.append(f"{name}/{pin} on no net")
-                connected.add(name)
                 continue
             sources = drivers(net)
-            if not tied(sources):
+            if not sources or any(n == "PIN" or not TIE_CELL.match(masters[n]) for n, _ in sources):
                 given = ", ".join(f"{n}/{p}" for n, p in sources) or "nothing"
                 untied.append(f"{name}/{pin} on {net}, driven by {given}")
-                connected.add(name)
             elif net == f"spare_g{group:02d}_tie_lo":
                 own += 1
     if not spares:
         untied.append("no spares")
-    whose = f"of the {len(left)} spares left " if listed else ""
     report.check("inputs", not untied, summary(untied, 4) or
-                 f"{inputs} spare inputs {whose}on nets driven by tie cells alone, {own} on their group's tie net")
+                 f"{inputs} spare inputs on nets driven by tie cells alone, {own} on their group's tie net")
 
     # Open outputs
     loaded = []
     outputs = 0
-    for name, (_, _, master, _) in sorted(left.items()):
+    for name, (_, _, master, _) in sorted(spares.items()):
         for pin in lef.outputs[master]:
             outputs += 1
             net = pin_net.get((name, pin))
@@ -612,18 +468,10 @@ def main():
                 others = [f"{n}/{p}" for n, p in nets[net] if (n, p) != (name, pin)]
                 loaded.append(f"{name}/{pin} on {net} with {others[0]}"
                               + (f" and {len(others) - 1} more" if len(others) > 1 else ""))
-                connected.add(name)
     if not spares:
         loaded.append("no spares")
-    whose = " of the spares left" if listed else ""
     report.check("outputs", not loaded, summary(loaded, 4) or
-                 f"{outputs} spare outputs{whose} open")
-
-    # Connected spares off the list
-    if listed:
-        unlisted = [f"{name} is connected but not on the used list" for name in sorted(connected)]
-        report.check("unlisted", not unlisted, summary(unlisted, 4) or
-                     "every connected spare is on the used list")
+                 f"{outputs} spare outputs open")
 
     print(f"{report.passed} passed, {report.failed} failed")
     sys.exit(1 if report.failed else 0)

@@ -9,21 +9,17 @@ design  = "design.json"
 
 [files]
 synth = "build/scca/synth/scca.v"
-def   = "build/scca/7_change.def"
-gds   = "build/scca/7_change.gds"
+def   = "build/scca/6_final.def"
+gds   = "build/scca/6_final.gds"
 
 # ------------------------------------------------------------------------------
-# Change in metal
+# Goals beyond the specification's locked ones
 # ------------------------------------------------------------------------------
 
-# Release 1.2 is the base layout of release 1.1 changed in metal alone. The
-# change wires spare cells with new vias and wire on M1 to M3, so every
-# layer from V3 up is held.
-[frozen]
-start  = "build/scca/6_final.def"
-keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "release 1.2 changes the taped-out base layers of release 1.1 in metal alone, with spare cells"
+# Workload power at SS in the functional mode (specification, Section 10.3)
+[[goal]]
+figure = "power_mw"
+max    = 215
 
 # ------------------------------------------------------------------------------
 # Modes
