@@ -435,6 +435,36 @@ access-duty-bad:
 	! $(ACCESS_DUTY) $(DUTY_DIR)/bad/run $(DUTY_DIR)/bad/rtl 1 "+test=workload +seed=1" scca_tb scca_access_duty
 	grep -q 'SRAM access duty: copy A bank 0 took' $(DUTY_DIR)/bad/run/run.log
 
+# Timing of the SRAM read data at the bank slices (specification, Section
+# 4.6), checked by a watcher bound into the bank control on three runs, then
+# on copies of the RTL whose slices add or capture one cycle late, which must
+# fail. The state after DATA is always ADD in the store and DATA after READ in
+# the fetch, so each edit delays its register by exactly one stage.
+SRAM_USE     = EXTRA_FILES=tb/scca_sram_use.sv $(SIMULATE_RTL)
+SRAM_USE_BAD = $(BLOCK_DIR)/sram_use/bad
+
+.PHONY: sram-use sram-use-bad
+sram-use:
+	$(SRAM_USE) $(BLOCK_DIR)/sram_use/workload rtl 1 "+test=workload +seed=1" scca_tb
+	$(SRAM_USE) $(BLOCK_DIR)/sram_use/windows rtl 3 "+test=windows +seed=3 +sram_use_adds" scca_tb
+	$(SRAM_USE) $(BLOCK_DIR)/sram_use/detector rtl 10 "+test=detector +seed=10 +sram_use_adds" scca_tb
+
+sram-use-bad:
+	@rm -rf $(SRAM_USE_BAD) && mkdir -p $(SRAM_USE_BAD)/add/rtl $(SRAM_USE_BAD)/capture/rtl
+	cp rtl/*.sv $(SRAM_USE_BAD)/add/rtl/
+	sed -i 's/add <= store_state == STORE_DATA;/add <= store_state == STORE_ADD;/' \
+	    $(SRAM_USE_BAD)/add/rtl/scca_bank_ctrl.sv
+	grep -q 'add <= store_state == STORE_ADD;' $(SRAM_USE_BAD)/add/rtl/scca_bank_ctrl.sv
+	! $(SRAM_USE) $(SRAM_USE_BAD)/add/run $(SRAM_USE_BAD)/add/rtl 3 "+test=windows +seed=3 +sram_use_adds" scca_tb
+	grep -q 'sram use: bank [0-9]* add took read_data 3 cycles after its read, planned 2' $(SRAM_USE_BAD)/add/run/run.log
+	cp rtl/*.sv $(SRAM_USE_BAD)/capture/rtl/
+	sed -i 's/capture <= fetch_state == FETCH_READ;/capture <= fetch_state == FETCH_DATA;/' \
+	    $(SRAM_USE_BAD)/capture/rtl/scca_bank_ctrl.sv
+	grep -q 'capture <= fetch_state == FETCH_DATA;' $(SRAM_USE_BAD)/capture/rtl/scca_bank_ctrl.sv
+	! $(SRAM_USE) $(SRAM_USE_BAD)/capture/run $(SRAM_USE_BAD)/capture/rtl 10 "+test=detector +seed=10 +sram_use_adds" scca_tb
+	grep -q 'sram use: bank [0-9]* capture took the detector word 2 cycles after its read, planned 1' \
+	    $(SRAM_USE_BAD)/capture/run/run.log
+
 # Closing of the clock gates (specification, Section 11.7), checked by the
 # gate watchers on two runs, then on a copy of the RTL whose lane 10 keeps its
 # operand stage active while idle, which must fail.
@@ -839,7 +869,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad
 
 .PHONY: clean
 clean:

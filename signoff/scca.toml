@@ -83,6 +83,12 @@ top      = "scca_tb"
 files    = ["tb/scca_tb_pkg.sv", "tb/scca_tb.sv", "tb/scca_gate_watch.sv"]
 plusargs = ["+test=windows +seed=3 +gates", "+test=core_reset +seed=7 +gates"]
 
+# The SRAM use checks look inside the bank control in the same way.
+[[extra_bench]]
+top      = "scca_tb"
+files    = ["tb/scca_tb_pkg.sv", "tb/scca_tb.sv", "tb/scca_sram_use.sv"]
+plusargs = ["+test=workload +seed=1", "+test=windows +seed=3 +sram_use_adds", "+test=detector +seed=10 +sram_use_adds"]
+
 # ------------------------------------------------------------------------------
 # Macros
 # ------------------------------------------------------------------------------
