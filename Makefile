@@ -578,8 +578,8 @@ CHECK_TIMEOUT := timeout 3600
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad \
         slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad spares spares-bad
-own-checks: xcheck scan-shift slvt utilization clock-tree spares
-own-checks-bad: xcheck-bad scan-shift-bad slvt-bad utilization-bad clock-tree-bad spares-bad
+own-checks: xcheck scan-shift sram-clocks slvt utilization clock-tree spares
+own-checks-bad: xcheck-bad scan-shift-bad sram-clocks-bad slvt-bad utilization-bad clock-tree-bad spares-bad
 
 # $(call expect_fail,CASE,PATTERN,COMMAND)
 define expect_fail
@@ -605,6 +605,34 @@ scan-shift-bad: $(FINAL_NETLIST)
 	$(call expect_fail,truncated-netlist,cannot check,scripts/scan_shift.sh "$$scratch/truncated.v" "$$scratch/truncated"); \
 	$(call expect_fail,missing-netlist,cannot check,scripts/scan_shift.sh "$$scratch/missing.v" "$$scratch/missing"); \
 	$(call expect_fail,time-out,ran past,SCAN_TIMEOUT_S=1 SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(FINAL_NETLIST) "$$scratch/slow")
+
+# SRAM clock pulses against the access cycles, on the gate-level workload run
+# of the synthesized and the final netlist (specification, Section 4.6)
+SRAM_CLOCKS = SIMULATE=$(SIMULATE) scripts/sram_clocks.sh
+
+.PHONY: sram-clocks sram-clocks-bad
+sram-clocks: $(NETLIST) $(FINAL_NETLIST)
+	$(SRAM_CLOCKS) $(NETLIST) $(CHECK_DIR)/sram_clocks/synth
+	$(SRAM_CLOCKS) $(FINAL_NETLIST) $(CHECK_DIR)/sram_clocks/final
+
+# $(call sram_gate_tied,VALUE,NETLIST) ties the enable of the first SRAM
+# clock gate to VALUE.
+sram_gate_tied = awk '/^ *ICG[A-Za-z0-9_]*_ASAP7_75t_[A-Z]+ .*u_sram\.u_gate\.u_icg / { inside = 1 } \
+                     inside && !done && /\.ENA\(/ { done = sub(/\.ENA\([^)]*\)/, ".ENA(1\047b$(1))") } \
+                     /;/ { inside = 0 } { print } END { exit !done }' $(2)
+
+# The gate held open must fail on its SRAM clocked outside an access, and
+# the gate held shut on an access without a clock.
+sram-clocks-bad: $(NETLIST)
+	@$(make_scratch); \
+	$(call sram_gate_tied,1,$(NETLIST)) > "$$scratch/open.v" || { echo "$@: no SRAM clock gate to hold open"; exit 1; }; \
+	$(call expect_fail,gate-open,SRAM [^ ]+ clocked outside its access,$(SRAM_CLOCKS) "$$scratch/open.v" "$$scratch/open"); \
+	$(call sram_gate_tied,0,$(NETLIST)) > "$$scratch/shut.v" || { echo "$@: no SRAM clock gate to hold shut"; exit 1; }; \
+	$(call expect_fail,gate-shut,SRAM [^ ]+ not clocked in an access,$(SRAM_CLOCKS) "$$scratch/shut.v" "$$scratch/shut"); \
+	head -n 100000 $(NETLIST) > "$$scratch/truncated.v"; \
+	$(call expect_fail,truncated-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/truncated.v" "$$scratch/truncated"); \
+	$(call expect_fail,missing-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/missing.v" "$$scratch/missing"); \
+	$(call expect_fail,time-out,ran past,SRAM_CLOCKS_TIMEOUT_S=1 $(SRAM_CLOCKS) $(NETLIST) "$$scratch/slow")
 
 # Unknown control outputs after reset, on the RTL
 xcheck:
