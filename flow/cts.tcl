@@ -148,8 +148,8 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer \
 # width, since the layers' width tables allow no double width (M6 and M7 go
 # from 32 nm to 160 nm).
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
-proc trunk {} {
-  set nets [list [[[ord::get_db_block] findBTerm clk] getNet]]
+proc trunk {{port clk}} {
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
   set buffers {}
   while {1} {
     set loads {}
@@ -169,27 +169,30 @@ proc trunk {} {
 
 # A trunk net longer than trunk_span crosses the band with one load, and its
 # slew at the far end runs 30 ps over the target, so it gets a repeater at
-# its middle.
-lassign [trunk] trunk_buffers trunk_nets
+# its middle. The trunk of axi_aclk runs from the south edge to the east
+# strip and gets the same.
 set repeaters 0
-foreach net [lrange $trunk_nets 1 end-1] {
-  set driver {}
-  set load {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[$iterm isInputSignal]} {
-      set load [$iterm getInst]
+foreach port {clk axi_aclk} {
+  lassign [trunk $port] port_buffers port_nets
+  foreach net [lrange $port_nets 1 end-1] {
+    set driver {}
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        set load [$iterm getInst]
+      }
     }
-  }
-  lassign [location $driver] x0 y0
-  lassign [location $load] x1 y1
-  if {abs($x1 - $x0) + abs($y1 - $y0) > $trunk_span} {
-    set name [$net getName]_repeater
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
-      -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
-      -buffer_name $name -net_name ${name}_net
-    incr repeaters
+    lassign [location $driver] x0 y0
+    lassign [location $load] x1 y1
+    if {abs($x1 - $x0) + abs($y1 - $y0) > $trunk_span} {
+      set name [$net getName]_repeater
+      insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$net getName] \
+        -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+        -buffer_name $name -net_name ${name}_net
+      incr repeaters
+    }
   }
 }
 
@@ -201,7 +204,7 @@ foreach inst $trunk_buffers {
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-puts "Trunk: [llength $trunk_buffers] buffers, $repeaters repeaters, [join [lmap net $trunk_nets {$net getName}] {, }]"
+puts "Trunk: [llength $trunk_buffers] buffers, $repeaters repeaters on both trunks, [join [lmap net $trunk_nets {$net getName}] {, }]"
 
 # ------------------------------------------------------------------------------
 # Clock-net slew
