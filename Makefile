@@ -176,6 +176,16 @@ picture: $(BLOCK_DIR)/$(PICTURE_STAGE).def
 	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	    || { tail -n 30 $(LOG_DIR)/picture.log; exit 1; }
 
+# Picture of the clock gate of SRAM A4 beside the SRAM's clock pin, window in um
+GATE_INSTANCE := g_copy\[0\].g_bank\[4\].u_sram.u_gate.u_icg
+GATE_WINDOW   := 96 80 116 94
+
+.PHONY: gate-map
+gate-map: | $(FINAL_DEF)
+	@mkdir -p doc/images
+	python3 scripts/gate_map.py $(FINAL_DEF) doc/images/$(DESIGN)_sram_gate.png --lef $(CELL_LEFS) $(SRAM_LEF) \
+	    --gate '$(GATE_INSTANCE)' --window $(GATE_WINDOW) --scale 80
+
 # ------------------------------------------------------------------------------
 # Clock tree, routing and final
 # ------------------------------------------------------------------------------
@@ -606,14 +616,20 @@ scan-shift-bad: $(FINAL_NETLIST)
 	$(call expect_fail,missing-netlist,cannot check,scripts/scan_shift.sh "$$scratch/missing.v" "$$scratch/missing"); \
 	$(call expect_fail,time-out,ran past,SCAN_TIMEOUT_S=1 SIMULATE=$(SIMULATE) scripts/scan_shift.sh $(FINAL_NETLIST) "$$scratch/slow")
 
-# SRAM clock pulses against the access cycles, on the gate-level workload run
-# of the synthesized and the final netlist (specification, Section 4.6)
-SRAM_CLOCKS = SIMULATE=$(SIMULATE) scripts/sram_clocks.sh
+# SRAM clock pulses against the access cycles (specification, Section 4.6),
+# on the gate-level workload run of the synthesized and the final netlist.
+# The workload stores each word once, so the final netlist also runs the
+# windows run, with read-modify-writes, and the core reset run.
+SRAM_CLOCKS     = SIMULATE=$(SIMULATE) scripts/sram_clocks.sh
+SRAM_CLOCK_RUNS = synth_workload final_workload final_windows final_core_reset
+sram_clock_run  = $(if $(findstring synth,$(1)),$(NETLIST),$(FINAL_NETLIST))
+sram_clock_args = $(if $(findstring windows,$(1)),+test=windows +seed=3,$(if $(findstring core_reset,$(1)),+test=core_reset +seed=7,+test=workload +seed=1))
 
-.PHONY: sram-clocks sram-clocks-bad
-sram-clocks: $(NETLIST) $(FINAL_NETLIST)
-	$(SRAM_CLOCKS) $(NETLIST) $(CHECK_DIR)/sram_clocks/synth
-	$(SRAM_CLOCKS) $(FINAL_NETLIST) $(CHECK_DIR)/sram_clocks/final
+.PHONY: sram-clocks sram-clocks-bad $(addprefix sram-clocks-,$(SRAM_CLOCK_RUNS))
+sram-clocks: $(addprefix sram-clocks-,$(SRAM_CLOCK_RUNS))
+
+$(addprefix sram-clocks-,$(SRAM_CLOCK_RUNS)): sram-clocks-%: $(NETLIST) $(FINAL_NETLIST)
+	$(SRAM_CLOCKS) $(call sram_clock_run,$*) $(CHECK_DIR)/sram_clocks/$* "$(call sram_clock_args,$*)"
 
 # $(call sram_gate_tied,VALUE,NETLIST) ties the enable of the first SRAM
 # clock gate to VALUE.

@@ -1,23 +1,24 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# sram_clocks.sh          SRAM clock pulses on the gate-level workload
+# sram_clocks.sh          SRAM clock pulses on a gate-level bench run
 # ==============================================================================
 #
-# Usage: scripts/sram_clocks.sh NETLIST OUT_DIR
+# Usage: scripts/sram_clocks.sh NETLIST OUT_DIR [PLUSARGS]
+# PLUSARGS: the bench run, by default "+test=workload +seed=1"
 # Environment: SIMULATE (default tools/simulate.sh), FLOW_HOME, SRAM_CLOCKS_TIMEOUT_S
 
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-if (( $# != 2 )); then
-  echo "usage: scripts/sram_clocks.sh NETLIST OUT_DIR" >&2
+if (( $# != 2 && $# != 3 )); then
+  echo "usage: scripts/sram_clocks.sh NETLIST OUT_DIR [PLUSARGS]" >&2
   exit 2
 fi
 netlist=$1
 out_dir=$2
 simulate=${SIMULATE:-tools/simulate.sh}
 time_limit=${SRAM_CLOCKS_TIMEOUT_S:-3600}
-plusargs=(+test=workload +seed=1)
+read -r -a plusargs <<< "${3:-+test=workload +seed=1}"
 
 fail() {
   echo "sram-clocks: FAIL ($1)"
