@@ -305,8 +305,8 @@ same 20 ps lead target as in release 1.x. The clock-gating check at the gate
 is new, and the enable net that feeds it also carries the hold padding of the
 SRAM chip enable. Sign-off's timing check covers both. The faults that were
 found are listed below with the three found earlier for this release (P1 to
-P3). The wording faults are fixed in the specification, and the fixes of G5
-and G6 need changes to the checks that are not yet made.
+P3). The wording faults are fixed in the specification, and the checks
+now carry the fixes of G5 and G6.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +337,9 @@ and G6 need changes to the checks that are not yet made.
        the first tree, and each is fixed at its cause in the tree stage.
        Insertion delay and skew get a step of their own (11.4).
      - the own clock check's slew, insertion and skew figures against the
-       targets of Section 11.4
+       targets of Section 11.4. Run R19 gives the pins and causes and five
+       tree attempts: skew met (40.1 ps), slew 62.8 ps at 22 pins and
+       insertion 360.5 ps still over their targets
    * - P3
      - A gated SRAM holds its last read instead of going unknown, so a slice
        or the detector that takes the word a cycle late passes the bench and
@@ -346,8 +348,9 @@ and G6 need changes to the checks that are not yet made.
      - Assertions at the use. A store adds only in its planned cycle after
        the read, and the detector's hold register loads only in the cycle
        after a granted read (4.6).
-     - the SRAM use assertions (``tb/scca_sram_use.sv``), each to be seen
-       failing once on a capture one cycle late
+     - the SRAM use assertions (``tb/scca_sram_use.sv``, ``make
+       sram-use``), each seen failing on a capture one cycle late
+       (``make sram-use-bad``)
    * - G1
      - The text said the gate is open in the cycles in which the chip
        enable is high, without naming the edge. Read as the edge that starts
@@ -405,9 +408,8 @@ and G6 need changes to the checks that are not yet made.
        reset in traffic reaches a gated SRAM at gate level, so the first
        three cases above are seen on the RTL only.
      - low
-     - The SRAM clock watch also runs on the netlist runs ``windows``
-       (W = 1 to 4) and ``core_reset``. This is a change to the check, not
-       yet made.
+     - The SRAM clock watch also runs the ``windows`` and ``core_reset``
+       runs on the final netlist.
      - ``make sram-clocks`` on those runs
    * - G6
      - Section 11.2 says that the SRAM lead is measured in the closure run,
@@ -416,7 +418,6 @@ and G6 need changes to the checks that are not yet made.
        the lead on estimated parasitics alone, so the lead with the gate's
        delay in it is reported by no check on extracted parasitics.
      - low
-     - The own clock check reports each SRAM clock pin's lead from the
-       register mean at SS and FF on the routed design. This is a change to
-       the check, not yet made.
-     - the own clock check
+     - The own clock check reports the SRAM clock pins' lead from the
+       register mean at SS and FF on the routed design.
+     - the own clock check (R19: 11.2 ps late to 21.4 ps early at SS)

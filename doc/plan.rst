@@ -1026,15 +1026,25 @@ SRAMs' own power, and the workload target rises by the same amount.
 ---------------
 
 ``clk`` enters on the west edge at the southwest corner. The tree is built on
-M4 to M7 from LVT buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx16f
+M4 to M7 from LVT buffers (BUFx4, BUFx6f, BUFx8 and BUFx12f, with a BUFx12f
 root) and sized with M5 wire parasitics. The tree builder clusters the leaf
-sinks and balances the branches to a skew target of 35 ps.
+sinks, aims at 45 ps of slew at the register pins and balances the branches
+to a skew target of 35 ps. M5 estimates come out about 25% below the
+extracted slew of the same nets, so the aim lies under the 60 ps target.
 
 The trunk is the chain of single-load buffers from the ``clk`` port to the
 first buffer that branches. It crosses the SRAM row and runs along the band.
-Its buffers are swapped for their SLVT versions, which takes the same time off
-every sink, and its nets are routed with double spacing on M4 to M7 at the
-least width, because the width tables of M6 and M7 allow no double width.
+A trunk net longer than 100 um gets a repeater of its driver's cell at its
+middle, because the 167 um net from the root at the west end of the band to
+the middle of the band gave 89 ps at its far end. The trunk's buffers are
+swapped for their SLVT versions, which takes the same time off every sink,
+and its nets are routed with double spacing on M4 to M7 at the least width,
+because the width tables of M6 and M7 allow no double width.
+
+Once the trees stand, every buffer of both trees whose worst sink slew at SS
+exceeds 50 ps on placement estimates is made one size larger in its own
+threshold flavour, up to a BUFx24, before and again after the SRAM gates
+are placed.
 
 The 25 clock gates of the first full synthesis (``scca_clock_gate``, an ICGx2
 cell) stand below the buffers, one in each lane and seven in the detector.
@@ -1052,12 +1062,19 @@ The SRAM gates are taken off ``clk`` before the tree is built, since the tree
 builder would give them a tree of their own far ahead of the registers. Once
 the tree stands, each gate is placed 1 um into the band from its SRAM clock
 pin, where release 1.x placed a buffer. The gate is fed from the tree net
-within 40 um whose arrival, plus the gate's delay, comes closest to 20 ps
-before the mean arrival at the registers at SS. The choice is made with a
-first guess of 40 ps for the gate and made again with its measured delay.
-The early arrival lets the SRAM inputs meet their 50 ps hold with fewer
-delay cells, and the 20 ps lead counts within the skew target. The lead that
-results is measured in the closure run of release 2.0.
+within 25 um, or 40 um where none lies nearer, whose arrival plus the gate's
+delay comes closest to 20 ps before the mean arrival at the registers at SS.
+The cells that it may take are the ICGx5, ICGx5p33DC, ICGx6p67DC and
+ICGx8DC in every threshold flavour whose slew at the SRAM clock pin stays
+within 48 ps on placement estimates. The choice is made with a first guess
+of 40 ps for the gate, made again with each cell's delay measured in place,
+and made once more after the tree nets that feed the gates are resized. The
+early arrival lets the SRAM inputs meet their 50 ps hold with fewer delay
+cells, and the 20 ps lead counts within the skew target. In the closure
+run of release 2.0 (R19) the SRAM clock pins arrived from 21.4 ps before to
+11.2 ps after the register mean at SS on extracted parasitics. The taps lie
+one tree level apart, about 30 ps, and the gates' delays span about 15 ps,
+so a pin whose nearer taps are all too late or too early misses the lead.
 
 The gate's enable path runs from the chip enable register in the bank slice
 through the AND with the inverted ``scan_en`` to the gate. It is timed by the
@@ -1077,26 +1094,41 @@ of its own. In shift mode both clock ports carry the tester's one clock, so
 paths between the two trees are timed as synchronous there. BUFx4 delay
 buffers are added at the root of the ``axi_aclk`` tree, one at a time, while
 each narrows the gap between the two clocks' mean register arrivals at the
-worse of SS and FF. After the trees, setup and hold are repaired at SS and FF
+worse of SS and FF. The trunk of ``axi_aclk`` runs from the south edge to
+the east strip, and its single-load nets longer than 100 um get a repeater
+as those of ``clk`` do (Section 11.1). After the trees, setup and hold are repaired at SS and FF
 together with a 15 ps hold margin.
 
 11.4 Limits and targets
 -----------------------
 
 The limits and targets of ``clk`` at SS are listed below with the figures
-of release 1.2. Insertion delay and skew count over every sink, SRAM clock
-pins included. The slew target holds at every clock-path pin of both clocks
-in both modes. The insertion limit lets the MAC balance its own tree against
-the block.
+of releases 2.0 and 1.2. Insertion delay and skew count over every sink,
+SRAM clock pins included. The slew target holds at every clock-path pin of
+both clocks in both modes. The insertion limit lets the MAC balance its own
+tree against the block.
 
-==========================================  ===========  ===========  =================
-Figure                                      Limit (ps)   Target (ps)  Release 1.2 (R16)
-==========================================  ===========  ===========  =================
-Insertion delay to the latest sink          380          340          342.8
-Skew over every sink                        60           45           48.7
-SRAM clock pins ahead of the register mean               20           -
-Slew at any clock-path pin, both clocks     120          60           104.6
-==========================================  ===========  ===========  =================
+==========================================  ==========  ==========  =================  =================
+Figure                                      Limit (ps)  Target      Release 2.0 (R19)  Release 1.2 (R16)
+==========================================  ==========  ==========  =================  =================
+Insertion delay to the latest sink          380         340         360.5              342.8
+Skew over every sink                        60          45          40.1               48.7
+SRAM clock pins ahead of the register mean              20          -11.2 to 21.4      -
+Slew at any clock-path pin, both clocks     120         60          62.8               104.6
+==========================================  ==========  ==========  =================  =================
+
+In release 2.0 the insertion delay and the slew miss their targets, and
+the skew meets its own. The slew at 22 pins of ``clk`` at SS lies between
+60 and 62.8 ps: the outputs of three SRAM gates, whose cells were chosen by
+their slew at the SRAM pin, and the clock inputs of gates and leaf buffers
+on tree nets whose estimates stayed under 50 ps. At FF every clock-path pin
+is at 54.3 ps or less, and ``axi_aclk`` reaches 59.9 ps at SS. The latest
+register of ``clk`` sees ten stages: the root, the trunk's two buffers and
+two repeaters, and five balanced levels. The trunk takes about 95 ps from
+the port to its branching point in the middle of the band. Without the
+repeaters the insertion delay was 345.2 ps, but the trunk's far end then had
+89 ps of slew, and without the builder's slew aim and the resizing the worst
+pin had 94.5 ps. Run R19 gives the attempts in full.
 
 The figures of release 1.2 are those of the tree of release 1.1 (R12), which
 release 1.2 kept, on extracted parasitics. Insertion delay and skew miss
