@@ -134,8 +134,9 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 # Pins
 # ------------------------------------------------------------------------------
 
-apply_pin_constraints
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 0
+# Every signal pin stands, fixed, where release 1.2 placed it, so the block
+# drops into the same place at the chip's top.
+source [file dirname [info script]]/pin_places.tcl
 
 # ------------------------------------------------------------------------------
 # Scan flops

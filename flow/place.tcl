@@ -41,16 +41,14 @@ proc placed_utilization {} {
 # First placement and scan chains
 # ------------------------------------------------------------------------------
 
-# Pins are left free for this pass, so that the chains follow the logic.
+# The pins are left out of this pass, so that the chains follow the logic.
 global_placement -skip_io -density $place_density
 stitch_scan_chains
 
 # ------------------------------------------------------------------------------
-# Pins and final placement
+# Final placement
 # ------------------------------------------------------------------------------
 
-apply_pin_constraints
-place_pins -hor_layers $horizontal_pin_layer -ver_layers $vertical_pin_layer -corner_avoidance 0
 source [file dirname [info script]]/spares.tcl
 
 if {$timed} {

@@ -100,7 +100,9 @@ set spare_mix {
 # side, then span along the edge: band (the band's height on west and east
 # edges), east (the east strip's width on north and south edges), middle (a
 # span around mid-height), corner (the first span units from the southwest
-# corner) or all.
+# corner) or all. Release 1.1 placed its pins by this table, and the pins
+# of every later release stand where release 1.2's did (pin_places.tcl).
+# The floorplan check still holds each pin to its side and span.
 set pin_table {
   clk             west    corner   4
   axi_aclk        south   corner   4
@@ -268,41 +270,4 @@ proc floorplan_regions {} {
                 [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]] \
     band  [list [expr {$band_lo / double($dbu)}] [expr {$band_hi / double($dbu)}]] \
     east  [list [expr {$rows_east / double($dbu)}] [expr {[$core xMax] / double($dbu)}]]]
-}
-
-# Pin constraints from pin_table, on the current database
-proc apply_pin_constraints {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set die [$block getDieArea]
-  set die_x [expr {[$die xMax] / double($dbu)}]
-  set die_y [expr {[$die yMax] / double($dbu)}]
-  set regions [floorplan_regions]
-  lassign [dict get $regions band] band_lo band_hi
-  lassign [dict get $regions east] east_lo east_hi
-  set edge(west) left
-  set edge(east) right
-  set edge(north) top
-  set edge(south) bottom
-
-  foreach {pattern side span size} $::pin_table {
-    set names {}
-    foreach bterm [$block getBTerms] {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-      }
-    }
-    if {$names eq {}} {
-      error "no port matches $pattern"
-    }
-    switch $span {
-      band    { set range [list $band_lo $band_hi] }
-      east    { set range [list $east_lo $east_hi] }
-      middle  { set range [list [expr {$die_y / 2 - $size / 2}] [expr {$die_y / 2 + $size / 2}]] }
-      corner  { set range [list $::core_margin [expr {$::core_margin + $size}]] }
-      all     { set range [list 0 [expr {$side in {west east} ? $die_y : $die_x}]] }
-    }
-    set_io_pin_constraint -pin_names $names \
-      -region $edge($side):[format %.3f [lindex $range 0]]-[format %.3f [lindex $range 1]]
-  }
 }
