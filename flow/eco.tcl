@@ -34,6 +34,67 @@ set setup_miss [expr {[worst_of_scenes -max] < $setup_margin}]
 set hold_miss  [expr {[worst_of_scenes -min] < $hold_margin}]
 
 # ------------------------------------------------------------------------------
+# Clock-net slew on extracted wires
+# ------------------------------------------------------------------------------
+
+# The tree stage sizes the clock nets on placement estimates, which leave some
+# nets 5 to 20 ps over the 60 ps target once routed. Each buffer or SRAM gate
+# that drives a clock-path pin over the goal here is made one size larger in
+# its own threshold flavour. The lane and detector gates stay ICGx2, which the
+# gate watcher of the bench requires.
+set clock_slew_goal 58
+set clock_sizes {
+  BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24
+  ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC
+}
+
+proc slow_clock_drivers {goal} {
+  set drivers {}
+  set nets [lmap port {clk axi_aclk} {[$::block findBTerm $port] getNet}]
+  while {$nets ne {}} {
+    set next {}
+    foreach net $nets {
+      set worst 0.0
+      set driver {}
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+          set driver $inst
+          continue
+        }
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set pin "[$inst getName]/[[$iterm getMTerm] getName]"
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+        if {[string match BUF* $master] || [string match ICG* $master]} {
+          lappend next [output_net $inst]
+        }
+      }
+      if {$worst > $goal && $driver ne {}} {
+        lappend drivers $driver
+      }
+    }
+    set nets $next
+  }
+  return $drivers
+}
+
+set resizes {}
+foreach inst [slow_clock_drivers $clock_slew_goal] {
+  if {![regexp {^(\w+?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+    continue
+  }
+  set step [lsearch $clock_sizes $size]
+  if {$step < 0 || [lindex $clock_sizes [expr {$step + 1}]] in {{} ICGx5}} {
+    continue
+  }
+  lappend resizes [$inst getName] [lindex $clock_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
+}
+set clock_miss [expr {$resizes ne {}}]
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
@@ -55,9 +116,15 @@ proc net_shapes {} {
   return $shapes
 }
 
-if {$setup_miss || $hold_miss} {
+if {$setup_miss || $hold_miss || $clock_miss} {
   set before [net_shapes]
   global_route -start_incremental
+  foreach {name cell} $resizes {
+    unset_dont_touch $name
+    replace_cell $name $cell
+    set_dont_touch $name
+  }
+  puts "ECO: [expr {[llength $resizes] / 2}] clock drivers made larger for clock-path slew over $clock_slew_goal ps"
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin
   }
