@@ -885,10 +885,11 @@ signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST) handoff
 
 handoff-checks: handoff-sdc handoff-model ir-handoff
 
-# Ten worst endpoints by path class, timed on the parasitics that the last
-# whole sign-off run extracted, one corner a session
+# Ten worst endpoints by path class and the enable of every SRAM clock gate,
+# timed on the parasitics that the last whole sign-off run extracted, one
+# corner a session
 WORST_DIR    := $(BLOCK_DIR)/reports/worst
-WORST_CASES  := setup_func_SS hold_func_FF hold_shift_FF
+WORST_CASES  := setup_func_SS setup_func_FF hold_func_SS hold_func_FF hold_shift_FF
 
 .PHONY: worst-endpoints
 worst-endpoints: $(foreach case,$(WORST_CASES),$(WORST_DIR)/$(case).txt)

@@ -38,10 +38,10 @@ set hold_miss  [expr {[worst_of_scenes -min] < $hold_margin}]
 # ------------------------------------------------------------------------------
 
 # The tree stage sizes the clock nets on placement estimates, which leave some
-# nets 5 to 20 ps over the 60 ps target once routed. Each buffer or SRAM gate
-# that drives a clock-path pin over the goal here is made one size larger in
-# its own threshold flavour. The lane and detector gates stay ICGx2, which the
-# gate watcher of the bench requires.
+# nets 5 to 20 ps over the 60 ps target once routed. Each buffer or clock
+# gate that drives a clock-path pin over the goal here is made one size larger
+# in its own threshold flavour, within the sizes below. A driver at the top of
+# its sizes, or of a cell outside them, stays as it is.
 set clock_slew_goal 58
 set clock_sizes {
   BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f BUFx24

@@ -38,6 +38,9 @@ proc path_class {start end} {
   if {[string match *u_macro* $start]} {
     return "SRAM read"
   }
+  if {[string match *u_sram.u_gate.u_icg* $end]} {
+    return "SRAM gate"
+  }
   if {![string match */* $start] || ![string match */* $end]} {
     return "port paths"
   }
@@ -97,4 +100,25 @@ if {"SRAM read" ni $shown} {
     set end   [get_full_name [get_property $path endpoint]]
     puts [format "%-14s %9.1f  %-60s %s" "SRAM read" [get_property $path slack] $end $start]
   }
+}
+
+# The enable of each SRAM clock gate, timed by the gate cell's clock-gating
+# check against the gate's own early clock
+set gates [get_cells -quiet *u_sram.u_gate.u_icg]
+if {[llength $gates] != 24} {
+  error "found [llength $gates] SRAM clock gates, not 24"
+}
+puts ""
+puts [format "%-36s %9s  %s" "SRAM gate enable" "Slack ps" Startpoint]
+set gate_rows {}
+foreach gate $gates {
+  set paths [find_timing_paths -path_delay $side -to [get_pins [get_full_name $gate]/ENA] -group_path_count 1]
+  if {$paths eq {}} {
+    error "no timed path to [get_full_name $gate]/ENA"
+  }
+  set path [lindex $paths 0]
+  lappend gate_rows [list [get_property $path slack] [get_full_name $gate] [get_full_name [get_property $path startpoint]]]
+}
+foreach row [lsort -real -index 0 $gate_rows] {
+  puts [format "%-36s %9.1f  %s" {*}[lrange $row 1 1] [lindex $row 0] [lindex $row 2]]
 }
