@@ -781,7 +781,7 @@ pins: $(FINAL_DEF)
 
 pins-bad: $(FINAL_DEF)
 	@$(make_scratch); \
-	awk '/^    - flag_data\[0\] / { pin = 1 } pin && /PLACED \(/ && !done { $$5 = $$5 + 576; done = 1; pin = 0 } { print } END { exit !done }' \
+	awk '/^    - flag_data\[0\] / { pin = 1 } pin && /(PLACED|FIXED) \(/ && !done { $$5 = $$5 + 576; done = 1; pin = 0 } { print } END { exit !done }' \
 	    $(FINAL_DEF) > "$$scratch/moved.def" || { echo "$@: no pin flag_data[0] to move"; exit 1; }; \
 	$(call expect_fail,pin-moved,^MISS  1 pins moved,$(PIN_CHECK) "$$scratch/moved.def" flow/pin_places.tcl); \
 	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
