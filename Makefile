@@ -513,7 +513,7 @@ check-bad: $(PLACED_DEF)
 	    $(PLACED_DEF) > "$$scratch/flipped.def"; \
 	$(call expect_miss,flipped-macro,macro orientation,--only srams "$$scratch/flipped.def"); \
 	awk '$$1 == "DIEAREA" { east = $$7 - 42 } $$1 == "-" && $$2 == "clk" { pin = 1 } \
-	     pin && $$2 == "PLACED" { $$4 = east; pin = 0 } { print }' \
+	     pin && ($$2 == "PLACED" || $$2 == "FIXED") { $$4 = east; pin = 0 } { print }' \
 	    $(PLACED_DEF) > "$$scratch/moved.def"; \
 	$(call expect_miss,clk-on-east-edge,pin sides,--only pins "$$scratch/moved.def"); \
 	awk '!done && $$3 == "$(notdir $(SRAM_LEF:.lef=))" && $$5 == "FIXED" && index($$2, "bank\\[5\\]") \
