@@ -341,7 +341,9 @@ POWER_TABLE    := $(SIGNOFF_OUT)/power/instances.tsv
 IR_HANDOFF_DIR := $(BLOCK_DIR)/ir_handoff
 IR_PEAK        := 1.25
 
-$(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS)
+# Under make signoff the whole sign-off run writes the table, and a power
+# check of its own must not start in the same folder beside it.
+$(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS) | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-run)
 	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT)
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
