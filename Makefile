@@ -926,6 +926,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 	    openroad -no_init -no_splash -exit -threads $(THREADS) scripts/power_shift.tcl > $@.log 2>&1 \
 	    || { tail -n 20 $@.log; exit 1; }
 	sed -n '/^Group /,/^ *[0-9.]*% *[0-9.]*% *[0-9.]*%$$/p' $@.log > $@
+	grep '^SRAM clocks closed in shift' $@.log >> $@
 	@grep -q '^Total' $@ || { echo "power-report: no total in $@.log"; exit 1; }
 	@cat $@
 

@@ -32,8 +32,25 @@ read_spef $::env(SPEF)
 create_clock -name clk      -period 5000 [get_ports clk]
 create_clock -name axi_aclk -period 5000 [get_ports axi_aclk]
 set_propagated_clock [all_clocks]
-set_case_analysis 1 [get_ports {scan_en rst_n axi_aresetn}]
+set_case_analysis 1 [get_ports {rst_n axi_aresetn}]
 
+# scan_en is held high through shift. As a constant it reaches the enables
+# of the SRAM clock gates, where the timer's power analysis crashed on the
+# layout of release 2.0, so it is given no activity instead.
 set_power_activity -global -activity 0.5 -duty 0.5
 set_power_activity -input -activity 0.5 -duty 0.5
-report_power -digits 4
+set_power_activity -input_ports scan_en -activity 0 -duty 1
+with_output_to_variable report {report_power -digits 4}
+puts $report
+if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total]} {
+  error "no total in the power report"
+}
+
+# The SRAM clock gates are closed in shift, but the SRAMs' clock pins still
+# take the shift clock's activity here. The SRAMs are the only macros, so
+# the macro group's internal power is theirs, and it is taken off the total.
+if {![regexp -line {^Macro\s+(\S+)} $report -> internal]} {
+  error "no macro group in the power report"
+}
+puts [format "SRAM clocks closed in shift: %.2f mW of SRAM internal power taken off, total %.2f mW" \
+        [expr {$internal * 1e3}] [expr {($total - $internal) * 1e3}]]
