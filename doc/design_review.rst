@@ -337,9 +337,9 @@ now carry the fixes of G5 and G6.
        the first tree, and each is fixed at its cause in the tree stage.
        Insertion delay and skew get a step of their own (11.4).
      - the own clock check's slew, insertion and skew figures against the
-       targets of Section 11.4. Run R19 gives the pins and causes and five
-       tree attempts: skew met (40.1 ps), slew 62.8 ps at 22 pins and
-       insertion 360.5 ps still over their targets
+       targets of Section 11.4. Run R20 gives the pins and causes and the
+       tree attempts: skew met (43.5 ps), slew (63.3 ps on ``clk``, 67.4 ps
+       on ``axi_aclk``) and insertion (351.3 ps) still over their targets
    * - P3
      - A gated SRAM holds its last read instead of going unknown, so a slice
        or the detector that takes the word a cycle late passes the bench and
@@ -420,4 +420,4 @@ now carry the fixes of G5 and G6.
      - low
      - The own clock check reports the SRAM clock pins' lead from the
        register mean at SS and FF on the routed design.
-     - the own clock check (R19: 11.2 ps late to 21.4 ps early at SS)
+     - the own clock check (R20: 2.5 ps late to 21.9 ps early at SS)

@@ -17,16 +17,14 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
 over its whole outline.
 
-This is release 1.1. It holds the RTL of release 1.0 in a new base layout
-with spare cells for a metal-only change (Section 9), a bump on every site
-of the supply lattice (Section 3) and a slew limit on the clock paths
-(Section 4). The figures below come from the closure run R12
-(runs/r12_closure.rst): the layout built from an empty build folder, a whole
-run of the sign-off command, the project's own checks and the hand-off
-views. The release run R13 (runs/r13_release.rst) rebuilt the same layout
-from an empty clone with ``make signoff`` and passed the sign-off command
-with the release bars. Release 1.0 (commit 78da4aa, runs R09 and R10)
-differs as the README lists.
+This is release 2.0. It is a new base layout of the current RTL, in which
+each SRAM's clock is gated to its access cycles (Section 4), with the
+outline, the pins, the bumps, the grid and the spare lattice of releases 1.1
+and 1.2. The figures below come from the closure run R20
+(runs/r20_closure.rst): the layout built from an empty build folder, a
+whole run of the sign-off command, the project's own checks and the
+hand-off views. Figures of earlier runs are named as such. Releases 1.2,
+1.1 and 1.0 differ as the README lists.
 Measured figures name the run that made them, and the open items are listed
 in Section 10.
 
@@ -95,27 +93,31 @@ both rails had 17 pads. The grid already held its M9 piece and vias, so
 filling it changes no supply wire. The layout of R12 carries the new pad's
 pin shapes.
 
-The workload power of run R12 is given below by part, at SS and 0.63 V. The
-sign-off command's power check simulates the bench's workload run on the
-final netlist with its parasitics and adds the specification's 6 mW to each
-SRAM's own Liberty power. ``make power-report`` sums its per-instance table.
-Shift power is an estimate by the same timer with every net toggling in half
-of the 200 MHz cycles, with the SRAMs held off.
+The workload power of run R20 is given below by part, at SS and 0.63 V,
+beside that of release 1.2 (run R12). The sign-off command's power check
+simulates the bench's workload run on the final netlist with its parasitics
+and adds the specification's 6 mW to each SRAM's own Liberty power. ``make
+power-report`` sums its per-instance table. Shift power is an estimate by
+the same timer with every net toggling in half of the 200 MHz cycles. The
+timer still gives the SRAMs' clock pins the shift clock's activity, so in
+release 2.0, whose SRAM clocks are closed in shift, the SRAMs' internal
+power (12.97 mW of the 41.6 mW that the timer reports) is taken off.
 
-=================  ============  ============
-Part               Functional    Shift
-                   (mW)          (mW, est.)
-=================  ============  ============
-SRAM, own Liberty  94.5          17.6
-SRAM allowance     144.0         -
-Clock network      9.8           2.0
-Registers          26.1          8.8
-Logic              18.2          13.4
-Total              292.6         41.8
-=================  ============  ============
+=================  ============  ============  ============  ============
+Part               Functional    Shift         Functional    Shift
+                   2.0 (mW)      2.0 (mW,      1.2 (mW)      1.2 (mW,
+                                 est.)                       est.)
+=================  ============  ============  ============  ============
+SRAM, own Liberty  4.3           4.7           94.5          17.6
+SRAM allowance     144.0         -             144.0         -
+Clock network      10.1          2.1           9.8           2.0
+Registers          25.9          8.8           26.1          8.8
+Logic              17.4          13.1          18.2          13.4
+Total              201.7         28.6          292.6         41.8
+=================  ============  ============  ============  ============
 
-The sign-off command reports 292.6 mW for the functional mode, the sum of
-its table and the allowance. The specification's limit is a static drop of
+The sign-off command reports 201.7 mW for the functional mode, the sum of
+its table and the allowance, against the goal of 215 mW. The specification's limit is a static drop of
 3% per rail at 1.25 times the workload power, measured from the pads down.
 Drop in the bumps, the package and the chip's supply network adds to the
 block's, so it belongs to the chip's share of its limit. Section 8.4 gives
@@ -140,24 +142,32 @@ shift mode both ports take one tester clock, in phase.
 
 The insertion delay of ``clk`` is at most 380 ps to every sink and its skew
 at most 60 ps, at SS, so the MAC and the PHY can balance against it. The
-figures of both clocks, from the clock tree check of run R12 on the extracted
+figures of both clocks, from the clock tree check of run R20 on the extracted
 wires, are listed below in ps. Insertion is the latest sink, skew spans every
 sink (SRAM clock pins included), and the mean is taken over the registers.
 
 ============  ======  =========  =======  ==============================
 Clock         Corner  Insertion  Skew     Mean register arrival
 ============  ======  =========  =======  ==============================
-``clk``       SS      342.8      48.7     318.4 (22,230 registers)
-``clk``       FF      218.2      35.9     202.7
-``axi_aclk``  SS      321.7      3.5      320.3 (700 registers)
-``axi_aclk``  FF      204.8      3.5      203.3
+``clk``       SS      351.3      43.5     329.7 (22,230 registers)
+``clk``       FF      226.4      34.3     210.9
+``axi_aclk``  SS      315.3      4.0      313.0 (700 registers)
+``axi_aclk``  FF      200.3      6.8      195.5
 ============  ======  =========  =======  ==============================
 
-The insertion delay and skew of ``clk`` at SS are over their targets of 340
-and 45 ps (Pademelon-SCCA specification, Section 11.4) and within their
-limits. The clock paths of both clocks carry a transition limit of 120 ps in
-both modes. The worst clock-path slew at SS is 104.6 ps, at the clock buffer
-of SRAM bank 5 of copy 1.
+These are the figures of run R20 (release 2.0). The insertion delay of
+``clk`` at SS is over its target of 340 ps (Pademelon-SCCA specification,
+Section 11.4) and within its limit, and its skew meets the 45 ps target. The
+clock paths of both clocks carry a transition limit of 120 ps in both modes.
+The worst clock-path slew at SS is 63.3 ps on ``clk``, at the root buffer's
+input, and 67.4 ps on ``axi_aclk``; 18 pins of ``clk`` lie between 60 and
+63.3 ps. At FF every clock-path pin is at 60.0 ps or less.
+
+Each SRAM's clock passes a clock gate of its own, placed beside its clock
+pin, which is open only in the cycles in which the SRAM is accessed
+(specification, Section 4.6). The SRAM clock pins arrive 2.5 ps after to
+21.9 ps before the register mean at SS. A chip-level clock check sees the
+SRAM clock pins as gated sinks of ``clk``.
 
 The port budgets count from the mean clock arrival at the block's port
 registers, not from the clock pin, so they hold as given when the PHY and MAC
@@ -229,7 +239,7 @@ functional ports keep the same budgets in shift mode.
 Every flip-flop is a scan flip-flop on one of 16 chains. ``scan_in[c]`` enters
 chain ``c`` and ``scan_out[c]`` leaves it. No chain crosses between the two
 clocks, so the block holds no lockup latch (Pademelon-SCCA specification,
-Section 12). The chains of run R12 are listed below. Each chain inverts an
+Section 12). The chains of run R20 are listed below. Each chain inverts an
 even number of times, so a pattern leaves as it entered.
 
 =========  ============  ====================
@@ -239,12 +249,14 @@ Chains     Clock         Flip-flops per chain
 15         ``axi_aclk``  700
 =========  ============  ====================
 
-The scan shift check of R12 loads and unloads all 22,930 flip-flops of the
+The scan shift check of R20 loads and unloads all 22,930 flip-flops of the
 routed netlist through the 16 chains. A full load takes 1,482 shift cycles.
 
 In shift mode ``scan_en`` is high, both resets are held high and both clocks
-take the tester's clock at 200 MHz. The clock gates are open and the
-SRAMs are disabled, so shift leaves the arrays unchanged. The scan ports get
+take the tester's clock at 200 MHz. The 25 lane and detector clock gates
+are open. The 24 SRAM clock gates are closed, because their enable is the
+chip enable, which ``scan_en`` holds off, so the SRAMs get no clock edge
+and shift leaves the arrays unchanged. The scan ports get
 1000 ps outside the block on each side in shift mode. In the functional mode
 ``scan_en`` must be held low.
 
@@ -263,9 +275,8 @@ edge. The same holds from capture back to shift.
 8.1 Views
 ---------
 
-``make handoff`` writes the views of the final layout, which from release
-1.2 is the changed layout of the change stage, into the folder ``handoff``
-of the block's build folder. Every view describes the cell
+``make handoff`` writes the views of the final layout into the folder
+``handoff`` of the block's build folder. Every view describes the cell
 ``scca_top``. The files are listed below.
 
 =====================================  ==========================================
@@ -284,14 +295,22 @@ three of ``func``, ``shift``, SS, FF   in plain SDC
                                        layer
 ``scca_spares.txt``                    Spare cells and their tie sources:
                                        instance, cell, placed origin in um,
-                                       orientation and state (free, tie, or
-                                       used with the net that it drives)
+                                       orientation and state (free or tie in
+                                       release 2.0)
 ``scca.gds``                           Copy of the final GDS
 =====================================  ==========================================
 
 The extraction rules hold one model, so both SPEF files carry the same wires.
 The bump table is written by the generator of the sign-off bump map and holds
 the 18 VDD and 17 VSS pads of 16 um on M9.
+
+Against release 1.2 (runs R16 and R20) the LEF and the bump table are byte
+for byte the same, because the outline, the pins, the bumps and the grid
+are unchanged. The spare table lists the same spares at the same places and
+differs only in its source line and in the seven spares that release 1.2
+used, which are free again. The netlist, both SPEF files, the timing models,
+the plain SDC files and the GDS changed. The SDC files differ in their port
+delays, which follow the tree's arrivals (Section 8.2).
 
 8.2 Constraints
 ---------------
@@ -309,14 +328,14 @@ each mode has one file for each corner. They are listed below in ps.
 Mode     Corner  ``clk``            ``axi_aclk``
                  early, late        early, late
 =======  ======  =================  =================
-func     SS      294.7, 342.1       298.3, 342.3
-func     FF      188.2, 217.0       189.9, 216.8
-shift    SS      294.7, 342.1       298.3, 342.3
-shift    FF      188.2, 217.0       189.9, 216.8
+func     SS      305.6, 354.0       290.7, 335.5
+func     FF      196.2, 225.4       182.1, 208.7
+shift    SS      305.6, 354.0       290.7, 335.5
+shift    FF      196.2, 225.4       182.1, 208.7
 =======  ======  =================  =================
 
-The numbers are those of run R12 and hold for the routed block with
-propagated clocks, as in the files. In R13 all four files passed.
+The numbers are those of run R20 and hold for the routed block with
+propagated clocks, as in the files. In R20 all four files passed.
 ``make handoff-sdc`` reads each file
 with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
@@ -380,18 +399,23 @@ R13 all four models passed.
 ``make ir-handoff`` takes each instance's power from the power check of the
 sign-off command on the final layout, multiplies it by 1.25 and computes the
 static drop of each rail from the 35 pads. Each SRAM draws its own Liberty
-power on the workload (3.94 mW) plus the 6 mW that the sign-off command adds,
-so the SRAMs draw 238.5 mW of the 292.6 mW that the table sums to, and
-365.8 mW is analysed. The results of run R12 are listed below. They equal
-those of run R11b, the layout of release 1.0 fed at every site, to the
-precision shown.
+power on the workload (0.18 mW, its clock gated to its accesses) plus the
+6 mW that the sign-off command adds, so the SRAMs draw 148.3 mW of the
+201.7 mW that the table sums to, and 252.1 mW is analysed. The results of
+run R20 are listed below.
 
 ======  ==============  =======  ==============  ============================
 Rail    Drop            Limit    Worst at (um)   Pin
 ======  ==============  =======  ==============  ============================
-VDD     14.1 mV, 2.23%  3.0%     (10.5, 44.1)    VDD of SRAM copy 0, bank 0
-VSS     15.5 mV, 2.46%  3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
+VDD     8.8 mV, 1.39%   3.0%     (10.5, 44.1)    VDD of SRAM copy 0, bank 0
+VSS     9.6 mV, 1.53%   3.0%     (10.5, 203.5)   VSS of SRAM copy 1, bank 0
 ======  ==============  =======  ==============  ============================
+
+Release 1.2 drew 292.6 mW on the same grid, with every SRAM clocked in every
+cycle (3.94 mW of own power each), and gave 2.23% and 2.46% at 1.25 times
+that power (run R12). That is the drop to expect if every bank were
+accessed in every cycle, since the SRAMs' own power is then that of
+release 1.2. The grid, the bumps and the SRAMs' places are unchanged.
 
 The sign-off command's IR check judges the workload power itself against
 2.4%, which is 3% at 1.25 times that power. Both analyses before the fill
@@ -407,6 +431,8 @@ Sign-off command, R11a       1.00    1.44%, SRAM A7         0.79%, clock buffer
 Sign-off command, R11b       1.00    0.68%, clock buffer    0.79%, clock buffer
 Own, R12                     1.25    2.23%, SRAM A0         2.46%, SRAM B0
 Sign-off command, R12        1.00    0.73%, clock buffer    0.83%, clock buffer
+Own, R20 (release 2.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
+Sign-off command, R20        1.00    0.68%, clock buffer    0.80%, buffer
 ===========================  ======  =====================  =====================
 
 The two analyses see the same grid. The router's database and the one that
@@ -437,8 +463,9 @@ gives each factor.
 Neither figure at the SRAM pins can be checked against the SRAM, whose kit
 views have no layout and no supply network. The hand-off figure is
 therefore the own analysis's, the higher of the two. The drop maps of run
-R12 are ``runs/r12_ir_vdd.png`` and ``runs/r12_ir_vss.png``, and those of
-R11b ``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``.
+R20 are ``runs/r20_ir_vdd.png`` and ``runs/r20_ir_vss.png``, those of R12
+``runs/r12_ir_vdd.png`` and ``runs/r12_ir_vss.png``, and those of R11b
+``runs/r11_ir_vdd.png`` and ``runs/r11_ir_vss.png``.
 ``make ir-handoff-bad`` runs the same analysis without the two VDD bumps at
 the southwest corner, on half of the power table and without a power
 table, and each run fails as intended (run R11).
@@ -462,89 +489,28 @@ TIELOx1, all LVT. Every input of a group's spares is on the net
 ``spare_gNN_tie_lo`` of its tie cell ``spare_gNN_tie``, and every output is
 open. The spares are fixed and dont_touch in the final database.
 
-9.1 Change of release 1.2
--------------------------
+9.1 Releases 1.2 and 2.0
+------------------------
 
-Release 1.2 changes the color class in metal alone (Pademelon-SCCA
-specification, Section 6.5): a U-SIG of color 0 is own. The base layout
-computes the inverse of the own match, ~own, as an OR5 of the color bits'
-mismatches (``_174766_``), which an INVx1 (``rebuffer7429``) and an INVx4
-(``rebuffer7430``) take to the two class registers and the OBSS statistic.
-The change feeds the INVx1 with the inverse of (own or color 0) from seven
-spares of group 81, which stands 2 to 4 um from the six move registers of the
-color and from the OR5. The gates are listed below. A color bit's QN comes
-from its move register and its true value from the inverter that the base
-already hangs on that QN.
-
-===================  =======  ======================================  =========================
-Spare                Kind     Inputs                                  Output net
-===================  =======  ======================================  =========================
-spare_g81_nand2_1    NAND2    QN of color bits 0 and 1                change_color_low
-spare_g81_nor2_0     NOR2     change_color_low, color bit 2           change_color_low3
-spare_g81_oai21_0    OAI21    QN of color bits 4 (A1) and 5 (B),      change_color_high
-                              A2 tied low, so a NAND2
-spare_g81_nor2_1     NOR2     change_color_high, color bit 3          change_color_high3
-spare_g81_aoi21_0    AOI21    change_color_low3, change_color_high3,  change_color_set
-                              B tied low, so a NAND2
-spare_g81_nand2_0    NAND2    ~own (OR5 output), change_color_set     change_own_or_zero
-spare_g81_inv_1      INV      change_own_or_zero                      change_not_own, to the
-                                                                      INVx1's input
-===================  =======  ======================================  =========================
-
-No cell was added, removed, moved or resized, and no fill or tap moved. The
-used spares lost dont_touch and stay fixed, and the other 1,489 spares are
-as they were: tied, open, fixed and dont_touch. The spares left reach every
-point of the standard-cell area within 25.95 um for every kind, as before the
-change. The hand-off spare table marks the seven as used, with the net that
-each drives.
-
-Fifteen nets changed: the seven new ones, the six color nets and the ~own
-net that gained an input, and the tie net of group 81, which lost the inputs
-that the change took. Every other net keeps its wiring. The change added
-41.4 um of wire (1,356,624 to 1,356,666 um in the whole block), on M2 and M3
-alone.
-
-The layers that the change touched are M1, V1, M2, V2 and M3: the new wire
-is on M2 and M3, and each new via to a pin lands on M1. Every layer from V3
-up to M9 is unchanged, which sign-off's ``[frozen]`` check confirms against
-the base DEF. A fab would remake five masks, one for each changed layer,
-since the kit states no layer made in several exposures.
-
-The changed paths run from the move registers through the class logic to
-the class registers and the OBSS statistic. Their worst slack before and
-after the change, from the change stage's extraction, is listed below.
-
-=======================  ==========  ==========  ==========  ==========
-Endpoint                 Setup SS    Setup SS    Hold FF     Hold FF
-                         before      after       before      after
-=======================  ==========  ==========  ==========  ==========
-``cu_class[0]``          +115.4 ps   +102.0 ps   +45.4 ps    +45.4 ps
-``cu_class[1]``          +129.8 ps   +98.1 ps    +49.3 ps    +49.3 ps
-``stat_usig_obss``       +151.2 ps   +93.6 ps    +78.5 ps    +78.5 ps
-=======================  ==========  ==========  ==========  ==========
-
-The shift mode gives the same hold figures and over 4 ns of setup. The
-worst hold paths into these registers are their own hold loops, which the
-change does not touch, and its new gates only lengthen the paths through
-them, so no hold fix was needed.
-
-Of the hand-off views, the netlist, both SPEF files, the timing models of
-both modes, the GDS and the spare table changed. The LEF and the bump table
-are byte for byte those of release 1.1. The constraints are unchanged, and
-the plain SDC files written from the layout differ only in the port delays
-of the AXI and scan ports, which follow the tree's mean register arrival:
-by at most 0.25 ps at SS and 0.011 ps at FF.
+Release 1.2 changed the color class of release 1.1 in metal alone, with
+seven spares of group 81 and new wire on M1 to M3 (commit d91d29e, run R16).
+Release 2.0 is a new base layout in which every layer changes. Its RTL
+holds the color class of release 1.2, so no spare is used: all 1,496 are
+tied, open, fixed and dont_touch, and the hand-off spare table marks each
+as free. They stand on the same lattice, and the spare check of run R20
+found every kind within 25.95 um of every point of the standard-cell area.
 
 9.2 Procedure
 -------------
 
-The flow makes a change in metal as the change stage of release 1.2 does
-(``flow/change.tcl``, ``make change``), on the final database of the
-release, as listed below.
+A change in metal on the 2.0 base is made as the change stage of release
+1.2 made its change (``flow/change.tcl`` and ``make change`` at commit
+d91d29e, described in this section of that commit). That stage holds the
+gate table of the 1.2 change, so it is not part of release 2.0, and a new
+change brings a stage of its own built on it, with the steps below.
 
 #. Synthesize the new RTL and find the registers whose next state it
-   changes (``make change-cone``, which evaluates both netlists on the same
-   random register states).
+   changes, by comparing both netlists on the same register states.
 #. Write the change as a table of spare gates, each with its kind and the
    base pins or earlier gates that feed its inputs, and the base pins that
    take a gate's output. Each gate takes the nearest free spare of its kind.
@@ -583,50 +549,45 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
-* The insertion delay (342.8 ps) and skew (48.7 ps) of ``clk`` at SS are over
-  their targets of 340 and 45 ps, within their limits (Section 4).
+* The insertion delay of ``clk`` at SS (351.3 ps) is over its target of
+  340 ps, within its limit (Section 4). The tree reaches the middle of the
+  band through a trunk of about 95 ps, with two repeaters that keep its
+  slew near 60 ps, and five balanced levels follow.
+* The clock-path slew target of 60 ps is missed at 18 pins of ``clk`` (up
+  to 63.3 ps, at the root's input) and one of ``axi_aclk`` (67.4 ps) at SS,
+  each on a wire of 75 to 220 um behind a driver of the largest size in the
+  flow, or at an SRAM gate's output (specification, Section 11.4; run R20).
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
-* The clock-path slew target of 60 ps (specification, Section 11.4) is
-  missed at 104.6 ps at SS, on the SRAM clock buffer ``sram_clock_1_5``, a
-  BUFx4 in RVT that the tree builder chose by delay alone. An SRAM clock
-  buffer of BUFx8 drive or more meets it (58.8 ps in RVT, 48.7 ps in LVT,
-  by replacing the cell in a timing session on the parasitics of R13). That
-  changes the base layers, so it is the first item for the next base
-  layout.
+* The layout's repair resizes the 25 lane and detector clock gates beyond
+  the ICGx2 of the RTL, as in every release since 1.0. The bench's gate
+  watcher binds to ICGx2 cells, so it watches them in the RTL alone.
 * The damaged twins of the hand-off checks and of ``make ir-handoff`` ran on
-  the builds of R09 and R11, and those of the own checks on the builds of
-  R12 and R15. Of these only the spare check's and the route check's run in
-  CI.
+  the builds of R09 and R11, and those of the own checks on the build of
+  R20. Of these the spare, pin and route checks' run in CI.
 * The backpressure run of the bench overflows its scoreboard at some seeds
   other than its own (11 of 16 seeds tried, and 7 of 16 with the bench of
-  release 1.1 on its RTL).
-* ``make change-cone`` finds the registers that a change of RTL touches by
-  random evaluation of both netlists, which does not prove the others
-  unchanged. The equivalence checks of the changed layout against the new
-  RTL do that.
+  release 1.1 on its RTL). The bench is held as released in 1.2 for this
+  release, so this stays open.
 
 11 What was run
 ===============
 
-The closure run R15 built the base layout of release 1.1 and the change of
-release 1.2 in one build from an empty folder, then ran the whole sign-off
-command with its bench, mutants, coverage, gate-level simulation,
-equivalence, ``[frozen]``, DRC, LVS, power, IR drop and timing of both modes
-at SS, TT and FF, then ``make own-checks``, ``make own-checks-bad``,
-``make handoff``, ``make handoff-sdc``, ``make handoff-model``,
-``make ir-handoff``, ``make worst-endpoints``, ``make power-report`` and
-``make change-map``. The release run R16 ran ``make signoff`` in an empty
-clone: the base layout, the change, the hand-off views, the sign-off command
-with the release bars, the own checks and ``make handoff-sdc``,
-``make handoff-model`` and ``make ir-handoff``. The bench of release 1.2 ran
-once on the RTL of release 1.1 (R14) and failed there as intended. The
-views are built by ``make handoff`` and are not committed, so none is named
-for the sign-off command's comparison of committed views. The damaged twins
-of the hand-off checks (``make handoff-sdc-bad``, ``make handoff-model-bad``)
-ran on the build of R09 and failed on each damage as intended: a flag_ready
-budget 10 ps later, a port name that does not exist, a missing SDC,
-tone_valid's setup tables 20 ps lower and a missing model.
-``make ir-handoff-bad`` ran on the build of R09 (run R11). Neither runs in
-CI. No view was read into a chip top, no SRAM layout or corner views exist,
-and no shift workload was simulated for power.
+The closure run R20 built the layout of release 2.0 from an empty folder,
+then ran the whole sign-off command with its bench and the further benches,
+mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
+drop and timing of both modes at SS, TT and FF, and the power goal, then
+``make own-checks``, ``make own-checks-bad``, ``make handoff``,
+``make handoff-sdc``, ``make handoff-model``, ``make ir-handoff``,
+``make worst-endpoints`` and ``make power-report``. The release run R21 ran
+``make signoff`` in an empty clone: the layout, the hand-off views, the
+sign-off command with the release bars, the own checks and ``make
+handoff-sdc``, ``make handoff-model`` and ``make ir-handoff``. Run R17
+measured the SRAM access duty on the RTL. The views are built by ``make
+handoff`` and are not committed, so none is named for the sign-off
+command's comparison of committed views. The damaged twins of the hand-off
+checks (``make handoff-sdc-bad``, ``make handoff-model-bad``) ran on the
+build of R09 and failed on each damage as intended, and ``make
+ir-handoff-bad`` on the build of R09 (run R11). Neither runs in CI. No view
+was read into a chip top, no SRAM layout or corner views exist, and no shift
+workload was simulated for power.

@@ -995,20 +995,22 @@ SRAM's own Liberty power, the allowance of 6 mW for each SRAM that sign-off
 adds (144 mW in all), and the power of the clock network, registers and
 logic. The shift power is estimated on the same design with every net
 toggling in half of the 200 MHz cycles. The targets of release 2.0 are listed
-below with the figures of release 1.2, split by part as in run R12. Run R16
-gave the same total.
+below with the figures of the closure run of release 2.0 (R20) and those of
+release 1.2, split by part as in run R12. Run R16 gave the same total.
 
-====================================  ============  ==================
-Part                                  Target (mW)   Release 1.2 (mW)
-====================================  ============  ==================
-SRAMs, own Liberty power              at most 15    94.5
-SRAM allowance                        144.0         144.0
-Clock network, registers and logic    at most 54.1  54.1
-Workload power                        at most 215   292.6
-Shift power, estimate                 at most 41.8  41.8
-====================================  ============  ==================
+====================================  ============  ================  ==================
+Part                                  Target (mW)   Release 2.0 (mW)  Release 1.2 (mW)
+====================================  ============  ================  ==================
+SRAMs, own Liberty power              at most 15    4.3               94.5
+SRAM allowance                        144.0         144.0             144.0
+Clock network, registers and logic    at most 54.1  53.4              54.1
+Workload power                        at most 215   201.7             292.6
+Shift power, estimate                 at most 41.8  28.6              41.8
+====================================  ============  ================  ==================
 
-The part targets sum to 213.1 mW. The SRAM's Liberty view charges 1.345 pJ
+The part targets sum to 213.1 mW, and the workload target leaves 1.9 mW
+above them. The shift estimate of release 2.0 leaves out the SRAMs'
+internal power, because their clocks are closed in shift. The SRAM's Liberty view charges 1.345 pJ
 on every clock edge, whatever its chip enable. In release 1.2 the SRAM clocks
 ran in every cycle, so each SRAM drew 3.94 mW, although each bank is accessed
 in only a few cycles of every 64. With the gated clocks of Section 4.6 the
@@ -1071,8 +1073,8 @@ of 40 ps for the gate, made again with each cell's delay measured in place,
 and made once more after the tree nets that feed the gates are resized. The
 early arrival lets the SRAM inputs meet their 50 ps hold with fewer delay
 cells, and the 20 ps lead counts within the skew target. In the closure
-run of release 2.0 (R19) the SRAM clock pins arrived from 21.4 ps before to
-11.2 ps after the register mean at SS on extracted parasitics. The taps lie
+run of release 2.0 (R20) the SRAM clock pins arrived from 21.9 ps before to
+2.5 ps after the register mean at SS on extracted parasitics. The taps lie
 one tree level apart, about 30 ps, and the gates' delays span about 15 ps,
 so a pin whose nearer taps are all too late or too early misses the lead.
 
@@ -1109,26 +1111,27 @@ both clocks in both modes. The insertion limit lets the MAC balance its own
 tree against the block.
 
 ==========================================  ==========  ==========  =================  =================
-Figure                                      Limit (ps)  Target      Release 2.0 (R19)  Release 1.2 (R16)
+Figure                                      Limit (ps)  Target      Release 2.0 (R20)  Release 1.2 (R16)
 ==========================================  ==========  ==========  =================  =================
-Insertion delay to the latest sink          380         340         360.5              342.8
-Skew over every sink                        60          45          40.1               48.7
-SRAM clock pins ahead of the register mean              20          -11.2 to 21.4      -
-Slew at any clock-path pin, both clocks     120         60          62.8               104.6
+Insertion delay to the latest sink          380         340         351.3              342.8
+Skew over every sink                        60          45          43.5               48.7
+SRAM clock pins ahead of the register mean              20          -2.5 to 21.9       -
+Slew at any clock-path pin, both clocks     120         60          67.4               104.6
 ==========================================  ==========  ==========  =================  =================
 
 In release 2.0 the insertion delay and the slew miss their targets, and
-the skew meets its own. The slew at 22 pins of ``clk`` at SS lies between
-60 and 62.8 ps: the outputs of three SRAM gates, whose cells were chosen by
-their slew at the SRAM pin, and the clock inputs of gates and leaf buffers
-on tree nets whose estimates stayed under 50 ps. At FF every clock-path pin
-is at 54.3 ps or less, and ``axi_aclk`` reaches 59.9 ps at SS. The latest
+the skew meets its own. At SS 18 pins of ``clk`` lie between 60 and
+63.3 ps, and one of ``axi_aclk`` is at 67.4 ps. Each is a wire of 75 to
+220 um behind a driver of the largest size in the flow (BUFx24, ICGx8DC), an
+SRAM gate output whose load pin stays under 48 ps, or the root's input at
+the end of the 100 um port net from the ``clk`` pin. At FF every pin of
+``clk`` is at 56.7 ps or less and ``axi_aclk`` reaches 60.0 ps. The latest
 register of ``clk`` sees ten stages: the root, the trunk's two buffers and
 two repeaters, and five balanced levels. The trunk takes about 95 ps from
 the port to its branching point in the middle of the band. Without the
 repeaters the insertion delay was 345.2 ps, but the trunk's far end then had
 89 ps of slew, and without the builder's slew aim and the resizing the worst
-pin had 94.5 ps. Run R19 gives the attempts in full.
+pin had 94.5 ps. Run R20 gives the attempts in full.
 
 The figures of release 1.2 are those of the tree of release 1.1 (R12), which
 release 1.2 kept, on extracted parasitics. Insertion delay and skew miss

@@ -33,4 +33,8 @@ R13     c1bbb6e  release      +26.5     0          +13.1    -          0      64
 R14     ccfe7a4  bench, 1.1   -         -          -        -          -      10 of 11 runs fail   r14_bench_on_base.rst
 R15     5bf384a  sign-off     +26.5     0          +13.1    -          0      7 spares, PASS       r15_closure.rst
 R16     d91d29e  release      +26.5     0          +13.1    -          0      7 spares, PASS       r16_release.rst
+R17     d553115  duty, RTL    -         -          -        -          -      bound 4.83 mW        r17_access_duty.rst
+R18     0226d0e  sign-off     +38.7     0          +14.4    -          0      stopped              r20_closure.rst
+R19     47115ef  sign-off     +35.6     0          +13.0    -          0      stopped              r20_closure.rst
+R20     97edfac  sign-off     +53.9     0          +13.7    -          0      64.3%, PASS          r20_closure.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
