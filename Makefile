@@ -342,9 +342,16 @@ IR_HANDOFF_DIR := $(BLOCK_DIR)/ir_handoff
 IR_PEAK        := 1.25
 
 # Under make signoff the whole sign-off run writes the table, and a power
-# check of its own must not start in the same folder beside it.
+# check of its own must not start in the same folder beside it. make looks
+# for the table before that run writes it, so the recipe looks again: a run
+# of the power check would empty the folder of the whole run.
 $(POWER_TABLE): $(FINAL_DEF) $(FINAL_GDS) | $(if $(filter signoff,$(MAKECMDGOALS)),signoff-run)
-	signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT)
+	@if [[ -s $@ && $@ -nt $(FINAL_DEF) && $@ -nt $(FINAL_GDS) ]]; then \
+	    echo "power table of the last whole sign-off run: $@"; \
+	else \
+	    echo "signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT)"; \
+	    signoff run $(SIGNOFF_TOML) -j $(THREADS) --only power --out $(SIGNOFF_OUT); \
+	fi
 	@test -s $@ || { echo "sign-off wrote no $@"; exit 1; }
 
 # $(call ir_peak,FOLDER,POWER TABLE,SOURCE FOLDER,LOG)
