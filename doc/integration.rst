@@ -579,11 +579,10 @@ mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop and timing of both modes at SS, TT and FF, and the power goal, then
 ``make own-checks``, ``make own-checks-bad``, ``make handoff``,
 ``make handoff-sdc``, ``make handoff-model``, ``make ir-handoff``,
-``make worst-endpoints`` and ``make power-report``. The release run R21,
-which was running at the commit of these notes, runs ``make signoff`` in an
-empty clone: the layout, the hand-off views, the sign-off command with the
-release bars, the own checks and ``make handoff-sdc``, ``make
-handoff-model`` and ``make ir-handoff``. Run R17
+``make worst-endpoints`` and ``make power-report``. The release run R21
+ran ``make signoff`` in an empty clone: the layout, the hand-off views, the
+sign-off command with the release bars, the own checks and ``make
+handoff-sdc``, ``make handoff-model`` and ``make ir-handoff``. Run R17
 measured the SRAM access duty on the RTL. The views are built by ``make
 handoff`` and are not committed, so none is named for the sign-off
 command's comparison of committed views. The damaged twins of the hand-off

@@ -37,4 +37,5 @@ R17     d553115  duty, RTL    -         -          -        -          -      bo
 R18     0226d0e  sign-off     +38.7     0          +14.4    -          0      stopped              r20_closure.rst
 R19     47115ef  sign-off     +35.6     0          +13.0    -          0      stopped              r20_closure.rst
 R20     97edfac  sign-off     +53.9     0          +13.7    -          0      64.3%, PASS          r20_closure.rst
+R21     1a09538  release      +53.9     0          +13.7    -          0      64.3%, PASS          r21_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
