@@ -415,6 +415,57 @@ check: $(PLACED_DEF)
 bench:
 	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants,coverage
 
+# Seed sweep of the bench on the RTL (runs R22 and R23): every run kind at
+# the design description's seed, the seeds at which release 2.0's bench was
+# measured and 32 fresh seeds, each run printing its interleaving counts.
+# seeds-ci runs four fixed seeds a run kind.
+SEED_LIST  := tests/seeds/seed_list.txt
+SEEDS_JOBS ?= 8
+SEEDS      = SIMULATE_RTL=$(SIMULATE_RTL) SEEDS_JOBS=$(SEEDS_JOBS) scripts/seeds.sh
+
+.PHONY: seeds seeds-ci seeds-bad
+seeds:
+	$(SEEDS) $(SEED_LIST) $(BLOCK_DIR)/seeds/all design sweep fresh
+
+seeds-ci:
+	$(SEEDS) $(SEED_LIST) $(BLOCK_DIR)/seeds/ci ci
+
+# A seed list with a line that is not SET KIND SEED, and a run that fails,
+# must each fail the sweep.
+seeds-bad:
+	@$(make_scratch); \
+	{ grep -m1 '^design  *workload' $(SEED_LIST); echo "design workload one"; } > "$$scratch/broken.txt"; \
+	$(call expect_fail,broken-line,line 2 is not SET KIND SEED,$(SEEDS) "$$scratch/broken.txt" "$$scratch/broken"); \
+	grep -m1 '^design  *workload' $(SEED_LIST) > "$$scratch/one.txt"; \
+	mkdir -p "$$scratch/rtl" && cp rtl/*.sv "$$scratch/rtl/" && rm "$$scratch/rtl/scca_decision.sv"; \
+	$(call expect_fail,failing-run,1 of 1 runs failed,SEEDS_RTL="$$scratch/rtl" $(SEEDS) "$$scratch/one.txt" "$$scratch/fails")
+
+# Release 1.2's color fault (specification, Section 6.5) still caught, as in
+# run R14: the current RTL with release 1.1's color unit, on which the ten
+# runs that send U-SIGs must fail first on the five-cycle check and the
+# detector run must pass. The check itself must fail on the current color
+# unit and on an RTL folder that lacks a file.
+OLD_COLOR_DIR := $(BLOCK_DIR)/old_color
+OLD_COLOR      = SIMULATE_RTL=$(SIMULATE_RTL) SEEDS_JOBS=$(SEEDS_JOBS) scripts/old_color.sh
+
+.PHONY: old-color old-color-bad old-color-copy
+old-color:
+	@rm -rf $(OLD_COLOR_DIR)/rtl && mkdir -p $(OLD_COLOR_DIR)/rtl
+	cp rtl/*.sv $(OLD_COLOR_DIR)/rtl/
+	cp tests/old_color/scca_color.sv $(OLD_COLOR_DIR)/rtl/
+	$(OLD_COLOR) $(OLD_COLOR_DIR)/rtl $(OLD_COLOR_DIR)/runs
+
+old-color-bad:
+	@$(make_scratch); \
+	$(call expect_fail,current-color,0 of 10 U-SIG runs,$(OLD_COLOR) rtl "$$scratch/current"); \
+	mkdir -p "$$scratch/rtl" && cp rtl/*.sv "$$scratch/rtl/" && cp tests/old_color/scca_color.sv "$$scratch/rtl/" \
+	    && rm "$$scratch/rtl/scca_sram_clock_gate.sv"; \
+	$(call expect_fail,missing-file,0 of 10 U-SIG runs,$(OLD_COLOR) "$$scratch/rtl" "$$scratch/missing")
+
+# Writes the committed copy again from release 1.1; outside CI
+old-color-copy:
+	git show c1bbb6e:rtl/scca_color.sv > tests/old_color/scca_color.sv
+
 # Order of an AXI reset against the core (review case S5), checked inside
 # the RTL beside the axi_reset run, then on a copy of the RTL whose AXI
 # side clears the transfer one cycle into the reset, which must fail.
@@ -889,7 +940,9 @@ SIGNOFF_FLAGS     ?= --release
 .PHONY: signoff signoff-run handoff-checks
 signoff: signoff-run own-checks handoff-checks
 
-signoff-run: $(FINAL_GDS) $(FINAL_DEF) $(NETLIST) handoff
+# The whole seed sweep comes first, so that sign-off judges a bench that
+# holds at every seed.
+signoff-run: seeds $(FINAL_GDS) $(FINAL_DEF) $(NETLIST) handoff
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 handoff-checks: handoff-sdc handoff-model ir-handoff
@@ -942,7 +995,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench seeds-ci seeds-bad old-color old-color-bad reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
 
 .PHONY: clean
 clean:

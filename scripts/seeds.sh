@@ -1,0 +1,86 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# seeds.sh          Bench runs of every run kind over a seed list
+# ==============================================================================
+#
+# Usage: scripts/seeds.sh SEED_LIST OUT_DIR [SET ...]
+# SEED_LIST: lines "SET KIND SEED"; only the named sets run (all by default)
+# Environment: SIMULATE_RTL (default tools/sim_rtl.sh), SEEDS_JOBS (8),
+# SEEDS_RTL (rtl), EXTRA_FILES, EXTRA_TOPS, SEEDS_TIMEOUT_S (600 a run)
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+if (( $# < 2 )); then
+  echo "usage: scripts/seeds.sh SEED_LIST OUT_DIR [SET ...]" >&2
+  exit 2
+fi
+list=$1
+out_dir=$2
+shift 2
+sets=" $* "
+simulate=${SIMULATE_RTL:-tools/sim_rtl.sh}
+jobs=${SEEDS_JOBS:-8}
+rtl=${SEEDS_RTL:-rtl}
+
+fail() {
+  echo "seeds: FAIL ($1)"
+  exit 1
+}
+
+# ------------------------------------------------------------------------------
+# Runs to make
+# ------------------------------------------------------------------------------
+
+[[ -s $list ]] || fail "cannot read the seed list $list"
+[[ -d $rtl ]] || fail "no RTL folder $rtl"
+rm -rf "$out_dir" && mkdir -p "$out_dir" || fail "cannot make $out_dir"
+runs=$out_dir/runs.txt
+awk -v sets="$sets" -v out="$runs" '
+  /^[[:space:]]*(#|$)/ { next }
+  NF != 3 || $3 !~ /^[0-9]+$/ { printf "line %d is not SET KIND SEED: %s\n", NR, $0; bad = 1; next }
+  sets ~ /^ *$/ || index(sets, " " $1 " ") { print $2, $3 > out; count++ }
+  END { if (bad) exit 1; if (!count) { print "no run in the named sets"; exit 1 } }
+' "$list" || fail "$(awk 'NF' "$runs" 2> /dev/null | wc -l) runs listed, seed list unreadable"
+sort -u "$runs" -o "$runs"
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+# Each run writes one result line: KIND SEED STATUS SECONDS. A run that
+# writes none has crashed the loop and counts as failed.
+export simulate rtl out_dir
+export TIMEOUT_S=${SEEDS_TIMEOUT_S:-600}
+start=$SECONDS
+xargs -P "$jobs" -L 1 bash -c '
+  kind=$0 seed=$1 folder=$out_dir/${0}_$1 began=$SECONDS
+  $simulate "$folder" "$rtl" "$seed" "+test=$kind +seed=$seed" scca_tb ${EXTRA_TOPS:-} > /dev/null 2>&1
+  echo "$kind $seed $? $(( SECONDS - began ))"
+' < "$runs" > "$out_dir/results.txt"
+elapsed=$(( SECONDS - start ))
+
+# ------------------------------------------------------------------------------
+# Counts
+# ------------------------------------------------------------------------------
+
+total=$(wc -l < "$runs")
+done_count=$(wc -l < "$out_dir/results.txt")
+printf '%-14s %6s %6s %6s\n' "run kind" runs passed failed
+awk '{ runs[$1]++; if ($3 == 0) passed[$1]++; else failed[$1]++ }
+     END { for (kind in runs) printf "%-14s %6d %6d %6d\n", kind, runs[kind], passed[kind], failed[kind] }' \
+  "$out_dir/results.txt" | sort
+
+# First failure line of each failing run
+failures=0
+while read -r kind seed status seconds; do
+  (( status == 0 )) && continue
+  failures=$(( failures + 1 ))
+  line=$(grep -m 1 -E 'BENCH FAIL|rror' "$out_dir/${kind}_${seed}/run.log" 2> /dev/null | cut -c1-160)
+  echo "  $kind seed $seed: ${line:-no log line, exit $status}"
+done < <(sort -k1,1 -k2,2n "$out_dir/results.txt")
+
+if (( done_count != total || failures != 0 )); then
+  fail "$failures of $total runs failed, $(( total - done_count )) ended without a result, $elapsed s"
+fi
+echo "seeds: PASS ($total runs, $(sort -u -k1,1 "$runs" | wc -l) run kinds, $elapsed s)"
