@@ -908,21 +908,31 @@ module scca_tb;
   // must be closed from the eighth quiet sample on.
   localparam int LANE_QUIET_CLOSED     = 8;
   localparam int DETECTOR_RESET_CLOSED = 6;
+  localparam int SRAM_RESET_CLOSED     = 4;
 
   bit gate_checks;
   int lane_quiet;
   int lane_gate_samples;
   int detector_gate_samples;
+  int sram_gate_samples;
   bit commit_open;
   int commit_writes_issued;
   int commit_writes_done;
 
+  // Each gate's cell is printed, because the layout resizes the gates.
   function automatic void count_gate_watchers();
+    int cells;
     if (!gate_checks) return;
+    cells = gate_strays.size();
+    for (int g = 0; g < GATES; g++) begin
+      $display("clock gate %s: %s", gate_name(g), (gate_watchers[g] == 0) ? "no watcher" : gate_cells[g]);
+      cells += gate_watchers[g];
+    end
+    $display("clock gates: %0d cells watched, %0d gates, %0d cells outside them", cells, GATES, gate_strays.size());
     for (int g = 0; g < GATES; g++) begin
       if (gate_watchers[g] != 1) fail($sformatf("clock gate %s has %0d watchers", gate_name(g), gate_watchers[g]));
     end
-    if (gate_strays != 0) fail($sformatf("%0d clock gate cells outside the known gates", gate_strays));
+    foreach (gate_strays[i]) fail($sformatf("clock gate cell %s belongs to no known gate", gate_strays[i]));
   endfunction
 
   // The watchers of tb/scca_gate_watch.sv publish the gate enables. They are
@@ -950,8 +960,21 @@ module scca_tb;
   function automatic void check_detector_gates(string when);
     if (!gate_checks) return;
     detector_gate_samples++;
-    for (int g = GATE_MAIN; g < GATES; g++) begin
+    for (int g = GATE_MAIN; g < GATE_SRAM; g++) begin
       if (gate_enable[g] !== 1'b0) fail($sformatf("%s enable %b %s", gate_name(g), gate_enable[g], when));
+    end
+  endfunction
+
+  // The chip enables reset low, so no SRAM is clocked from the fourth edge of
+  // a core reset on. Their pulses outside a reset are the SRAM clock
+  // watcher's to check.
+  function automatic void check_reset_gates();
+    if (!gate_checks) return;
+    if (core_reset_samples >= DETECTOR_RESET_CLOSED) check_detector_gates("in core reset");
+    if (core_reset_samples < SRAM_RESET_CLOSED) return;
+    sram_gate_samples++;
+    for (int g = GATE_SRAM; g < GATES; g++) begin
+      if (gate_enable[g] !== 1'b0) fail($sformatf("%s enable %b in core reset", gate_name(g), gate_enable[g]));
     end
   endfunction
 
@@ -1000,7 +1023,7 @@ module scca_tb;
       core_reset_samples++;
       checks_on = 0;
       lane_quiet = 0;
-      if (core_reset_samples >= DETECTOR_RESET_CLOSED) check_detector_gates("in core reset");
+      check_reset_gates();
       if (core_reset_samples >= 4) begin
         if (tone_ready !== 1'b0) fail("tone_ready is not low while the core is in reset");
         if (usig_ready !== 1'b0) fail("usig_ready is not low while the core is in reset");
@@ -3659,6 +3682,7 @@ module scca_tb;
     lane_quiet = 0;
     lane_gate_samples = 0;
     detector_gate_samples = 0;
+    sram_gate_samples = 0;
     commit_open = 0;
     commit_writes_issued = 0;
     commit_writes_done = 0;
@@ -3753,9 +3777,11 @@ module scca_tb;
     if (usigs_accepted > 0 && zero_accepted == 0) fail("no U-SIG of color 0 was accepted");
     if (gen.usig_draws > 0 && gen.zero_draws == 0) fail("random U-SIG traffic never drew color 0");
     if (gate_checks) begin
-      $display("clock gates: lanes checked in %0d samples, detector in %0d", lane_gate_samples,
-               detector_gate_samples);
-      if (lane_gate_samples == 0 || detector_gate_samples == 0) fail("clock gates: an idle stretch was never checked");
+      $display("clock gates: lanes checked in %0d samples, detector in %0d, SRAMs in %0d", lane_gate_samples,
+               detector_gate_samples, sram_gate_samples);
+      if (lane_gate_samples == 0 || detector_gate_samples == 0 || sram_gate_samples == 0) begin
+        fail("clock gates: an idle stretch was never checked");
+      end
     end
     finish_run();
   end

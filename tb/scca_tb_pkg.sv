@@ -83,52 +83,70 @@ package scca_tb_pkg;
   // Clock gates
   // ==========================================================================
 
-  // Gates 0 to 17 are the lanes', 18 to 24 the detector's
-  localparam int GATES       = 25;
+  // Gates 0 to 17 are the lanes', 18 to 24 the detector's, and from 25 on
+  // the SRAMs', copy by copy
+  localparam int GATES       = 49;
   localparam int GATE_MAIN   = 18;
   localparam int GATE_SLOT   = 19;
   localparam int GATE_Y      = 21;
   localparam int GATE_X      = 23;
+  localparam int GATE_SRAM   = 25;
+  localparam int GATE_BANKS  = 12;
 
   // Written by the watchers bound into the gate cells, at the falling edge of
   // clk, and read by the bench at the rising edge
-  logic gate_enable [GATES];
-  int   gate_watchers [GATES];
-  int   gate_strays;
+  logic  gate_enable [GATES];
+  int    gate_watchers [GATES];
+  string gate_cells [GATES];
+  string gate_strays [$];
 
   function automatic string gate_name(int gate);
     if (gate < GATE_MAIN) return $sformatf("g_lane[%0d].u_lane.u_gate", gate);
     if (gate == GATE_MAIN) return "u_detector.u_gate_main";
     if (gate < GATE_Y) return $sformatf("u_detector.g_gate[%0d].u_gate_slot", gate - GATE_SLOT);
     if (gate < GATE_X) return $sformatf("u_detector.g_gate[%0d].u_gate_y", gate - GATE_Y);
-    return $sformatf("u_detector.g_gate[%0d].u_gate_x", gate - GATE_X);
+    if (gate < GATE_SRAM) return $sformatf("u_detector.g_gate[%0d].u_gate_x", gate - GATE_X);
+    return $sformatf("g_copy[%0d].g_bank[%0d].u_sram.u_gate", (gate - GATE_SRAM) / GATE_BANKS,
+                     (gate - GATE_SRAM) % GATE_BANKS);
   endfunction
 
-  function automatic int find_text(string text, string part);
-    for (int i = 0; i + part.len() <= text.len(); i++) begin
-      if (text.substr(i, i + part.len() - 1) == part) return i;
+  // Path of the cell that a watcher is bound into, below the bench's dut.
+  // The flat netlists keep each RTL path as one escaped name, so the escape
+  // and its closing space are dropped to give the same text in the RTL and in
+  // every netlist.
+  function automatic string watched_cell(string path);
+    string name;
+    string part;
+    int    first;
+    int    last;
+    name = "";
+    for (int i = 0; i < path.len(); i++) begin
+      part = path.substr(i, i);
+      if (part != "\\" && part != " ") name = {name, part};
     end
-    return -1;
+    first = 0;
+    for (int i = 0; i + 5 <= name.len(); i++) begin
+      if (name.substr(i, i + 4) == ".dut.") begin
+        first = i + 5;
+        break;
+      end
+    end
+    last = name.len();
+    for (int i = name.len() - 1; i > first; i--) begin
+      if (name.substr(i, i) == ".") begin
+        last = i;
+        break;
+      end
+    end
+    return name.substr(first, last - 1);
   endfunction
 
-  // Gate number from the instance path, which keeps the RTL names in the
-  // flat netlists as well; -1 for a path that names no known gate
-  function automatic int gate_of_path(string path);
-    int at;
-    int number;
-    at = find_text(path, "g_lane[");
-    if (at >= 0 && find_text(path, "u_lane") > at) begin
-      number = path.substr(at + 7, path.len() - 1).atoi();
-      return (number < GATE_MAIN) ? number : -1;
+  // Gate number of a cell, the u_icg instance under its gate; -1 for a cell
+  // of no known gate
+  function automatic int gate_of_cell(string path);
+    for (int gate = 0; gate < GATES; gate++) begin
+      if ({gate_name(gate), ".u_icg"} == path) return gate;
     end
-    if (find_text(path, "u_gate_main") >= 0) return GATE_MAIN;
-    at = find_text(path, "g_gate[");
-    if (at < 0) return -1;
-    number = path.substr(at + 7, path.len() - 1).atoi();
-    if (number > 1) return -1;
-    if (find_text(path, "u_gate_slot") >= 0) return GATE_SLOT + number;
-    if (find_text(path, "u_gate_y") >= 0) return GATE_Y + number;
-    if (find_text(path, "u_gate_x") >= 0) return GATE_X + number;
     return -1;
   endfunction
 
