@@ -536,8 +536,9 @@ sram-use-bad:
 	    $(SRAM_USE_BAD)/capture/run/run.log
 
 # Closing of the clock gates (specification, Section 11.7), checked by the
-# gate watchers on two runs, then on a copy of the RTL whose lane 10 keeps its
-# operand stage active while idle, which must fail.
+# gate watchers on two runs of the RTL. The damaged copies must fail: lane 10
+# keeping its operand stage active while idle, SRAM gates left open, the lane
+# gates watched twice, and a spare gate cell that belongs to no gate.
 CLOCK_GATES = EXTRA_FILES=tb/scca_gate_watch.sv $(SIMULATE_RTL)
 GATES_BAD   = $(BLOCK_DIR)/clock_gates/bad
 
@@ -547,13 +548,30 @@ clock-gates:
 	$(CLOCK_GATES) $(BLOCK_DIR)/clock_gates/core_reset rtl 7 "+test=core_reset +seed=7 +gates" scca_tb
 
 clock-gates-bad:
-	@rm -rf $(GATES_BAD) && mkdir -p $(GATES_BAD)/rtl
+	@rm -rf $(GATES_BAD) && mkdir -p $(GATES_BAD)/rtl $(GATES_BAD)/sram/rtl $(GATES_BAD)/twice $(GATES_BAD)/stray/rtl
 	cp rtl/*.sv $(GATES_BAD)/rtl/
 	sed -i "s/opnd_act <= bc_valid | bc_close;/opnd_act <= bc_valid | ((LANE == 10) ? 1'b1 : bc_close);/" \
 	    $(GATES_BAD)/rtl/scca_mac_lane.sv
 	grep -q 'LANE == 10' $(GATES_BAD)/rtl/scca_mac_lane.sv
 	! $(CLOCK_GATES) $(GATES_BAD)/run $(GATES_BAD)/rtl 3 "+test=windows +seed=3 +gates" scca_tb
 	grep -q 'g_lane\[10\].u_lane.u_gate enable 1 after' $(GATES_BAD)/run/run.log
+	cp rtl/*.sv $(GATES_BAD)/sram/rtl/
+	sed -i 's/\.en   (enable),/.en   (~scan_en),/' $(GATES_BAD)/sram/rtl/scca_sram.sv
+	grep -q '(~scan_en)' $(GATES_BAD)/sram/rtl/scca_sram.sv
+	! $(CLOCK_GATES) $(GATES_BAD)/sram/run $(GATES_BAD)/sram/rtl 3 "+test=windows +seed=3 +gates" scca_tb
+	grep -q 'g_copy\[0\].g_bank\[0\].u_sram.u_gate enable 1 in core reset' $(GATES_BAD)/sram/run/run.log
+	sed -n '/^bind ICGx2_ASAP7_75t_L /s/ u_watch / u_watch_again /p' tb/scca_gate_watch.sv \
+	    | cat tb/scca_gate_watch.sv - > $(GATES_BAD)/twice/scca_gate_watch.sv
+	grep -q 'u_watch_again' $(GATES_BAD)/twice/scca_gate_watch.sv
+	! EXTRA_FILES=$(GATES_BAD)/twice/scca_gate_watch.sv $(SIMULATE_RTL) $(GATES_BAD)/twice/run rtl 3 \
+	    "+test=windows +seed=3 +gates" scca_tb
+	grep -q 'clock gate g_lane\[0\].u_lane.u_gate has 2 watchers' $(GATES_BAD)/twice/run/run.log
+	cp rtl/*.sv $(GATES_BAD)/stray/rtl/
+	sed -i "/^endmodule/i \  ICGx1_ASAP7_75t_R u_spare_icg (.CLK(clk), .ENA(1'b0), .SE(1'b0), .GCLK());" \
+	    $(GATES_BAD)/stray/rtl/scca_top.sv
+	grep -q 'u_spare_icg' $(GATES_BAD)/stray/rtl/scca_top.sv
+	! $(CLOCK_GATES) $(GATES_BAD)/stray/run $(GATES_BAD)/stray/rtl 3 "+test=windows +seed=3 +gates" scca_tb
+	grep -q 'clock gate cell u_spare_icg (ICGx1_ASAP7_75t_R) belongs to no known gate' $(GATES_BAD)/stray/run/run.log
 
 # Floorplan check on damaged copies of the placed DEF and SDC. Each copy must
 # fail on the item that its damage breaks, and a file that cannot be read
@@ -648,8 +666,8 @@ CHECK_TIMEOUT := timeout 3600
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad \
         slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad spares spares-bad
-own-checks: xcheck scan-shift sram-clocks slvt utilization clock-tree spares pins
-own-checks-bad: xcheck-bad scan-shift-bad sram-clocks-bad slvt-bad utilization-bad clock-tree-bad spares-bad pins-bad
+own-checks: xcheck scan-shift sram-clocks clock-gates-netlist slvt utilization clock-tree spares pins
+own-checks-bad: xcheck-bad scan-shift-bad sram-clocks-bad clock-gates-netlist-bad slvt-bad utilization-bad clock-tree-bad spares-bad pins-bad
 
 # $(call expect_fail,CASE,PATTERN,COMMAND)
 define expect_fail
@@ -709,6 +727,46 @@ sram-clocks-bad: $(NETLIST)
 	$(call expect_fail,truncated-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/truncated.v" "$$scratch/truncated"); \
 	$(call expect_fail,missing-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/missing.v" "$$scratch/missing"); \
 	$(call expect_fail,time-out,ran past,SRAM_CLOCKS_TIMEOUT_S=1 $(SRAM_CLOCKS) $(NETLIST) "$$scratch/slow")
+
+# Clock gate closing on the gate-level windows run of the synthesized and the
+# final netlist, where the layout has resized the gates, and on the core
+# reset run of the final netlist. Each run lists every gate's cell. The
+# synthesized netlist runs about twenty times slower, so its core reset run
+# is left out.
+CLOCK_GATE_NETLIST = SIMULATE=$(SIMULATE) scripts/clock_gates.sh
+CLOCK_GATE_RUNS    = synth_windows final_windows final_core_reset
+clock_gate_run     = $(if $(findstring synth,$(1)),$(NETLIST),$(FINAL_NETLIST))
+clock_gate_args    = $(if $(findstring core_reset,$(1)),+test=core_reset +seed=7,+test=windows +seed=3)
+
+.PHONY: clock-gates-netlist clock-gates-netlist-bad $(addprefix clock-gates-,$(CLOCK_GATE_RUNS))
+clock-gates-netlist: $(addprefix clock-gates-,$(CLOCK_GATE_RUNS))
+
+$(addprefix clock-gates-,$(CLOCK_GATE_RUNS)): clock-gates-%: $(NETLIST) $(FINAL_NETLIST)
+	$(CLOCK_GATE_NETLIST) $(call clock_gate_run,$*) $(CHECK_DIR)/clock_gates/$* "$(call clock_gate_args,$*)"
+
+# Both twins damage the gate of lane 10, which the layout resized. Held open,
+# it must fail the lane gate check. Moved to a copy of its cell model under a
+# name that no watcher binds to, it must fail the watcher count.
+LANE_TWIN_GATE = \\g_lane[10].u_lane.u_gate.u_icg
+
+clock-gates-netlist-bad: $(FINAL_NETLIST)
+	@$(make_scratch); \
+	awk -v name='$(LANE_TWIN_GATE)' '$$2 == name { inside = 1 } \
+	     inside && !done && /\.ENA\(/ { done = sub(/\.ENA\([^)]*\)/, ".ENA(1\047b1)") } \
+	     /;/ { inside = 0 } { print } END { exit !done }' $(FINAL_NETLIST) > "$$scratch/open.v" \
+	    || { echo "$@: no gate of lane 10 to hold open"; exit 1; }; \
+	$(call expect_fail,gate-open,g_lane\[10\]\.u_lane\.u_gate enable 1 after,$(CLOCK_GATE_NETLIST) "$$scratch/open.v" "$$scratch/open"); \
+	cell=$$(awk -v name='$(LANE_TWIN_GATE)' '$$2 == name { print $$1 }' $(FINAL_NETLIST)); \
+	[[ $$cell == ICG* ]] || { echo "$@: no gate of lane 10 to unwatch"; exit 1; }; \
+	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell "$$scratch/cells.v" > /dev/null; \
+	{ awk -v name='$(LANE_TWIN_GATE)' '$$2 == name { sub(/[A-Za-z0-9_]+/, "unwatched_icg") } { print }' $(FINAL_NETLIST); \
+	  awk -v cell="$$cell" '$$1 == "module" && $$2 == cell { copy = 1; sub(cell, "unwatched_icg") } copy { print } \
+	                        /^endmodule/ { copy = 0 }' "$$scratch/cells.v"; } > "$$scratch/unwatched.v"; \
+	grep -q '^module unwatched_icg ' "$$scratch/unwatched.v" && grep -q '^ *unwatched_icg ' "$$scratch/unwatched.v" \
+	    || { echo "$@: no copy of $$cell for lane 10"; exit 1; }; \
+	$(call expect_fail,gate-unwatched,clock gate g_lane\[10\]\.u_lane\.u_gate has 0 watchers,$(CLOCK_GATE_NETLIST) "$$scratch/unwatched.v" "$$scratch/unwatched"); \
+	$(call expect_fail,missing-netlist,cannot check,$(CLOCK_GATE_NETLIST) "$$scratch/missing.v" "$$scratch/missing"); \
+	$(call expect_fail,time-out,ran past,CLOCK_GATES_TIMEOUT_S=1 $(CLOCK_GATE_NETLIST) $(FINAL_NETLIST) "$$scratch/slow")
 
 # Unknown control outputs after reset, on the RTL
 xcheck:
