@@ -414,7 +414,7 @@ module scca_tb;
 
   // Events are numbered by sample: an event applied in the step of sample k
   // takes effect at clock edge k-2, where the decision stage sits.
-  state_t cands[$];
+  candidate_t cands[$];
   event_t pending[$];
   int     events_pushed;
   int     progress;
@@ -551,80 +551,82 @@ module scca_tb;
 
   pending_usig_t usig_pipe[$];
 
-  // States that differ only in their possible window records merge, because
-  // nothing but the record check tells them apart.
-  function automatic void add_unique(ref state_t list[$], input state_t s);
-    state_t a;
-    state_t b;
-    b = s;
-    b.record_set = '0;
-    foreach (list[i]) begin
-      a = list[i];
-      a.record_set = '0;
-      if (a == b) begin
-        list[i].record_set = list[i].record_set | s.record_set;
+  // A window report is not forked over the samples at which it could have
+  // come. A report and a U-SIG decision of its radio give the same state in
+  // either order, once settled, so a candidate holds a radio's open report as
+  // the state without it, plus the records that the report would have given
+  // at each possible sample (its splits). The state with the report is
+  // derived when the ports are compared. An abandonment of the same radio
+  // does not commute with the report, so applying one settles an open report
+  // into both outcomes.
+  //
+  // The states kept therefore differ only in where the pending window
+  // starts, abandonments and color changes fell among the U-SIG decisions.
+  // Each of these is resolved by its deadline, and U-SIGs of a radio are held
+  // back while its start or abandonment is pending, so only a few states live
+  // at once. A radio's splits are distinct records from the samples since the
+  // flag port last stood free with nothing due and nothing loaded, because a
+  // waiting record is loaded at such a sample. There is at most one more per
+  // U-SIG decision of the radio in that time, and the longest stall that a
+  // run drives (2500 samples in backpressure) holds about 210 of one radio.
+  // Beyond either limit the run fails.
+  localparam int STATE_LIMIT = 64;
+  localparam int SPLIT_LIMIT = 256;
+
+  int     states_most;
+  int     splits_most;
+  state_t sample_states[$];
+
+  function automatic void add_split(int index, int radio, logic [47:0] record, int sample);
+    for (int i = 0; i < cands[index].splits[radio].size(); i++) begin
+      if (cands[index].splits[radio][i].record == record) begin
+        if (sample > cands[index].splits[radio][i].sample) cands[index].splits[radio][i].sample = sample;
         return;
       end
     end
-    list.push_back(s);
+    cands[index].splits[radio].push_back('{record, sample});
   endfunction
 
-  logic [47:0] record_options [2][64];
-  int          record_option_count [2];
-
-  function automatic logic [63:0] record_option(int radio, logic [47:0] record);
-    for (int i = 0; i < record_option_count[radio]; i++) begin
-      if (record_options[radio][i] == record) return 64'd1 << i;
+  function automatic void drop_splits_before(int index, int radio, int sample);
+    for (int i = cands[index].splits[radio].size() - 1; i >= 0; i--) begin
+      if (cands[index].splits[radio][i].sample < sample) cands[index].splits[radio].delete(i);
     end
-    if (record_option_count[radio] == 64) begin
-      fail("scoreboard: more than 64 possible window records");
-      return 64'd1;
-    end
-    record_options[radio][record_option_count[radio]] = record;
-    record_option_count[radio] = record_option_count[radio] + 1;
-    return 64'd1 << (record_option_count[radio] - 1);
   endfunction
 
-  // Drops record values that no state refers to any more
-  function automatic void compact_record_options();
-    logic [63:0] used;
-    logic [47:0] kept_options [64];
-    int          map [64];
-    int          count;
-    logic [63:0] remapped;
+  // Moves the splits of one candidate into another with the same state
+  function automatic void merge_splits(int into, int from);
     for (int r = 0; r < 2; r++) begin
-      if (record_option_count[r] > 16) begin
-        used = '0;
-        foreach (cands[i]) used = used | cands[i].record_set[r];
-        count = 0;
-        for (int i = 0; i < record_option_count[r]; i++) begin
-          map[i] = -1;
-          if (used[i]) begin
-            kept_options[count] = record_options[r][i];
-            map[i] = count;
-            count = count + 1;
-          end
-        end
-        for (int i = 0; i < count; i++) record_options[r][i] = kept_options[i];
-        record_option_count[r] = count;
-        foreach (cands[k]) begin
-          remapped = '0;
-          for (int i = 0; i < 64; i++) begin
-            if (cands[k].record_set[r][i] && map[i] >= 0) remapped[map[i]] = 1'b1;
-          end
-          cands[k].record_set[r] = remapped;
-        end
+      for (int k = 0; k < cands[from].splits[r].size(); k++) begin
+        add_split(into, r, cands[from].splits[r][k].record, cands[from].splits[r][k].sample);
       end
     end
   endfunction
 
-  function automatic logic [63:0] record_matches(int radio, logic [47:0] record);
-    logic [63:0] mask;
-    mask = '0;
-    for (int i = 0; i < record_option_count[radio]; i++) begin
-      if (record_options[radio][i] == record) mask[i] = 1'b1;
+  // States that differ only in their splits merge, and so do their splits
+  function automatic void add_unique(ref candidate_t list[$], input candidate_t c);
+    candidate_t merged;
+    bit         found;
+    c.s = settle(c.s);
+    foreach (list[i]) begin
+      if (list[i].s == c.s) begin
+        merged = list[i];
+        for (int r = 0; r < 2; r++) begin
+          for (int k = 0; k < c.splits[r].size(); k++) begin
+            found = 0;
+            for (int m = 0; m < merged.splits[r].size(); m++) begin
+              if (merged.splits[r][m].record == c.splits[r][k].record) begin
+                found = 1;
+                if (c.splits[r][k].sample > merged.splits[r][m].sample) merged.splits[r][m].sample = c.splits[r][k].sample;
+              end
+            end
+            if (!found) merged.splits[r].push_back(c.splits[r][k]);
+          end
+        end
+        list[i] = merged;
+        return;
+      end
     end
-    return mask;
+    list.push_back(c);
   endfunction
 
   function automatic state_t zero_state(config_t c);
@@ -639,51 +641,100 @@ module scca_tb;
     return (cycle >= ev.deadline) || (progress >= ev.deadline_progress);
   endfunction
 
-  function automatic void candidate_step(output bit have_usig, output pending_usig_t decided);
-    state_t work[$];
-    state_t next[$];
-    state_t      c;
-    state_t      applied_state;
+  // State after the open report of a radio, and the record that it gives
+  function automatic state_t reported(state_t s, int radio, output logic [47:0] record);
+    int queue;
+    queue = 1 + radio;
+    s = apply_report(s, 1'(radio), pending[queue_slot(queue, int'(s.done[queue]))], record);
+    s.done[queue] = s.done[queue] + 8'd1;
+    s.report_open[radio] = 1'b0;
+    s.unreported[radio] = 1'b0;
+    return s;
+  endfunction
+
+  function automatic void add_applied(ref candidate_t list[$], input candidate_t c, input int queue, input event_t ev);
+    candidate_t  early;
     logic [47:0] record;
-    int          index;
+    int          radio;
+    radio = queue - 3;
+    if (ev.kind == EVENT_ABANDON && c.s.report_open[radio]) begin
+      if (c.splits[radio].size() > 0) begin
+        early = c;
+        early.s = apply_event(reported(c.s, radio, record), queue, ev);
+        add_unique(list, early);
+      end
+      if (!c.s.unreported[radio]) return;
+      c.splits[radio].delete();
+    end
+    c.s = apply_event(c.s, queue, ev);
+    add_unique(list, c);
+  endfunction
+
+  function automatic bit event_due(state_t s, int queue);
+    int slot;
+    slot = queue_slot(queue, int'(s.done[queue]));
+    return slot >= 0 && pending[slot].earliest <= cycle;
+  endfunction
+
+  function automatic void candidate_step(output bit have_usig, output pending_usig_t decided);
+    candidate_t  next[$];
+    candidate_t  c;
+    logic [47:0] record;
+    int          queue;
     int          slot;
     event_t      ev;
-    bit          can_apply;
+    bit          due;
 
-    work = cands;
-    foreach (work[i]) begin
-      for (int r = 0; r < 2; r++) begin
-        if (work[i].record_valid[r]) work[i].record_waited[r] = 1'b1;
+    // Window starts, abandonments and color changes whose edge is not
+    // visible: keep both outcomes
+    due = 0;
+    foreach (cands[i]) begin
+      if (event_due(cands[i].s, 0) || event_due(cands[i].s, 3) || event_due(cands[i].s, 4)) due = 1;
+    end
+    if (due) begin
+      for (int step = 0; step < 3; step++) begin
+        queue = (step == 0) ? 0 : step + 2;
+        next.delete();
+        foreach (cands[i]) begin
+          c = cands[i];
+          if (event_due(c.s, queue)) begin
+            ev = pending[queue_slot(queue, int'(c.s.done[queue]))];
+            add_applied(next, c, queue, ev);
+            if (!event_expired(ev)) begin
+              add_unique(next, c);
+            end else if (ev.optional) begin
+              c.s.done[queue] = c.s.done[queue] + 8'd1;
+              add_unique(next, c);
+            end
+          end else begin
+            add_unique(next, c);
+          end
+        end
+        cands = next;
       end
     end
 
-    // Internal events whose edge is not visible: keep both outcomes
-    for (int q = 0; q < 5; q++) begin
-      next.delete();
-      foreach (work[i]) begin
-        c = work[i];
-        index = int'(c.done[q]);
-        slot = queue_slot(q, index);
-        if (slot >= 0 && pending[slot].earliest <= cycle) begin
-          ev = pending[slot];
-          can_apply = !(ev.kind == EVENT_REPORT && c.record_valid[q - 1]);
-          if (ev.kind == EVENT_REPORT && pushed_before(q + 2, int'(c.done[q + 2]), ev.order)) can_apply = 0;
-          if (can_apply) begin
-            applied_state = apply_event(c, q, ev, record);
-            if (ev.kind == EVENT_REPORT) applied_state.record_set[q - 1] = record_option(q - 1, record);
-            add_unique(next, applied_state);
+    // Window reports. A report opens once its window has ended, the radio's
+    // previous record has been loaded and the radio's starts and
+    // abandonments from before the end are applied. It can then come in any
+    // sample until its record is loaded.
+    foreach (cands[i]) begin
+      for (int r = 0; r < 2; r++) begin
+        queue = 1 + r;
+        if (!cands[i].s.report_open[r] && !cands[i].s.record_valid[r]) begin
+          slot = queue_slot(queue, int'(cands[i].s.done[queue]));
+          if (slot >= 0 && pending[slot].earliest <= cycle
+              && !pushed_before(queue + 2, int'(cands[i].s.done[queue + 2]), pending[slot].order)) begin
+            cands[i].s.report_open[r] = 1'b1;
+            cands[i].s.unreported[r] = 1'b1;
+            cands[i].splits[r].delete();
           end
-          if (!event_expired(ev)) begin
-            add_unique(next, c);
-          end else if (ev.optional) begin
-            c.done[q] = c.done[q] + 8'd1;
-            add_unique(next, c);
-          end
-        end else begin
-          add_unique(next, c);
+        end
+        if (cands[i].s.report_open[r] && cands[i].s.unreported[r]) begin
+          void'(reported(cands[i].s, r, record));
+          add_split(i, r, record, cycle);
         end
       end
-      work = next;
     end
 
     // U-SIG decision stage
@@ -692,14 +743,115 @@ module scca_tb;
     if (usig_pipe.size() > 0 && usig_pipe[0].accepted == cycle - 5) begin
       have_usig = 1;
       decided = usig_pipe.pop_front();
-      foreach (work[i]) begin
-        work[i] = apply_usig(work[i], decided.usig.radio,
-                             usig_mask(decided.usig.radio, decided.usig.chan, decided.usig.bw,
-                                       decided.usig.punct),
-                             decided.usig.color, decided.usig.sr);
+      foreach (cands[i]) begin
+        cands[i].s = apply_usig(cands[i].s, decided.usig.radio,
+                                usig_mask(decided.usig.radio, decided.usig.chan, decided.usig.bw,
+                                          decided.usig.punct),
+                                decided.usig.color, decided.usig.sr);
       end
     end
-    cands = work;
+  endfunction
+
+  // End order of a radio's oldest window whose record has not been loaded,
+  // or of the one after it (next set), or -1 without one
+  function automatic int unloaded_order(state_t s, int radio, bit next);
+    int queue;
+    int index;
+    int slot;
+    queue = 1 + radio;
+    index = int'(s.done[queue]) - int'(s.record_valid[radio]) + int'(next);
+    slot = queue_slot(queue, index);
+    return (slot >= 0) ? pending[slot].order : -1;
+  endfunction
+
+  // Whether the radio's part of flag_obss, flag_reuse and a U-SIG record
+  // loaded now agrees with a state
+  function automatic bit shows(state_t s, int radio, logic [23:0] fo, logic [23:0] fu, bit usig_record,
+                               logic [63:0] fd);
+    logic [23:0] part;
+    logic [23:0] reuse;
+    part = radio ? 24'hFF0000 : 24'h00FFFF;
+    reuse = reuse_of(s);
+    if (((s.obss ^ fo) & part) != 24'd0 || ((reuse ^ fu) & part) != 24'd0) return 0;
+    if (usig_record && (((s.obss ^ fd[23:0]) & part) != 24'd0 || ((reuse ^ fd[47:24]) & part) != 24'd0)) return 0;
+    return 1;
+  endfunction
+
+  // Applies what the ports show in this sample to one candidate and tells
+  // whether it survives. idle: the port stood free, no U-SIG record was due
+  // and nothing was loaded, so no record can have waited until now.
+  function automatic bit port_step(int index, logic [23:0] fo, logic [23:0] fu, bit loaded, logic [63:0] fd,
+                                   bit idle);
+    state_t      s;
+    state_t      after;
+    logic [47:0] record;
+    bit          usig_record;
+    bit          window_record;
+    int          radio;
+    bit          found;
+    int          own_order;
+    int          other_order;
+    int          next_order;
+
+    s = cands[index].s;
+    usig_record = loaded && fd[63:62] == 2'b10;
+    window_record = loaded && fd[63:62] == 2'b01;
+    radio = int'(fd[48]);
+    if (usig_record && fd[50:49] != s.last_class) return 0;
+
+    // A loaded window record shows that its report has come. Jobs run in the
+    // order that their windows ended, so a record that overtakes one of an
+    // earlier window is radio 0's, and the overtaken record is waiting.
+    if (window_record) begin
+      own_order = unloaded_order(s, radio, 0);
+      other_order = unloaded_order(s, 1 - radio, 0);
+      if (s.report_open[radio]) s.unreported[radio] = 1'b0;
+      else if (!s.record_valid[radio]) return 0;
+      if (other_order >= 0 && other_order < own_order) begin
+        if (radio == 1) return 0;
+        next_order = unloaded_order(s, 1, 1);
+        if (next_order >= 0 && next_order < own_order) return 0;
+        if (s.report_open[1]) s.unreported[1] = 1'b0;
+        else if (!s.record_valid[1]) return 0;
+      end
+    end
+
+    // Each radio's flags, with or without its open report
+    for (int r = 0; r < 2; r++) begin
+      if (s.report_open[r]) begin
+        after = reported(s, r, record);
+        if (!shows(after, r, fo, fu, usig_record, fd)) cands[index].splits[r].delete();
+        if (!shows(s, r, fo, fu, usig_record, fd)) s.unreported[r] = 1'b0;
+        if (!s.unreported[r]) begin
+          if (cands[index].splits[r].size() == 0) return 0;
+          s = after;
+        end
+      end else if (!shows(s, r, fo, fu, usig_record, fd)) begin
+        return 0;
+      end
+    end
+
+    // Window record against the splits. A radio 1 record goes out only
+    // while no radio 0 record waits.
+    if (window_record) begin
+      found = 0;
+      for (int k = 0; k < cands[index].splits[radio].size(); k++) begin
+        if (cands[index].splits[radio][k].record == fd[47:0]) found = 1;
+      end
+      if (!found) return 0;
+      s.record_valid[radio] = 1'b0;
+      cands[index].splits[radio].delete();
+      if (radio == 1) drop_splits_before(index, 0, cycle);
+    end
+    if (idle) begin
+      drop_splits_before(index, 0, cycle);
+      drop_splits_before(index, 1, cycle);
+    end
+    for (int r = 0; r < 2; r++) begin
+      if (s.record_valid[r] && cands[index].splits[r].size() == 0) return 0;
+    end
+    cands[index].s = settle(s);
+    return 1;
   endfunction
 
   function automatic int queue_slot(int queue, int index);
@@ -747,12 +899,12 @@ module scca_tb;
         if (slot < 0) break;
         all_done = 1;
         foreach (cands[i]) begin
-          if (cands[i].done[q] == 8'd0) all_done = 0;
+          if (cands[i].s.done[q] == 8'd0) all_done = 0;
         end
         if (!all_done) break;
         if (pending[slot].kind == EVENT_REPORT) windows_reported[q - 1]++;
         pending.delete(slot);
-        foreach (cands[i]) cands[i].done[q] = cands[i].done[q] - 8'd1;
+        foreach (cands[i]) cands[i].s.done[q] = cands[i].s.done[q] - 8'd1;
       end
     end
   endfunction
@@ -778,16 +930,17 @@ module scca_tb;
   function automatic logic [1:0] usig_class_now(usig_t u, output bit agreed);
     logic [1:0] cls;
     agreed = 1;
-    cls = color_class(u.color, cands[0].own, cands[0].srg);
+    cls = color_class(u.color, cands[0].s.own, cands[0].s.srg);
     foreach (cands[i]) begin
-      if (color_class(u.color, cands[i].own, cands[i].srg) != cls) agreed = 0;
+      if (color_class(u.color, cands[i].s.own, cands[i].s.srg) != cls) agreed = 0;
     end
     return cls;
   endfunction
 
   function automatic string state_text(state_t s);
-    return $sformatf("obss=%06h reuse=%06h sr=%06h low=%06h open=%0d/%0d rec_valid=%b old=%h",
-                     s.obss, reuse_of(s), s.sr, s.low, s.open[0], s.open[1], s.record_valid, s.count);
+    return $sformatf("obss=%06h reuse=%06h sr=%06h low=%06h open=%0d/%0d rec_valid=%b report_open=%b unreported=%b old=%h",
+                     s.obss, reuse_of(s), s.sr, s.low, s.open[0], s.open[1], s.record_valid, s.report_open,
+                     s.unreported, s.count);
   endfunction
 
   // ==========================================================================
@@ -838,16 +991,14 @@ module scca_tb;
   logic [63:0] window_log[$];
 
   function automatic void model_reset();
-    state_t s;
-    event_t ev;
+    candidate_t c;
+    event_t     ev;
     cands.delete();
     pending.delete();
-    record_option_count[0] = 0;
-    record_option_count[1] = 0;
     expected_windows.delete();
     window_log.delete();
-    s = zero_state(held);
-    cands.push_back(s);
+    c.s = zero_state(held);
+    cands.push_back(c);
     usig_pipe.delete();
     probes.delete();
     group_open = 0;
@@ -994,8 +1145,9 @@ module scca_tb;
     bit            have_usig;
     pending_usig_t decided;
     int            case_now;
-    state_t        kept[$];
-    state_t        c;
+    bit            idle;
+    int            survivors;
+    bit            merged;
     bit            ok;
     logic          radio;
     logic [23:0]   mask;
@@ -1131,7 +1283,7 @@ module scca_tb;
       mask = usig_mask(u.radio, u.chan, u.bw, u.punct);
       cls = usig_class_now(u, agreed);
       if (verbose) $display("cycle %0d: U-SIG accepted at %0d decided: mask %06h class %0d sr %0d, flag_obss %06h flag_reuse %06h, %0d states, %s",
-                                 cycle, decided.accepted, mask, cls, u.sr, fo, fu, cands.size(), state_text(cands[0]));
+                                 cycle, decided.accepted, mask, cls, u.sr, fo, fu, cands.size(), state_text(cands[0].s));
       if (agreed) begin
         if ((fo & mask) != ((cls == CLASS_OWN) ? 24'd0 : mask)) begin
           fail($sformatf("U-SIG accepted at edge %0d: flag_obss %06h at edge +5 lacks class %0d on mask %06h",
@@ -1156,58 +1308,71 @@ module scca_tb;
     end
     current_case = case_now;
 
-    // Keep the decision states that the ports allow
-    kept.delete();
-    foreach (cands[i]) begin
-      c = cands[i];
-      ok = (c.obss == fo) && (reuse_of(c) == fu);
-      if (ok && loaded && fd[63:62] == 2'b10) begin
-        ok = (fd[23:0] == c.obss) && (fd[47:24] == reuse_of(c)) && (fd[50:49] == c.last_class);
+    // Keep the decision states that the ports allow. The list is compacted in
+    // place, because copies of the split lists cost the most.
+    idle = prev_free && !usig_due && !loaded;
+    sample_states.delete();
+    foreach (cands[i]) sample_states.push_back(cands[i].s);
+    survivors = 0;
+    for (int i = 0; i < cands.size(); i++) begin
+      if (port_step(i, fo, fu, loaded, fd, idle)) begin
+        merged = 0;
+        for (int k = 0; k < survivors && !merged; k++) begin
+          if (cands[k].s == cands[i].s) begin
+            merge_splits(k, i);
+            merged = 1;
+          end
+        end
+        if (!merged) begin
+          if (survivors != i) cands[survivors] = cands[i];
+          survivors++;
+        end
       end
-      if (ok && loaded && fd[63:62] == 2'b01) begin
-        radio = fd[48];
-        ok = c.record_valid[radio] && ((c.record_set[radio] & record_matches(radio, fd[47:0])) != 64'd0);
-        if (radio && c.record_valid[0] && c.record_waited[0]) ok = 0;
-        c.record_valid[radio] = 1'b0;
-      end
-      if (ok && prev_free && !usig_due && !loaded) begin
-        if ((c.record_valid[0] && c.record_waited[0]) || (c.record_valid[1] && c.record_waited[1])) ok = 0;
-      end
-      if (ok) add_unique(kept, c);
     end
-    if (kept.size() == 0) begin
+    while (cands.size() > survivors) void'(cands.pop_back());
+    if (survivors == 0) begin
       fail($sformatf("ports disagree with every decision state: flag_obss %06h flag_reuse %06h record %016h (loaded %b)",
                      fo, fu, fd, loaded));
-      foreach (cands[i]) begin
-        if (i < 16) $display("  state %0d: %s record sets %016h %016h", i, state_text(cands[i]),
-                            cands[i].record_set[0], cands[i].record_set[1]);
+      foreach (sample_states[i]) begin
+        if (i < 16) begin
+          $display("  state %0d: %s", i, state_text(sample_states[i]));
+          for (int r = 0; r < 2; r++) begin
+            for (int k = 0; k < cands[i].splits[r].size() && k < 8; k++) begin
+              $display("    possible radio %0d record %012h, last at %0d", r, cands[i].splits[r][k].record,
+                       cands[i].splits[r][k].sample);
+            end
+          end
+        end
       end
       $display("  pending events: color %0d, radio 0 %0d+%0d, radio 1 %0d+%0d", queue_size(0), queue_size(1),
                queue_size(3), queue_size(2), queue_size(4));
-      for (int r = 0; r < 2; r++) begin
-        for (int i = 0; i < record_option_count[r] && i < 8; i++) begin
-          $display("  possible radio %0d record %0d: %012h", r, i, record_options[r][i]);
-        end
-      end
       finish_run();
     end
-    cands = kept;
-    if (loaded && fd[63:62] == 2'b01) record_option_count[fd[48]] = 0;
 
     // STAT_USIG_OBSS follows the class of the decision, which a commit under
     // U-SIG traffic can leave open until the ports have ruled out a state
     if (have_usig) begin
       ok = 1;
       foreach (cands[i]) begin
-        if ((cands[i].last_class == CLASS_OWN) != (cands[0].last_class == CLASS_OWN)) ok = 0;
+        if ((cands[i].s.last_class == CLASS_OWN) != (cands[0].s.last_class == CLASS_OWN)) ok = 0;
       end
       if (!ok) stat_usig_open++;
-      else if (cands[0].last_class != CLASS_OWN) stat_usig_obss++;
+      else if (cands[0].s.last_class != CLASS_OWN) stat_usig_obss++;
     end
-    compact_record_options();
-    if (cands.size() > 256) begin
-      fail($sformatf("scoreboard holds %0d decision states: the scenario hides too much order", cands.size()));
+    if (cands.size() > states_most) states_most = cands.size();
+    if (cands.size() > STATE_LIMIT) begin
+      fail($sformatf("scoreboard holds %0d decision states, above its bound of %0d", cands.size(), STATE_LIMIT));
       finish_run();
+    end
+    foreach (cands[i]) begin
+      for (int r = 0; r < 2; r++) begin
+        if (cands[i].splits[r].size() > splits_most) splits_most = cands[i].splits[r].size();
+        if (cands[i].splits[r].size() > SPLIT_LIMIT) begin
+          fail($sformatf("scoreboard holds %0d possible radio %0d window records, above its bound of %0d",
+                         cands[i].splits[r].size(), r, SPLIT_LIMIT));
+          finish_run();
+        end
+      end
     end
     retire_events();
 
@@ -1836,7 +2001,7 @@ module scca_tb;
     foreach (pending[i]) begin
       if (pending[i].kind == EVENT_REPORT) return 0;
     end
-    foreach (cands[i]) if (cands[i].record_valid != 2'b00) return 0;
+    foreach (cands[i]) if (cands[i].s.record_valid != 2'b00 || cands[i].s.report_open != 2'b00) return 0;
     if (flag_valid === 1'b1) return 0;
     return 1;
   endfunction
@@ -2881,8 +3046,8 @@ module scca_tb;
 
   task automatic expect_own(input logic [5:0] own, input string what);
     foreach (cands[i]) begin
-      if (cands[i].own != own) begin
-        fail($sformatf("%s: the core may be using own color %02h, expected %02h", what, cands[i].own, own));
+      if (cands[i].s.own != own) begin
+        fail($sformatf("%s: the core may be using own color %02h, expected %02h", what, cands[i].s.own, own));
         return;
       end
     end
@@ -3380,13 +3545,13 @@ module scca_tb;
         config_applied(next, begin_cycle, cycle + 2, 1);
         probe_colors(colors);
         foreach (cands[i]) begin
-          if (cands[i].own != cands[0].own || cands[i].srg != cands[0].srg) begin
+          if (cands[i].s.own != cands[0].s.own || cands[i].s.srg != cands[0].s.srg) begin
             fail("probes did not tell which set the core holds");
             break;
           end
         end
-        applied.own = cands[0].own;
-        applied.srg = cands[0].srg;
+        applied.own = cands[0].s.own;
+        applied.srg = cands[0].s.srg;
         if (applied.own == next.own) taken++;
         else kept++;
         reg_read(REG_STATUS, status);
@@ -3649,6 +3814,8 @@ module scca_tb;
     core_reset_samples = 0;
     wait_configured = 0;
     progress = 0;
+    states_most = 0;
+    splits_most = 0;
     prev_tone_stall = 0;
     valid_since_beat = 0;
     tone_offering = 0;
@@ -3772,6 +3939,8 @@ module scca_tb;
       "both_reset":   test_both_reset();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+    $display("scoreboard: at most %0d decision states and %0d possible window records of a radio", states_most,
+             splits_most);
     $display("U-SIG color 0: %0d of %0d accepted, %0d of %0d random draws", zero_accepted, usigs_accepted,
              gen.zero_draws, gen.usig_draws);
     if (usigs_accepted > 0 && zero_accepted == 0) fail("no U-SIG of color 0 was accepted");

@@ -166,7 +166,10 @@ package scca_tb_pkg;
 
   // One consistent state of the decision unit. The scoreboard keeps every
   // state that the ports have not yet ruled out, because the order of a window
-  // report, a window start and a U-SIG decision is not always visible.
+  // start, an abandonment or a color change and a U-SIG decision is not always
+  // visible. A radio whose report may or may not have come yet has
+  // report_open set: the state is then the one without the report, and
+  // unreported says whether that alternative is still possible.
   typedef struct packed {
     logic [23:0]      obss;
     logic [23:0]      sr;
@@ -176,11 +179,23 @@ package scca_tb_pkg;
     logic [5:0]       own;
     logic [63:0]      srg;
     logic [1:0]       last_class;
+    logic [1:0]       report_open;
+    logic [1:0]       unreported;
     logic [1:0]       record_valid;
-    logic [1:0]       record_waited;
-    logic [1:0][63:0] record_set;
     logic [4:0][7:0]  done;
   } state_t;
+
+  // A window record that an open report can still give, and the last sample
+  // at which the report could have given it
+  typedef struct packed {
+    logic [47:0] record;
+    int          sample;
+  } split_t;
+
+  typedef struct {
+    state_t s;
+    split_t splits [2][$];
+  } candidate_t;
 
   typedef enum logic [2:0] {
     EVENT_START,
@@ -461,8 +476,6 @@ package scca_tb_pkg;
     return s;
   endfunction
 
-  // The window record goes out separately: a state keeps only the set of
-  // record values that its history allows.
   function automatic state_t apply_report(state_t s, logic radio, event_t ev, output logic [47:0] record);
     int          base;
     int          subchannels;
@@ -487,8 +500,6 @@ package scca_tb_pkg;
     end
     if (s.open[radio] != 0) s.open[radio] = s.open[radio] - 4'd1;
     s.record_valid[radio] = 1'b1;
-    s.record_waited[radio] = 1'b0;
-    s.record_set[radio] = '0;
     record = rec;
     return s;
   endfunction
@@ -509,15 +520,22 @@ package scca_tb_pkg;
     return s;
   endfunction
 
+  // Where OBSS is clear, nothing reads SR or low before a U-SIG or a report
+  // writes them again, so states that differ only there are one state.
+  function automatic state_t settle(state_t s);
+    s.sr = s.sr & s.obss;
+    s.low = s.low & s.obss;
+    return s;
+  endfunction
+
   // Queue 0 holds color changes, queues 1 and 2 the reports of radios 0 and
-  // 1, queues 3 and 4 their window starts and abandonments.
-  function automatic state_t apply_event(state_t s, int queue, event_t ev, output logic [47:0] record);
+  // 1, queues 3 and 4 their window starts and abandonments. Reports are
+  // applied by the scoreboard itself.
+  function automatic state_t apply_event(state_t s, int queue, event_t ev);
     logic radio;
     radio = (queue == 2 || queue == 4);
-    record = '0;
     case (ev.kind)
       EVENT_START:   s.open[radio] = s.open[radio] + 4'd1;
-      EVENT_REPORT:  s = apply_report(s, radio, ev, record);
       EVENT_ABANDON: s = apply_abandon(s, radio);
       EVENT_COLOR: begin
         s.own = ev.own;
