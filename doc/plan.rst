@@ -313,6 +313,7 @@ before a U-SIG decided in the same cycle. A U-SIG record can be loaded ahead
 of a window record whose report came first (Section 6.3), so a window record
 can be older than a U-SIG record of lower sequence number. The current state
 is that of ``flag_obss`` and ``flag_reuse``, or of the latest U-SIG record.
+Section 6.7 gives the orders that the ports fix.
 
 The thresholds and ``NDOM`` are those of the reported window's snapshot.
 
@@ -438,6 +439,49 @@ Bits     Window record (01)  U-SIG record (10)
 =======  ==================  ==============================================
 
 A radio 1 window record has zeros in the bits of subchannels 8 to 15.
+
+6.7 Order at the ports
+----------------------
+
+Window reports happen inside the decision unit, and the ports show a report
+only through its window record and through ``flag_obss`` and ``flag_reuse``.
+The detector's time for a job is not part of the interface, so the cycle of a
+report is free within the rules below, and every order that they allow can
+occur. A testbench must accept each of them.
+
+The rules that fix an order at the ports are listed below.
+
+====  =========================================================================
+Rule  Order
+====  =========================================================================
+1     Every window that ends gives one window record, and an abandoned window
+      gives none (Section 4.5). A radio's window records are loaded in the
+      order that its windows ended.
+2     A report comes after the clock edge that accepts the beat ending its
+      window, and after the load of the previous window record of its radio
+      (Section 4.4).
+3     Reports come in the order that their windows ended (Section 4.4). A
+      radio 1 window record is never loaded ahead of the record of an earlier
+      radio 0 window. A radio 0 window record is loaded ahead of the record of
+      an earlier radio 1 window only while that record waits.
+4     A window record waits from the edge after its report. At every edge at
+      which the port register is free and no U-SIG record is due, a waiting
+      window record is loaded, radio 0 first (Section 6.3).
+5     From the edge after the report, ``flag_obss`` and ``flag_reuse`` show the
+      state after the report.
+====  =========================================================================
+
+Within these rules a report can fall before, between or after any U-SIG
+decisions of its radio. Its window record then carries the OBSS and reuse bits
+of the state after the U-SIG decisions ahead of the report (Section 6.1), so
+different report cycles can give different records. A report and a U-SIG
+decision of the same radio leave the same ``flag_obss``, ``flag_reuse`` and
+later U-SIG records in either order, because a U-SIG decided first leaves its
+subchannels clear or old for the report, and a U-SIG decided second
+overwrites what the report changed. Only the window record and the flags
+between the two decisions tell the orders apart. An abandonment of the radio
+does not commute with its report in this way, and Section 6.2 gives the
+outcome of each order.
 
 7 Register file
 ===============
