@@ -51,10 +51,11 @@ Otherwise                       1
 
 A beat of a disabled radio is transferred and dropped. It neither closes nor
 changes the open group of the other radio, which closes on its own last beat
-(``tone_index[4:0] = 31`` or ``tone_last``), ahead of the next beat of another
-group that is not dropped, or when its own radio is disabled. A sustained
-stream of 32-tone groups with one-symbol windows is accepted at one beat every
-two cycles, 705 M tones/s at 1.41 GHz.
+(``tone_index[4:0] = 31`` or ``tone_last``) or ahead of the next beat of
+another group that is not dropped. An open group is discarded when its own
+radio is disabled (specification, Section 4.5). A sustained stream of 32-tone
+groups with one-symbol windows is accepted at one beat every two cycles,
+705 M tones/s at 1.41 GHz.
 
 2.3 U-SIG stream
 ----------------

@@ -445,43 +445,57 @@ A radio 1 window record has zeros in the bits of subchannels 8 to 15.
 
 Window reports happen inside the decision unit, and the ports show a report
 only through its window record and through ``flag_obss`` and ``flag_reuse``.
-The detector's time for a job is not part of the interface, so the cycle of a
-report is free within the rules below, and every order that they allow can
-occur. A testbench must accept each of them.
+The cycle of a report is not fixed at the ports beyond the rules below and
+the detector's bound of Section 5.5, and a testbench must accept every order
+that they allow.
 
-The rules that fix an order at the ports are listed below.
+The rules that fix an order at the ports are listed below. An edge is free
+when the port register is empty or its record is transferred at that edge
+(Section 6.3).
 
 ====  =========================================================================
 Rule  Order
 ====  =========================================================================
 1     Every window that ends gives one window record, and an abandoned window
       gives none (Section 4.5). A radio's window records are loaded in the
-      order that its windows ended.
+      order that its windows ended. A core reset discards every pending
+      report and waiting record, and the next record loaded has sequence 0.
 2     A report comes after the clock edge that accepts the beat ending its
       window, and after the load of the previous window record of its radio
       (Section 4.4).
 3     Reports come in the order that their windows ended (Section 4.4). A
       radio 1 window record is never loaded ahead of the record of an earlier
       radio 0 window. A radio 0 window record is loaded ahead of the record of
-      an earlier radio 1 window only while that record waits.
-4     A window record waits from the edge after its report. At every edge at
-      which the port register is free and no U-SIG record is due, a waiting
-      window record is loaded, radio 0 first (Section 6.3).
+      an earlier radio 1 window only when both wait at the same free edge.
+4     A window record waits from the edge after its report. At every free edge
+      at which no U-SIG record is due, a waiting window record is loaded,
+      radio 0 first (Section 6.3).
 5     From the edge after the report, ``flag_obss`` and ``flag_reuse`` show the
-      state after the report.
+      state after the report. A report and a U-SIG decided at the same edge
+      are applied report first (Section 6.2).
+6     A U-SIG transferred at edge ``n`` makes a U-SIG record due at edge
+      ``n+4``. The record is loaded at the first free edge from ``n+4`` on,
+      ahead of every waiting window record, and one record stands for every
+      U-SIG due at its load, with the state after all U-SIGs and reports so
+      far.
+7     Records are transferred unchanged in the order that they were loaded,
+      and each carries the sequence number of the one before plus one,
+      modulo 256 (Section 6.6).
 ====  =========================================================================
 
 Within these rules a report can fall before, between or after any U-SIG
 decisions of its radio. Its window record then carries the OBSS and reuse bits
 of the state after the U-SIG decisions ahead of the report (Section 6.1), so
 different report cycles can give different records. A report and a U-SIG
-decision of the same radio leave the same ``flag_obss``, ``flag_reuse`` and
-later U-SIG records in either order, because a U-SIG decided first leaves its
-subchannels clear or old for the report, and a U-SIG decided second
-overwrites what the report changed. Only the window record and the flags
-between the two decisions tell the orders apart. An abandonment of the radio
-does not commute with its report in this way, and Section 6.2 gives the
-outcome of each order.
+decision of the same radio give the same ``OBSS_s``, reuse permission and old
+count in either order. A U-SIG of class SRG or foreign decided first leaves
+its subchannels old for the report, and one decided second overwrites what
+the report changed. After an own U-SIG the two orders can leave ``low_s``
+different, but ``OBSS_s`` is 0 in both and the next U-SIG of class SRG or
+foreign that covers the subchannel clears ``low_s``, so the difference never
+shows at the ports. The orders are told apart only by the window record, by a
+U-SIG record loaded between the two decisions, by ``flag_obss`` and
+``flag_reuse`` between them, and by the order of the records.
 
 7 Register file
 ===============
