@@ -421,7 +421,7 @@ bench:
 # seeds-ci runs four fixed seeds a run kind.
 SEED_LIST  := tests/seeds/seed_list.txt
 SEEDS_JOBS ?= 8
-SEEDS      = SIMULATE_RTL=$(SIMULATE_RTL) SEEDS_JOBS=$(SEEDS_JOBS) scripts/seeds.sh
+SEEDS      = EXTRA_FILES=tb/scca_order_counts.sv SIMULATE_RTL=$(SIMULATE_RTL) SEEDS_JOBS=$(SEEDS_JOBS) scripts/seeds.sh
 
 .PHONY: seeds seeds-ci seeds-bad
 seeds:

@@ -71,8 +71,45 @@ awk '{ runs[$1]++; if ($3 == 0) passed[$1]++; else failed[$1]++ }
      END { for (kind in runs) printf "%-14s %6d %6d %6d\n", kind, runs[kind], passed[kind], failed[kind] }' \
   "$out_dir/results.txt" | sort
 
-# First failure line of each failing run
 failures=0
+
+# Interleaving counts of each run and their sums by run kind, when the order
+# counter is bound in. A run without its counts line fails.
+if [[ ${EXTRA_FILES:-} == *scca_order_counts* ]]; then
+  python3 - "$out_dir" <<'EOF' || failures=$(( failures + 1 ))
+import re, sys
+
+out_dir = sys.argv[1]
+pattern = re.compile(r"^order counts: a (\d+) b (\d+) in (\d+) c (\d+) d (\d+)$")
+sums, missing = {}, []
+rows = [line.split() for line in open(f"{out_dir}/results.txt")]
+with open(f"{out_dir}/counts.csv", "w") as table:
+    table.write("kind,seed,a,b_cycles,b_stretches,c,d,status\n")
+    for kind, seed, status, _ in sorted(rows, key=lambda row: (row[0], int(row[1]))):
+        try:
+            log = open(f"{out_dir}/{kind}_{seed}/run.log", errors="replace").read().splitlines()
+        except OSError:
+            log = []
+        values = next((m.groups() for m in map(pattern.match, log) if m), None)
+        if values is None:
+            missing.append(f"{kind} {seed}")
+            continue
+        table.write(",".join([kind, seed, *values, status]) + "\n")
+        total = sums.setdefault(kind, [0, 0, 0, 0, 0])
+        numbers = [int(value) for value in values]
+        for i in range(4):
+            total[i] += numbers[i]
+        total[4] = max(total[4], numbers[4])
+print("%-14s %8s %8s %8s %8s %8s" % ("counts", "a", "b", "b spans", "c", "d max"))
+for kind in sorted(sums):
+    print("%-14s %8d %8d %8d %8d %8d" % (kind, *sums[kind]))
+if missing:
+    print(f"  no order counts in {len(missing)} runs: {', '.join(missing[:5])}")
+    sys.exit(1)
+EOF
+fi
+
+# First failure line of each failing run
 while read -r kind seed status seconds; do
   (( status == 0 )) && continue
   failures=$(( failures + 1 ))
