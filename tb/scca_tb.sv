@@ -323,12 +323,17 @@ module scca_tb;
   bit ready_random;
   bit ready_level;
   int ready_percent;
+  bit ready_once;
 
+  // ready_once holds flag_ready high until one record is transferred
   task automatic drive_ready();
     int pick;
     if (ready_random) begin
       pick = ready_gen.below(100);
       flag_ready <= (pick < ready_percent);
+    end else if (ready_once) begin
+      if (flag_valid === 1'b1 && flag_ready === 1'b1) ready_once = 0;
+      flag_ready <= ready_once;
     end else begin
       flag_ready <= ready_level;
     end
@@ -753,13 +758,17 @@ module scca_tb;
   endfunction
 
   // End order of a radio's oldest window whose record has not been loaded,
-  // or of the one after it (next set), or -1 without one
+  // or of the one after it (next set), or -1 without one. A waiting record
+  // whose report every state has applied is the radio's last retired one.
+  int retired_order [2];
+
   function automatic int unloaded_order(state_t s, int radio, bit next);
     int queue;
     int index;
     int slot;
     queue = 1 + radio;
     index = int'(s.done[queue]) - int'(s.record_valid[radio]) + int'(next);
+    if (index < 0) return retired_order[radio];
     slot = queue_slot(queue, index);
     return (slot >= 0) ? pending[slot].order : -1;
   endfunction
@@ -902,7 +911,10 @@ module scca_tb;
           if (cands[i].s.done[q] == 8'd0) all_done = 0;
         end
         if (!all_done) break;
-        if (pending[slot].kind == EVENT_REPORT) windows_reported[q - 1]++;
+        if (pending[slot].kind == EVENT_REPORT) begin
+          windows_reported[q - 1]++;
+          retired_order[q - 1] = pending[slot].order;
+        end
         pending.delete(slot);
         foreach (cands[i]) cands[i].s.done[q] = cands[i].s.done[q] - 8'd1;
       end
@@ -1016,6 +1028,7 @@ module scca_tb;
     for (int r = 0; r < 2; r++) begin
       windows_ended[r] = 0;
       windows_reported[r] = 0;
+      retired_order[r] = -1;
       window_records_seen[r] = 0;
     end
     last_beat_cycle = -1;
@@ -1333,6 +1346,10 @@ module scca_tb;
     if (survivors == 0) begin
       fail($sformatf("ports disagree with every decision state: flag_obss %06h flag_reuse %06h record %016h (loaded %b)",
                      fo, fu, fd, loaded));
+      if (loaded && fd[63:62] == 2'b01 && fd[48] && window_records_seen[0] < windows_ended[0]) begin
+        $display("  radio 1 window record loaded ahead of radio 0 window %0d, which ended at cycle %0d or before",
+                 window_records_seen[0], window_end_cycle[0]);
+      end
       foreach (sample_states[i]) begin
         if (i < 16) begin
           $display("  state %0d: %s", i, state_text(sample_states[i]));
@@ -2351,6 +2368,91 @@ module scca_tb;
     check_statistics(0);
     $display("windows: records %0d/%0d, dropped beats %0d", window_records_seen[0], window_records_seen[1],
              stat_dropped);
+    windows_both_waiting(c);
+  endtask
+
+  // One group of four tones that ends a symbol
+  function automatic void short_window(logic radio);
+    int word;
+    word = gen.below(radio ? 64 : 128);
+    gen.group(tone_queue, radio, word, 0, 4, 1, 0, 0);
+  endfunction
+
+  localparam int DETECTOR_CYCLES = 192 * 56;
+
+  // Waits until a report of the radio clears one of the OBSS bits that a
+  // foreign U-SIG has set on all of its subchannels
+  task automatic wait_obss_cleared(logic radio);
+    int waited;
+    waited = 0;
+    while (waited < DETECTOR_CYCLES && (radio ? flag_obss[23:16] === 8'hFF : flag_obss[15:0] === 16'hFFFF)) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (waited >= DETECTOR_CYCLES) begin
+      fail($sformatf("no report of radio %0d on flag_obss within %0d cycles", radio, waited));
+    end
+  endtask
+
+  // A U-SIG record holds the port with flag_ready low while radio 0 ends
+  // windows 1 and 2 and radio 1 ends window 1 in between. Radio 0's window 1
+  // record and radio 1's record then wait together, and one transfer must
+  // load radio 0's. Its window 2 is reported after that load, so radio 0's
+  // record waits again beside the older one of radio 1 and must still go
+  // out first.
+  //
+  // Detector jobs take the same time whatever the windows hold, so the
+  // reports of radio 1's window 1 and radio 0's window 2 are taken from
+  // flag_obss instead of waiting for the longest jobs. A foreign U-SIG on
+  // radio 1 while it is disabled leaves no window to count old, and one on
+  // radio 0 during window 1 is counted old by that window alone. Both
+  // reports therefore clear OBSS, which also fixes their cycles for the
+  // scoreboard: a radio 1 record loaded ahead of a radio 0 record that waits
+  // leaves it no state.
+  task automatic windows_both_waiting(config_t c);
+    logic [5:0] foreign;
+
+    watchdog_cycles = cycle + 40000;
+    foreign = 6'd1;
+    while (c.srg[foreign] || foreign == c.own) foreign++;
+
+    // Radio 0 in window 1, radio 1 disabled with OBSS set
+    c.en = 2'b01;
+    c.wlen = 2'd0;
+    commit_config(c, 1);
+    usig_queue.push_back(tb_lib::make_usig(1'b1, 0, 3, 0, foreign, 0, 0));
+    usig_queue.push_back(tb_lib::make_usig(1'b0, 0, 4, 0, foreign, 0, 0));
+    wait_usigs_sent();
+    c.en = 2'b11;
+    commit_config(c, 1);
+
+    // Port held by the record of a U-SIG that covers no subchannel
+    ready_level = 0;
+    usig_queue.push_back(tb_lib::make_usig(1'b1, 0, 7, 0, c.own, 0, 0));
+    wait_usigs_sent();
+    short_window(1'b0);
+    short_window(1'b1);
+    short_window(1'b0);
+    wait_tones_sent();
+
+    // Radio 0 ended first
+    wait_obss_cleared(1'b1);
+    ready_once = 1;
+    wait (!ready_once);
+
+    // Radio 1 ended first
+    wait_obss_cleared(1'b0);
+    ready_level = 1;
+    wait_records(2000);
+
+    for (int r = 0; r < 2; r++) begin
+      if (window_records_seen[r] != windows_ended[r]) begin
+        fail($sformatf("radio %0d: %0d windows ended, %0d window records", r, windows_ended[r],
+                       window_records_seen[r]));
+      end
+    end
+    check_statistics(0);
+    $display("windows, both radios waiting: records %0d/%0d", window_records_seen[0], window_records_seen[1]);
   endtask
 
   // ==========================================================================
@@ -3829,6 +3931,7 @@ module scca_tb;
     ready_random = 0;
     ready_level = 1;
     ready_percent = 100;
+    ready_once = 0;
     measure_latency = 0;
     latency_max = 0;
     latency_probes = 0;
