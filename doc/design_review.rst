@@ -421,3 +421,125 @@ now carry the fixes of G5 and G6.
      - The own clock check reports the SRAM clock pins' lead from the
        register mean at SS and FF on the routed design.
      - the own clock check (R20: 2.5 ps late to 21.9 ps early at SS)
+
+5 Release 2.1 cases
+===================
+
+Release 2.1 keeps the RTL and the layout of release 2.0 and changes the
+testbench: its scoreboard resolves the order of window reports from what the
+flag port shows, a seed sweep runs every run kind at many seeds, and the
+clock gate watchers follow the gates into both netlists. The plan was read
+before the work began, with the cases listed in the findings V1 to V5 below.
+After the scoreboard change, Section 6.7 of the specification, which states
+the orders that the ports fix, was read against the interface document and
+Sections 2 to 7 of the specification alone, without the RTL or the bench.
+That reading worked through long ``flag_ready`` stalls with U-SIGs and window
+records of both radios, window ends of both radios close together, a report
+and a U-SIG at the same edge, an abandonment with a report pending and a
+core reset with records waiting. Its findings are F1 to F10, and the text of
+Sections 6.7 and of the interface carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The gate watcher in the design description's bench, so that the
+       release bars catch control mutant 108, fails sign-off's design check,
+       because that bench may reach nothing inside the design. Mutant 108
+       keeps lane 10's operand stage running while idle and adds zero, so
+       no port shows it.
+     - high
+     - The watchers stay further benches and own checks. The release figure
+       stays 19 of 20 control mutants, 20 of 20 with the further benches.
+     - the mutant check with and without the further benches
+   * - V2
+     - Four seeds of eleven run kinds in the design description make 44
+       runs, over sign-off's twelve runs in 40 seconds, and the mutant and
+       gate checks repeat them.
+     - high
+     - The design description keeps its eleven runs. ``make seeds`` runs the
+       sweep in the simulator, ``make seeds-ci`` four seeds a run kind in CI,
+       and ``make signoff`` the whole sweep before the sign-off command.
+     - CI's wall time and the sweep's counts (runs R22 and R23)
+   * - V3
+     - Holding U-SIGs back near window reports or shortening the output
+       stalls bounds the scoreboard while every check stays, yet a U-SIG
+       record ahead of a waiting window record is no longer exercised.
+       Writing the design's report timing into the specification would make
+       the bench a copy of the design.
+     - high
+     - The interleavings are counted on the 2.0 bench first, by a counter in
+       the decision unit that does not depend on the bench, and the new
+       bench reaches at least those counts at the same seeds with the same
+       stimulus. Section 6.7 states only orders that the ports fix.
+     - the counts of R22 against R23
+   * - V4
+     - The new bench on the whole RTL of release 1.1 fails every run at
+       compile time, because that commit lacks the SRAM clock gate, which
+       looks like eleven caught runs.
+     - medium
+     - ``make old-color`` takes only the color unit from release 1.1 and
+       requires the ten runs that send U-SIGs to fail first on the
+       five-cycle check while the detector run passes.
+     - ``make old-color`` and ``make old-color-bad`` in CI
+   * - V5
+     - The 24 SRAM gates are ICG cells too, so a bind to every ICG type
+       finds 24 strays. Dropping the stray check lets a count of 25 pass
+       with one gate missed and another counted twice, and a twin on the
+       synthesized netlist, where no gate is resized, repeats the hole.
+     - high
+     - The watchers bind to every ICG type of the kit, name each gate by its
+       RTL path, watch each of the 49 gates exactly once, fail on any other
+       ICG cell and print each gate's cell. The twins run on the final
+       netlist on lane 10's gate (ICGx8DC in the layout).
+     - ``make clock-gates``, ``clock-gates-netlist`` and their twins
+   * - F1
+     - A core reset with records waiting: the windows ended but give no
+       record, against the rule that every ended window gives one.
+     - medium
+     - Rule 1 says that a core reset discards pending reports and waiting
+       records and that the next record has sequence 0.
+     - text; the bench's model discards its pending reports at a core
+       reset
+   * - F2
+     - The rules said nothing of the U-SIG record's own order, so a long
+       stall with U-SIGs and waiting window records of both radios had no
+       rule at the ports.
+     - medium
+     - Rule 6 gives the U-SIG record's due edge, its priority and that one
+       record stands for every U-SIG due at its load.
+     - the five-cycle and owed-record checks of every run
+   * - F3
+     - A window record that shows a U-SIG decided at the report's edge, or
+       records out of sequence, broke no stated rule.
+     - medium
+     - Rule 5 applies a report ahead of a U-SIG of the same edge, and rule 7
+       gives load order and sequence numbers.
+     - the scoreboard's record and sequence checks
+   * - F4
+     - The closing text said that only the window record and the flags tell
+       a report's order against a U-SIG apart, but a U-SIG record loaded
+       between them and the order of records do too.
+     - medium
+     - The text names every port-visible difference.
+     - text only
+   * - F5 to F9
+     - The text claimed that an abandonment does not commute with a report
+       (by Section 6.2 it does), missed ``low_s`` after an own U-SIG, left
+       "free edge" and the detector's bound unclear, and worded the radio 0
+       overtaking rule loosely.
+     - low
+     - Reworded in Section 6.7, with the low_s case worked out.
+     - text only
+   * - F10
+     - The interface said that an open group closes when its radio is
+       disabled, and Section 4.5 that it is discarded.
+     - low
+     - The interface says discarded.
+     - text only

@@ -38,4 +38,6 @@ R18     0226d0e  sign-off     +38.7     0          +14.4    -          0      st
 R19     47115ef  sign-off     +35.6     0          +13.0    -          0      stopped              r20_closure.rst
 R20     97edfac  sign-off     +53.9     0          +13.7    -          0      64.3%, PASS          r20_closure.rst
 R21     1a09538  release      +53.9     0          +13.7    -          0      64.3%, PASS          r21_release.rst
+R22     cb0e275  seeds, 2.0   -         -          -        -          -      42 of 395 runs fail  r22_bench_seeds.rst
+R23     cd1ad7a  seeds, 2.1   -         -          -        -          -      747 of 747 pass      r23_bench_seeds.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
