@@ -559,16 +559,12 @@ The open items are listed below.
   flow, or at an SRAM gate's output (specification, Section 11.4; run R20).
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
-* The layout's repair resizes the 25 lane and detector clock gates beyond
-  the ICGx2 of the RTL, as in every release since 1.0. The bench's gate
-  watcher binds to ICGx2 cells, so it watches them in the RTL alone.
-* The damaged twins of the hand-off checks and of ``make ir-handoff`` ran on
-  the builds of R09 and R11, and those of the own checks on the build of
-  R20. Of these the spare, pin and route checks' run in CI.
-* The backpressure run of the bench overflows its scoreboard at some seeds
-  other than its own (11 of 16 seeds tried, and 7 of 16 with the bench of
-  release 1.1 on its RTL). The bench is held as released in 1.2 for this
-  release, so this stays open.
+* The eleven runs of the bench took 41 to 43 s together in sign-off's
+  simulator on the RTL of release 2.1 (runs R23 and R24), over the 40 s that
+  the design description and sign-off ask for, which sign-off reports as a
+  note. The windows run's new phase adds about 0.7 s of this, and the run
+  times vary by up to 1 s a run between runs of the same bench on this
+  machine.
 
 11 What was run
 ===============

@@ -91,3 +91,27 @@ fail only on a damaged bench. When a report of one radio shows at the flag
 port, the scoreboard does not also take the earlier-ended report of the
 other radio as made, although reports come in the order that their windows
 ended; this leaves it more states than the ports allow, not fewer.
+
+Sign-off's bench, coverage and mutants
+======================================
+
+``signoff run signoff/scca.toml -j 8 --only lock,design,bench,mutants,coverage``
+ran on the same bench and RTL in 16 minutes::
+
+    PASS  bench        15 of 15 items passed, 571 s
+            note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+    PASS  coverage     3 of 3 items passed, 762 s
+            note: lines: 99.6% by the design's own bench alone, which is what binds at a release
+            note: branches: 99.3% by the design's own bench alone, which is what binds at a release
+    PASS  mutants      2 of 2 items passed, 960 s
+            note: all: 100.0% by the design's own bench alone, which is what binds at a release
+            note: control: 95.0% by the design's own bench alone, which is what binds at a release
+
+With the further benches (the gate watchers and the SRAM use checks) every
+mutant was caught, 30 of 30 and 20 of 20 in control. The design's own bench
+alone misses control mutant 108, which keeps lane 10's operand stage running
+while idle and adds zero, so no port shows it; the gate watcher catches it.
+The eleven runs took 43 s together, over the 40 s that the design
+description allows. The same command before the windows run's new phase
+gave 41 s, with the windows run at 4.3 s against 5.1 s now, and the other
+runs differing by up to 1 s each between the two.

@@ -72,11 +72,12 @@ awk '{ runs[$1]++; if ($3 == 0) passed[$1]++; else failed[$1]++ }
   "$out_dir/results.txt" | sort
 
 failures=0
+counts_missing=0
 
 # Interleaving counts of each run and their sums by run kind, when the order
 # counter is bound in. A run without its counts line fails.
 if [[ ${EXTRA_FILES:-} == *scca_order_counts* ]]; then
-  python3 - "$out_dir" <<'EOF' || failures=$(( failures + 1 ))
+  python3 - "$out_dir" <<'EOF' || counts_missing=1
 import re, sys
 
 out_dir = sys.argv[1]
@@ -117,7 +118,8 @@ while read -r kind seed status seconds; do
   echo "  $kind seed $seed: ${line:-no log line, exit $status}"
 done < <(sort -k1,1 -k2,2n "$out_dir/results.txt")
 
-if (( done_count != total || failures != 0 )); then
-  fail "$failures of $total runs failed, $(( total - done_count )) ended without a result, $elapsed s"
+if (( done_count != total || failures != 0 || counts_missing != 0 )); then
+  fail "$failures of $total runs failed, $(( total - done_count )) ended without a result$( \
+        (( counts_missing )) && echo ", order counts missing"), $elapsed s"
 fi
 echo "seeds: PASS ($total runs, $(sort -u -k1,1 "$runs" | wc -l) run kinds, $elapsed s)"
