@@ -666,7 +666,7 @@ CHECK_TIMEOUT := timeout 3600
 
 .PHONY: own-checks own-checks-bad scan-shift scan-shift-bad xcheck xcheck-bad \
         slvt slvt-bad utilization utilization-bad clock-tree clock-tree-bad spares spares-bad
-own-checks: xcheck scan-shift sram-clocks clock-gates-netlist slvt utilization clock-tree spares pins
+own-checks: xcheck old-color scan-shift sram-clocks clock-gates-netlist slvt utilization clock-tree spares pins
 own-checks-bad: xcheck-bad scan-shift-bad sram-clocks-bad clock-gates-netlist-bad slvt-bad utilization-bad clock-tree-bad spares-bad pins-bad
 
 # $(call expect_fail,CASE,PATTERN,COMMAND)
