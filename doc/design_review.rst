@@ -535,7 +535,10 @@ Sections 6.7 and of the interface carries each fix.
        "free edge" and the detector's bound unclear, and worded the radio 0
        overtaking rule loosely.
      - low
-     - Reworded in Section 6.7, with the low_s case worked out.
+     - Reworded in Section 6.7, with the low_s case worked out. The
+       bench's comment still says that an abandonment does not commute
+       with a report; the bench keeps both orders there, which accepts
+       each outcome that Section 6.2 gives.
      - text only
    * - F10
      - The interface said that an open group closes when its radio is
@@ -543,3 +546,26 @@ Sections 6.7 and of the interface carries each fix.
      - low
      - The interface says discarded.
      - text only
+   * - B1
+     - The backpressure run of the 2.0 bench failed at 42 of 65 seeds on
+       its set of possible window records (run R22), a fault of the bench:
+       it forked a state for every cycle at which a report could fall.
+     - high
+     - The scoreboard holds an open report as the state without it and the
+       records of its possible cycles, since a report and a U-SIG of the
+       same radio commute (Sections 6.1, 6.2 and 6.7), and drops older
+       possibilities at each free edge without a load (Section 6.3). It
+       fails beyond 64 states or 256 records.
+     - ``make seeds`` (R23, 747 of 747 runs), the bound seen to fail on a
+       lowered copy
+   * - B2
+     - No run had window records of both radios waiting together (count b
+       0 in all of R22's runs), so a decision unit that loads radio 1 first
+       passed, and the scoreboard did not check the order of reports
+       across radios.
+     - medium
+     - The scoreboard checks that order (Section 4.4, Section 6.7 rule 3),
+       and the windows run ends with a phase in which both radios' records
+       wait, in both orders of their windows' ends (Section 6.3, Section
+       6.7 rules 3 and 4).
+     - the windows run at every seed fails on a radio-1-first copy (R23)

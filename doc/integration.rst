@@ -565,6 +565,12 @@ The open items are listed below.
   note. The windows run's new phase adds about 0.7 s of this, and the run
   times vary by up to 1 s a run between runs of the same bench on this
   machine.
+* Window records of both radios wait together only in the windows run's
+  closing phase, so a decision unit that loads radio 1 first passes the
+  backpressure and core reset runs and fails only the windows run (R23).
+* The bench's check of the order of reports across radios has been seen to
+  fail only on a damaged bench, since no RTL change was found that breaks
+  that order without failing another check first.
 
 11 What was run
 ===============
@@ -573,17 +579,22 @@ The closure run R20 built the layout of release 2.0 from an empty folder,
 then ran the whole sign-off command with its bench and the further benches,
 mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop and timing of both modes at SS, TT and FF, and the power goal, then
-``make own-checks``, ``make own-checks-bad``, ``make handoff``,
-``make handoff-sdc``, ``make handoff-model``, ``make ir-handoff``,
-``make worst-endpoints`` and ``make power-report``. The release run R21
-ran ``make signoff`` in an empty clone: the layout, the hand-off views, the
-sign-off command with the release bars, the own checks and ``make
-handoff-sdc``, ``make handoff-model`` and ``make ir-handoff``. Run R17
-measured the SRAM access duty on the RTL. The views are built by ``make
-handoff`` and are not committed, so none is named for the sign-off
+``make own-checks``, ``make own-checks-bad``, ``make handoff``, ``make
+handoff-sdc``, ``make handoff-model``, ``make ir-handoff``, ``make
+worst-endpoints`` and ``make power-report``. The release run R21 ran ``make
+signoff`` in an empty clone: the layout, the hand-off views, the sign-off
+command with the release bars, the own checks and ``make handoff-sdc``,
+``make handoff-model`` and ``make ir-handoff``. Run R17 measured the SRAM
+access duty on the RTL. Release 2.1 (runs R22 to R24) changed the testbench
+alone: R22 and R23 ran the seed sweeps of the old and new bench on the RTL,
+and the release run R24 ran ``make signoff`` in an empty clone, which now
+runs the whole seed sweep before the sign-off command and the clock gate
+watchers on both netlists among the own checks. The views are built by
+``make handoff`` and are not committed, so none is named for the sign-off
 command's comparison of committed views. The damaged twins of the hand-off
-checks (``make handoff-sdc-bad``, ``make handoff-model-bad``) ran on the
-build of R09 and failed on each damage as intended, and ``make
-ir-handoff-bad`` on the build of R09 (run R11). Neither runs in CI. No view
-was read into a chip top, no SRAM layout or corner views exist, and no shift
-workload was simulated for power.
+checks (``make handoff-sdc-bad``, ``make handoff-model-bad``) and of ``make
+ir-handoff`` (``make ir-handoff-bad``) ran on the build of R09 (run R11),
+and again on the build of R20 during the work on release 2.1, and failed on
+each damage as intended. Neither runs in CI. No view was read into a chip
+top, no SRAM layout or corner views exist, and no shift workload was
+simulated for power.
