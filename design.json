@@ -19,8 +19,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.709, "target_ns": 0.709},
-    {"port": "axi_aclk", "period_ns": 1.418, "target_ns": 1.418}
+    {"port": "clk", "period_ns": 0.666, "target_ns": 0.666},
+    {"port": "axi_aclk", "period_ns": 1.332, "target_ns": 1.332}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "axi_aresetn", "active": "low", "sync": false}],

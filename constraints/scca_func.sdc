@@ -8,8 +8,8 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk      -period  709 [get_ports clk]
-create_clock -name axi_aclk -period 1418 [get_ports axi_aclk]
+create_clock -name clk      -period  666 [get_ports clk]
+create_clock -name axi_aclk -period 1332 [get_ports axi_aclk]
 
 set_clock_uncertainty -setup 21 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
@@ -104,14 +104,14 @@ for {set chain 0} {$chain < 15} {incr chain} {
     lappend core_scan_out scan_out\[$chain\]
 }
 
-set_input_delay  {*}$core -max 142 [get_ports $core_scan_in]
+set_input_delay  {*}$core -max 133 [get_ports $core_scan_in]
 set_input_delay  {*}$core -min   0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 142 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 133 [get_ports $core_scan_out]
 set_output_delay {*}$core -min   0 [get_ports $core_scan_out]
 
-set_input_delay  {*}$axi -max 284 [get_ports {scan_in[15]}]
+set_input_delay  {*}$axi -max 266 [get_ports {scan_in[15]}]
 set_input_delay  {*}$axi -min   0 [get_ports {scan_in[15]}]
-set_output_delay {*}$axi -max 284 [get_ports {scan_out[15]}]
+set_output_delay {*}$axi -max 266 [get_ports {scan_out[15]}]
 set_output_delay {*}$axi -min   0 [get_ports {scan_out[15]}]
 
 # ------------------------------------------------------------------------------
@@ -121,7 +121,7 @@ set_output_delay {*}$axi -min   0 [get_ports {scan_out[15]}]
 # rst_n and axi_aresetn are asynchronous and enter through two-flop
 # synchronizers, so their paths are bounded to one core cycle, not timed
 # against a clock.
-set_max_delay 709 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
+set_max_delay 666 -ignore_clock_latency -from [get_ports {rst_n axi_aresetn}]
 # Hold is meaningless on an asynchronous input.
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 
@@ -132,9 +132,9 @@ set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 # The two clocks are asynchronous. Every crossing goes through a synchronizer
 # or a toggle handshake with held data, so its delay is bounded to one core
 # cycle instead of being timed.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks axi_aclk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks axi_aclk]
 # Same bound in the other direction, for the AXI-to-core handshakes.
-set_max_delay 709 -ignore_clock_latency -from [get_clocks axi_aclk] -to [get_clocks clk]
+set_max_delay 666 -ignore_clock_latency -from [get_clocks axi_aclk] -to [get_clocks clk]
 # Hold has no meaning between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_aclk]
 # Hold has no meaning between asynchronous clocks, either way.

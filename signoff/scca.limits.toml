@@ -4,25 +4,25 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 170000                # ceiling on synthesized cells; planned size about 104,000
+cells = 170000                # ceiling on synthesized cells; planned size about 107,000
 
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
 [timing]
-max_delay_ns = 0.709          # every crossing and asynchronous input
+max_delay_ns = 0.666          # every crossing and asynchronous input
 
 [[timing.clock]]
 name           = "clk"
 modes          = ["func"]
-period_ns      = 0.709        # 1.41 GHz
+period_ns      = 0.666        # 1.50 GHz speed grade (release 2.1 is the 1.41 GHz grade)
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
 name           = "axi_aclk"
 modes          = ["func"]
-period_ns      = 1.418        # 705 MHz
+period_ns      = 1.332        # 751 MHz, half the core clock; covers the fabric's 705 MHz
 uncertainty_ns = [0.008, 0.021]
 
 [[timing.clock]]
@@ -81,8 +81,8 @@ macro_mw = { fakeram_256x128 = 6.0 }
 # ------------------------------------------------------------------------------
 
 [[goal]]
-figure = "bench_mtones_per_s"          # sustained tone rate, workload run
-min    = 705
+figure = "bench_mtones_per_s"          # sustained tone rate, workload run: one tone vector per two cycles
+min    = 750
 
 [[goal]]
 figure = "bench_usig_latency_cycles"   # U-SIG accepted to OBSS record sampled
