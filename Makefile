@@ -802,12 +802,18 @@ utilization: $(PLACED_DEF) $(FINAL_DEF)
 	$(UTILIZATION) --placed $(PLACED_DEF) --final $(FINAL_DEF)
 
 # The damaged placed design has lost two SRAMs, 3.4 points of utilization.
+# The swollen final design has 25,000 more BUFx4 buffers (2,552 um2), 3.1
+# points of the frozen core and so more than the width of the band.
 utilization-bad: $(PLACED_DEF) $(FINAL_DEF)
 	@$(make_scratch); \
 	awk '$$1 == "COMPONENTS" { $$2 -= 2 } \
 	     $$1 == "-" && $$3 == "$(notdir $(SRAM_LEF:.lef=))" && dropped < 2 { dropped++; next } { print }' \
 	    $(PLACED_DEF) > "$$scratch/thin.def"; \
-	$(call expect_fail,srams-lost,^utilization: FAIL .[0-9.]+% placed,$(UTILIZATION) --placed "$$scratch/thin.def" --final $(FINAL_DEF)); \
+	$(call expect_fail,srams-lost,^utilization: FAIL .placed with the allowance under the band; [0-9.]+% placed,$(UTILIZATION) --placed "$$scratch/thin.def" --final $(FINAL_DEF)); \
+	awk '$$1 == "COMPONENTS" && NF == 3 { $$2 += 25000; print; \
+	         for (i = 0; i < 25000; i++) printf "    - swell_%d BUFx4_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n", i; next } { print }' \
+	    $(FINAL_DEF) > "$$scratch/swollen.def"; \
+	$(call expect_fail,final-over,^utilization: FAIL .final over the band,$(UTILIZATION) --placed $(PLACED_DEF) --final "$$scratch/swollen.def"); \
 	head -n 200000 $(FINAL_DEF) > "$$scratch/truncated.def"; \
 	$(call expect_fail,truncated-def,cannot check,$(UTILIZATION) --placed $(PLACED_DEF) --final "$$scratch/truncated.def"); \
 	$(call expect_fail,missing-def,cannot check,$(UTILIZATION) --placed "$$scratch/missing.def" --final $(FINAL_DEF))

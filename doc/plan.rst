@@ -685,7 +685,8 @@ This gives a core of 340.740 x 243.270 um (82,892 um2) and a die of
 345.060 x 247.590 um (85,433 um2).
 Global placement runs at a target density of 0.60. The placed area, with the
 buffer allowance added, must stay within 1.5 percentage points of 63% of the
-core.
+core. The final design, with the clock trees, hold repair and ECO in place,
+must stay within the same band.
 
 9.2 SRAM rows
 -------------

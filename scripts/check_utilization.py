@@ -196,12 +196,21 @@ def main():
           f"{len(removed)} removed, area {growth:+.1f} um2 against the allowance of {allowance:.1f} um2")
 
     # Verdict
-    planned = (placed["area"] + allowance) / placed_core
     lowest, highest = target - margin, target + margin
-    summary = (f"{100 * planned:.2f}% placed with the allowance, target {100 * target:g}% +/- {100 * margin:g}; "
-               f"final {100 * final['area'] / final_core:.2f}%")
-    if not lowest <= planned <= highest:
-        print(f"utilization: FAIL ({summary})")
+    figures = (("placed with the allowance", placed["area"] + allowance),
+               ("final", final["area"]))
+    parts, outside = [], []
+    for title, area in figures:
+        share = area / placed_core
+        room = highest * placed_core - area
+        parts.append(f"{100 * share:.2f}% {title}, room {room:.1f} um2")
+        if share > highest:
+            outside.append(f"{title} over the band")
+        elif share < lowest:
+            outside.append(f"{title} under the band")
+    summary = "; ".join(parts) + f"; target {100 * target:g}% +/- {100 * margin:g}"
+    if outside:
+        print(f"utilization: FAIL ({', '.join(outside)}; {summary})")
         return 1
     print(f"utilization: PASS ({summary})")
     return 0
