@@ -569,3 +569,86 @@ Sections 6.7 and of the interface carries each fix.
        wait, in both orders of their windows' ends (Section 6.3, Section
        6.7 rules 3 and 4).
      - the windows run at every seed fails on a radio-1-first copy (R23)
+
+6 Release 3.0 cases
+===================
+
+Release 3.0 runs the block at 1.50 GHz in the frame of release 2.1
+(specification, Section 14). The plan was read once before the work began,
+with its budgets recomputed at the new periods: the slack of each class and
+capture clock, the room for area at placement and on the final layout, the
+power parts at the faster clock, the simulations at the new period and the
+verification bars against the held testbench. Its findings are S1 to S5,
+and the specification carries each fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 32 17
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - ``axi_aclk`` goes from 1418 to 1332 ps while the AXI4-Lite budget
+       stays at 710 ps, so the inside share falls from 708 to 622 ps and
+       every ``axi_aclk`` path loses 86 ps, not 43. Release 2.1's table of
+       worst endpoints sorts by class alone, so an AXI path among the
+       control paths at +66.8 ps lands at -19.2 ps, not +23.8 ps.
+     - medium
+     - The 86 ps loss is stated (8.1, 11.5, 11.6), and the first timing of
+       the 2.1 layout at the new periods is read by class and by capture
+       clock. A time counted in ``axi_aclk`` cycles keeps the fabric's
+       1418 ps (8.1, 8.2).
+     - the timing record of the 2.1 layout at the new periods, by class
+       and capture clock (run R25)
+   * - S2
+     - The utilization check judged the placed area with the layout
+       allowance alone. Release 2.1 grew 58 um2 past the allowance after
+       placement (64.24% to 64.31%), and a faster clock makes the tree
+       stage and the ECO repair more, so the final layout can pass 64.5%
+       while the check passes.
+     - medium
+     - The check also fails on the final layout. Section 9.1 gives both
+       room figures (215 um2 at placement with the allowance, 157 um2 on the
+       final layout), and the repair after placement is set not to spend
+       area freely.
+     - the changed check, seen failing on a final DEF over the band
+       (``make utilization-bad``)
+   * - S3
+     - Clock, registers and logic draw 53.4 mW at 709 ps, which comes to
+       56.9 mW at 666 ps before any repair cell, so the 2.x part target of
+       54.1 mW is missed by 2.8 mW before closure starts.
+     - medium
+     - The part targets scale with the period: 57.6 mW for clock, registers
+       and logic, and 5.14 mW for the SRAMs' own power, R17's bound at the
+       new clock. With the 144 mW allowance they sum to 206.7 mW, and the
+       215 mW limit stays (10.4).
+     - the power split of the closure and release runs
+   * - S4
+     - The held testbench counts cycles, so the seed sweep passes at
+       0.709 ns as at 0.666 ns, and its verdict does not show the period.
+       The scan shift run uses the 200 MHz shift clock, and forcing the
+       design description's core clock on it would shift at 1.5 GHz.
+     - medium
+     - Every functional simulation passes the design description's core
+       period to the testbench, and its script compares the clock line that
+       the testbench prints with the design description and fails on a
+       difference. The scan shift run keeps 200 MHz (14.3).
+     - the clock-line guard, seen failing on a run at another period
+       (``make clock-line-bad``)
+   * - S5
+     - An RTL change in a lane or the detector can remove two covered
+       branches (536 of 540 becomes 532 of 536, 99.25%) or add an arm that
+       the held testbench never reaches (99.08%), and a change in the lane
+       file redraws its mutants, so a new control survivor gives 18 of 20.
+       A bar of release 2.1's figures or better then calls for a better
+       test that the held testbench cannot get.
+     - medium
+     - The bars are sign-off's, and against release 2.1 there is no new
+       unreached line or branch and no new survivor. A miss that an RTL
+       change brings stays listed with its cause, and the README says so
+       (14.4).
+     - the coverage and mutant checks of the release run, compared with
+       R24's

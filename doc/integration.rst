@@ -14,19 +14,26 @@ access point. It is one flat ASAP7 block with 24 SRAMs, and the chip holds
 one instance. It takes tones and U-SIG fields from the PHY on its west edge
 and sends its flag stream to the MAC from its east edge. Its registers are
 reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
-1.41 GHz and ``axi_aclk`` at 705 MHz, and is supplied by VDD and VSS bumps
-over its whole outline.
+1.50 GHz and ``axi_aclk`` from the fabric at 705 MHz, and is supplied by VDD
+and VSS bumps over its whole outline.
 
-This is release 2.0. It is a new base layout of the current RTL, in which
-each SRAM's clock is gated to its access cycles (Section 4), with the
-outline, the pins, the bumps, the grid and the spare lattice of releases 1.1
-and 1.2. The figures below come from the closure run R20
-(runs/r20_closure.rst): the layout built from an empty build folder, a
-whole run of the sign-off command, the project's own checks and the
-hand-off views. Figures of earlier runs are named as such. Releases 1.2,
-1.1 and 1.0 differ as the README lists.
-Measured figures name the run that made them, and the open items are listed
-in Section 10.
+This is release 3.0, the 1.50 GHz grade of the block. The chip sees no
+difference from release 2.1 beyond the clock. The outline, the signal pins,
+the grid, the 24 SRAM clock gates, the spare cells and the 16 scan chains
+are those of release 2.1, and the LEF abstract and the bump table are byte
+for byte the same (Pademelon-SCCA specification, Section 14.1). The timing
+models and the plain SDC files of the hand-off are those of the 1.50 GHz
+constraints (Section 8).
+
+Release 2.1 kept the layout of release 2.0, a new base layout of the current
+RTL in which each SRAM's clock is gated to its access cycles (Section 4),
+with the outline, the pins, the bumps, the grid and the spare lattice of
+releases 1.1 and 1.2. Measured figures below that name no other run come
+from the closure run R20 of that layout at 1.41 GHz (runs/r20_closure.rst):
+the layout built from an empty build folder, a whole run of the sign-off
+command, the project's own checks and the hand-off views. Releases 2.1, 2.0,
+1.2, 1.1 and 1.0 differ as the README lists. The open items are listed in
+Section 10.
 
 2 Outline and pins
 ==================
@@ -117,7 +124,9 @@ Total              201.7         28.6          292.6         41.8
 =================  ============  ============  ============  ============
 
 The sign-off command reports 201.7 mW for the functional mode, the sum of
-its table and the allowance, against the goal of 215 mW. The specification's limit is a static drop of
+its table and the allowance, against the goal of 215 mW. The goal stays
+215 mW in release 3.0, and its part targets scale with the clock
+(Pademelon-SCCA specification, Section 10.4). The specification's limit is a static drop of
 3% per rail at 1.25 times the workload power, measured from the pads down.
 Drop in the bumps, the package and the chip's supply network adds to the
 block's, so it belongs to the chip's share of its limit. Section 8.4 gives
@@ -126,15 +135,19 @@ the result.
 4 Clocks
 ========
 
-The clocks are listed below.
+The clocks are listed below. The functional periods are those that the
+block is timed at.
 
-============  ===========  ==========  ============================================
-Clock         Functional   Shift       Source
-============  ===========  ==========  ============================================
-``clk``       709 ps       5000 ps     Core clock of the PHY and MAC interfaces
-``axi_aclk``  1418 ps      5000 ps     Fabric's own source, asynchronous to ``clk``
-============  ===========  ==========  ============================================
+============  ===========  ===========  ==========  ============================================
+Clock         Functional   Functional   Shift       Source
+              3.0          2.x
+============  ===========  ===========  ==========  ============================================
+``clk``       666 ps       709 ps       5000 ps     Core clock of the PHY and MAC interfaces
+``axi_aclk``  1332 ps      1418 ps      5000 ps     Fabric's own source, asynchronous to ``clk``
+============  ===========  ===========  ==========  ============================================
 
+The fabric runs ``axi_aclk`` at 705 MHz (1418 ps). Release 3.0 times it at
+1332 ps (751 MHz), twice the core period, which covers the fabric's clock.
 In the functional mode the two clocks have no fixed phase relation.
 Every crossing between them goes through a two-flop synchronizer or a toggle
 handshake with held data (Pademelon-SCCA specification, Section 8.1). In
@@ -155,7 +168,8 @@ Clock         Corner  Insertion  Skew     Mean register arrival
 ``axi_aclk``  FF      200.3      6.8      195.5
 ============  ======  =========  =======  ==============================
 
-These are the figures of run R20 (release 2.0). The insertion delay of
+These are the figures of run R20 (releases 2.0 and 2.1), whose tree
+release 3.0 keeps in structure and targets. The insertion delay of
 ``clk`` at SS is over its target of 340 ps (Pademelon-SCCA specification,
 Section 11.4) and within its limit, and its skew meets the 45 ps target. The
 clock paths of both clocks carry a transition limit of 120 ps in both modes.
@@ -183,7 +197,10 @@ Both resets are active low and asynchronous at the pins, on assertion and on
 release. Each enters through a two-flop synchronizer in its own domain, and
 every register resets synchronously, so both clocks must run during a reset.
 The minimum lengths are listed below (Pademelon-SCCA specification,
-Section 8.2), with their value at the functional periods.
+Section 8.2), with their value in time. The time takes ``clk`` at 666 ps
+and ``axi_aclk`` at the fabric's 1418 ps, not at the 1332 ps that the block
+is timed at, so that it holds with the fabric's clock. The ``axi_aclk``
+term sets both lengths, so they are those of release 2.x.
 
 ===============  ============================================  ==========
 Reset            Minimum low time                              At speed
@@ -230,8 +247,12 @@ Ports                                  Clock       Input max (ps)   Output max (
 
 The budgets assume every input driven by a BUFx4 (LVT) cell and every
 output loaded with 5 fF. The reset inputs are not timed to a clock. Their
-delay from the pin to the first synchronizer stage is bounded to 709 ps. The
+delay from the pin to the first synchronizer stage is bounded to 666 ps. The
 functional ports keep the same budgets in shift mode.
+
+The budgets are those of release 2.x. At the shorter periods of release 3.0
+the share left inside the block is 43 ps smaller at the ``clk`` ports and
+86 ps smaller at the AXI4-Lite ports.
 
 7 Scan and test mode
 ====================
@@ -304,13 +325,20 @@ The extraction rules hold one model, so both SPEF files carry the same wires.
 The bump table is written by the generator of the sign-off bump map and holds
 the 18 VDD and 17 VSS pads of 16 um on M9.
 
-Against release 1.2 (runs R16 and R20) the LEF and the bump table are byte
-for byte the same, because the outline, the pins, the bumps and the grid
-are unchanged. The spare table lists the same spares at the same places and
-differs only in its source line and in the seven spares that release 1.2
-used, which are free again. The netlist, both SPEF files, the timing models,
-the plain SDC files and the GDS changed. The SDC files differ in their port
-delays, which follow the tree's arrivals (Section 8.2).
+The LEF and the bump table of release 3.0 are byte for byte those of
+release 2.1, because the outline, the pins, the bumps and the grid are
+unchanged. Its timing models and plain SDC files are written from the
+constraints of the 1.50 GHz grade (``clk`` at 666 ps, ``axi_aclk`` at
+1332 ps, crossings and reset inputs bounded to 666 ps), and the chip must
+time the block with them.
+
+Against release 1.2 (runs R16 and R20) the LEF and the bump table of
+release 2.0 are byte for byte the same. The spare table lists the same
+spares at the same places and differs only in its source line and in the
+seven spares that release 1.2 used, which are free again. The netlist, both
+SPEF files, the timing models, the plain SDC files and the GDS changed. The
+SDC files differ in their port delays, which follow the tree's arrivals
+(Section 8.2).
 
 8.2 Constraints
 ---------------
@@ -334,8 +362,8 @@ shift    SS      305.6, 354.0       290.7, 335.5
 shift    FF      196.2, 225.4       182.1, 208.7
 =======  ======  =================  =================
 
-The numbers are those of run R20 and hold for the routed block with
-propagated clocks, as in the files. In R20 all four files passed.
+The numbers are those of run R20 (release 2.x) and hold for the routed
+block with propagated clocks, as in the files. In R20 all four files passed.
 ``make handoff-sdc`` reads each file
 with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
@@ -362,11 +390,11 @@ listed below with their effect on the model.
 ================  ===========================================================
 Exception         In the model
 ================  ===========================================================
-Crossing bounds   ``set_max_delay 709`` and ``set_false_path -hold`` between
+Crossing bounds   ``set_max_delay 666`` and ``set_false_path -hold`` between
                   ``clk`` and ``axi_aclk`` are left out. They bound paths
                   between registers of the two clocks, which lie inside the
                   block.
-Reset bounds      ``set_max_delay 709`` and ``set_false_path -hold`` from
+Reset bounds      ``set_max_delay 666`` and ``set_false_path -hold`` from
                   ``rst_n`` and ``axi_aresetn`` become setup arcs to the
                   synchronizer's clock. These count the clock's insertion
                   delay, so they read about 270 ps (SS) and 180 ps (FF)
@@ -380,7 +408,7 @@ Every port's budget is set against the clock of the registers behind it (the
 scan ports by chain), so no port path crosses between the clocks, and the
 crossing exceptions leave the port arcs as they are. In the flat timing of
 every mode and corner no port's worst path ends on a crossing bound. The
-reset inputs must be bounded at the chip to 709 ps from the pin, as in
+reset inputs must be bounded at the chip to 666 ps from the pin, as in
 Section 6.
 
 ``make handoff-model`` places each model in a one-instance wrapper, times it

@@ -55,7 +55,7 @@ changes the open group of the other radio, which closes on its own last beat
 another group that is not dropped. An open group is discarded when its own
 radio is disabled (specification, Section 4.5). A sustained stream of 32-tone
 groups with one-symbol windows is accepted at one beat every two cycles,
-705 M tones/s at 1.41 GHz.
+750.8 M tones/s at 1.50 GHz (705 M tones/s at the 1.41 GHz of release 2.x).
 
 2.3 U-SIG stream
 ----------------

@@ -12,9 +12,11 @@ Pademelon-SCCA specification
 Pademelon-SCCA is the spatial clear-channel assessment (CCA) and overlapping-BSS
 (OBSS) detector of a Wi-Fi 7 access point. One flat ASAP7 block serves radio 0
 (320 MHz at 6 GHz, 16 subchannels of 20 MHz) and radio 1 (160 MHz at 5 GHz,
-8 subchannels), with eight receive chains each. It runs at 1.41 GHz and holds
-about 104,000 synthesized cells and 24 single-port 256x128 SRAMs. The plan's
-first estimate was 85,000 cells, and Section 13 gives the corrected size.
+8 subchannels), with eight receive chains each. Release 3.0 runs it at
+1.50 GHz, a faster grade of the 1.41 GHz design of releases 1.0 to 2.1 with
+the same outline, pins and bumps (Section 14). It holds about 104,000
+synthesized cells and 24 single-port 256x128 SRAMs. The plan's first
+estimate was 85,000 cells, and Section 13 gives the corrected size.
 
 For every tone the block forms the 8x8 Hermitian outer product of the
 eight-chain vector and sums it over a group of 32 tones. Each group's matrix is
@@ -26,8 +28,9 @@ busy, OBSS and spatial-reuse flags for the MAC. The color unit classifies the
 BSS color of each U-SIG, so the MAC learns of an OBSS PPDU within five cycles.
 
 The sizing parameter is ``LANES`` (9, 12 or 18; planned at 18). A tone takes
-``C = 36 / LANES`` cycles, so 18 lanes accept one tone every two cycles
-(705 M tones/s against the 480 M tones/s that both radios need).
+``C = 36 / LANES`` cycles, so 18 lanes accept one tone every two cycles.
+That is 750.8 M tones/s at 1.50 GHz (705 M tones/s at 1.41 GHz), against the
+480 M tones/s that both radios need.
 
 2 Ports
 =======
@@ -37,12 +40,12 @@ stream uses valid/ready: a transfer happens on a rising clock edge at which
 valid and ready are both high, and a payload that waits with valid high holds
 until it is transferred.
 
-=====================  ===  =====  ==========  ===========================================
+=====================  ===  =====  ==========  =============================================================
 Port                   Dir  Width  Clock       Function
-=====================  ===  =====  ==========  ===========================================
-clk                    in   1                  Core clock, 1.41 GHz
+=====================  ===  =====  ==========  =============================================================
+clk                    in   1                  Core clock, 1.50 GHz (666 ps)
 rst_n                  in   1      async       Core reset, active low
-axi_aclk               in   1                  Register-file clock, 705 MHz, asynchronous
+axi_aclk               in   1                  Register-file clock, 705 MHz (timed at 751 MHz), asynchronous
 axi_aresetn            in   1      async       Register-file reset, active low
 tone_valid             in   1      clk         Tone beat valid
 tone_ready             out  1      clk         Tone beat accepted when high
@@ -71,7 +74,7 @@ s_axi_r*               ...         axi_aclk    AXI4-Lite read data and response
 scan_en                in   1                  Scan enable, 0 in functional mode
 scan_in                in   16     clk         Scan chain inputs (shift mode)
 scan_out               out  16     clk         Scan chain outputs (shift mode)
-=====================  ===  =====  ==========  ===========================================
+=====================  ===  =====  ==========  =============================================================
 
 In the 24-bit subchannel vectors (``flag_obss``, ``flag_reuse`` and the U-SIG
 record) bits 0 to 15 are radio 0's subchannels 0 to 15 and bits 16 to 23 are
@@ -581,10 +584,25 @@ STATUS[0] is also high while an automatic send is in flight.
 8.1 Clocks
 ----------
 
-``clk`` runs at 1.41 GHz (709 ps) and ``axi_aclk`` at 705 MHz (1418 ps) from
-the fabric's own source, asynchronous to ``clk``. In shift mode both run at
-200 MHz. Every crossing uses a two-flop synchronizer (``scca_sync``) or a
-toggle handshake with held data (``scca_cdc_handshake``).
+The functional clocks that each speed grade is timed at are listed below.
+
+============  ===================  ===================  =====================
+Clock         Release 3.0          Releases 1.0 to 2.1  Source
+============  ===================  ===================  =====================
+``clk``       1.50 GHz (666 ps)    1.41 GHz (709 ps)    PHY and MAC clock
+``axi_aclk``  751 MHz (1332 ps)    705 MHz (1418 ps)    Fabric, asynchronous
+============  ===================  ===================  =====================
+
+The fabric drives ``axi_aclk`` at 705 MHz from its own source, asynchronous
+to ``clk``. Release 3.0 times it at 1332 ps, twice the core period, because
+the testbench drives it at that rate, and this covers the fabric's clock.
+Every ``axi_aclk`` register path therefore has 86 ps less than in release
+2.1, twice the 43 ps taken from ``clk``. A time that this specification
+counts in ``axi_aclk`` cycles is converted at the fabric's 1418 ps, the
+slower of the two rates, so that it holds at either. In shift mode both
+clocks run at 200 MHz in both grades. Every crossing uses a two-flop
+synchronizer (``scca_sync``) or a toggle handshake with held data
+(``scca_cdc_handshake``).
 
 8.2 Resets
 ----------
@@ -605,6 +623,10 @@ rst_n         16 ``clk`` cycles and 8 ``axi_aclk``  Core: streams, windows, vali
 axi_aresetn   16 ``axi_aclk`` cycles and 16         AXI slave, staged and held
               ``clk`` cycles                        sets, STAT registers
 ============  ====================================  ==============================
+
+Converted to time, the ``axi_aclk`` cycles count at 1418 ps (Section 8.1),
+and the ``axi_aclk`` term then sets the length of both resets at either core
+period.
 
 8.3 Reset of one domain
 -----------------------
@@ -685,7 +707,22 @@ This gives a core of 340.740 x 243.270 um (82,892 um2) and a die of
 345.060 x 247.590 um (85,433 um2).
 Global placement runs at a target density of 0.60. The placed area, with the
 buffer allowance added, must stay within 1.5 percentage points of 63% of the
-core.
+core. From release 3.0 the final layout must stay within the same band,
+counting every cell but fill and decap cells, because the clock tree stage
+and the ECO can add more than the allowance. The figures of release 2.1 are
+listed below against the upper bound of 64.5% (53,465 um2).
+
+==========================================  ===========  ===========
+Layout of release 2.1                       Utilization  Room (um2)
+==========================================  ===========  ===========
+Placed, with the buffer allowance           64.24%       215
+Final                                       64.31%       157
+==========================================  ===========  ===========
+
+The final layout grew 58 um2 past the allowance. The room left is under 1%
+of the standard-cell area at the end, so a faster grade must gain its time
+by restructuring and threshold choice and recover area on paths with slack.
+The repair after placement is set so that it does not spend area freely.
 
 9.2 SRAM rows
 -------------
@@ -933,7 +970,7 @@ the nearest spare of each kind. This is the reach of a connection made on
 M2 to M4 alone. At 30 um on M2, the most resistive of the three, a wire adds
 1.4 kohm and 5.6 fF, an RC of about 4 ps and the input load of six NAND2x1
 gates. A fix through a spare then costs its path one gate and a few tens of
-ps at SS, which a small fix can afford at 709 ps. The delay of a longer wire
+ps at SS, which a small fix can afford at 666 ps. The delay of a longer wire
 grows as the square of its length, and it crosses more of the band's busy
 lower tracks. The lattice puts every point within 21.6 um of a group's middle,
 and a group is 8.8 um long, so a kind lies at most 4.4 um from its middle.
@@ -1052,22 +1089,24 @@ routed design with its parasitics, at SS in the functional mode. It sums each
 SRAM's own Liberty power, the allowance of 6 mW for each SRAM that sign-off
 adds (144 mW in all), and the power of the clock network, registers and
 logic. The shift power is estimated on the same design with every net
-toggling in half of the 200 MHz cycles. The targets of release 2.0 are listed
-below with the figures of the closure run of release 2.0 (R20) and those of
-release 1.2, split by part as in run R12. Run R16 gave the same total.
+toggling in half of the 200 MHz cycles. The targets of release 3.0 and of
+releases 2.0 and 2.1 are listed below with the figures of the closure run of
+release 2.0 (R20), whose layout release 2.1 keeps, and those of release 1.2,
+split by part as in run R12. Run R16 gave the same total.
 
-====================================  ============  ================  ==================
-Part                                  Target (mW)   Release 2.0 (mW)  Release 1.2 (mW)
-====================================  ============  ================  ==================
-SRAMs, own Liberty power              at most 15    4.3               94.5
-SRAM allowance                        144.0         144.0             144.0
-Clock network, registers and logic    at most 54.1  53.4              54.1
-Workload power                        at most 215   201.7             292.6
-Shift power, estimate                 at most 41.8  28.6              41.8
-====================================  ============  ================  ==================
+====================================  ============  ============  ================  ==================
+Part                                  Target 3.0    Target 2.x    Release 2.0 (mW)  Release 1.2 (mW)
+                                      (mW)          (mW)
+====================================  ============  ============  ================  ==================
+SRAMs, own Liberty power              at most 5.14  at most 15    4.3               94.5
+SRAM allowance                        144.0         144.0         144.0             144.0
+Clock network, registers and logic    at most 57.6  at most 54.1  53.4              54.1
+Workload power                        at most 215   at most 215   201.7             292.6
+Shift power, estimate                 at most 41.8  at most 41.8  28.6              41.8
+====================================  ============  ============  ================  ==================
 
-The part targets sum to 213.1 mW, and the workload target leaves 1.9 mW
-above them. The shift estimate of release 2.0 leaves out the SRAMs'
+The part targets of release 2.x sum to 213.1 mW, and the workload target
+leaves 1.9 mW above them. The shift estimate of release 2.0 leaves out the SRAMs'
 internal power, because their clocks are closed in shift. The SRAM's Liberty view charges 1.345 pJ
 on every clock edge, whatever its chip enable. In release 1.2 the SRAM clocks
 ran in every cycle, so each SRAM drew 3.94 mW, although each bank is accessed
@@ -1078,6 +1117,17 @@ at 1.693% for every bank of copy A and 0.846% for every bank of copy B, and
 from it bounded the SRAMs' own power, with the SRAM gates' own power added,
 at 4.83 mW. Where such a bound exceeds 15 mW, it becomes the target of the
 SRAMs' own power, and the workload target rises by the same amount.
+
+Dynamic power grows with the clock by the ratio of the periods, 709/666, so
+release 3.0 scales the part targets with it. The 53.4 mW of clock network,
+registers and logic of release 2.0 comes to 56.9 mW at 666 ps before any
+repair cell is added, which is over the target of 54.1 mW, so the target
+becomes 54.1 x 709/666 = 57.6 mW. The SRAMs' own power is held to the bound
+of R17 at the new clock, 4.83 x 709/666 = 5.14 mW. With the allowance the
+parts sum to 206.7 mW, 8.3 mW under the workload target. That target stays
+at 215 mW, because the chip's supply and the grid analysis of Section 10.3
+were sized for it. The shift clock does not change, and neither does the
+shift target.
 
 11 Clock tree
 =============
@@ -1144,7 +1194,7 @@ arrives about 20 ps after the gated edge at the SRAM clock pin and thus about
 20 ps plus the gate's delay after the edge at the gate's clock input. This
 helps the hold check and costs the setup check the same time plus the gate's
 setup. The path holds one AND gate, so this cost is small against the
-709 ps cycle.
+666 ps cycle.
 
 11.3 AXI clock
 --------------
@@ -1241,27 +1291,41 @@ Every register is a scan flip-flop, budgeted at 92 ps from clock to output and
 24 ps of setup at SS. The 5% variation is applied late to the launch clock and
 the data path and early to the capture clock, and counts on the clock only
 below the last buffer that both share, taken here as about 120 ps, which costs
-about 12 ps. The budget of one core cycle is derived below.
+about 12 ps. The budget of one core cycle is derived below for both speed
+grades.
 
-================================================  ===========
-Term                                              Time (ps)
-================================================  ===========
-Period                                            709
-Setup uncertainty                                 -21
-Setup of the capture flip-flop                    -24
-Variation on the unshared clock branches          -12
-Left for the launch flip-flop and the path        652
-Divided by the 1.05 late derate                   621
-Clock to output of the launch flip-flop           -92
-Logic and wire                                    about 530
-================================================  ===========
+================================================  ===========  ===========
+Term                                              3.0 (ps)     2.x (ps)
+================================================  ===========  ===========
+Period                                            666          709
+Setup uncertainty                                 -21          -21
+Setup of the capture flip-flop                    -24          -24
+Variation on the unshared clock branches          -12          -12
+Left for the launch flip-flop and the path        609          652
+Divided by the 1.05 late derate                   580          621
+Clock to output of the launch flip-flop           -92          -92
+Logic and wire                                    about 488    about 530
+================================================  ===========  ===========
 
-Every pipeline stage is sized to about 530 ps of logic and wire. The lanes'
-22-bit add and select loop, which no pipelining splits, must fit in 400 ps.
-The SRAM read takes 218 ps from clock to data in its typical-only view, 240 ps
-with its 10% derate, and is captured in the next cycle. With the SRAM clock
-20 ps early this leaves about 410 ps for the read select and the wires to the
-slice register. Figures that rest on the SRAM view are estimates.
+Release 2.x sized every pipeline stage to about 530 ps of logic and wire.
+Release 3.0 keeps the pipeline, so every stage must fit in about 488 ps. The
+lanes' 22-bit add and select loop, which no pipelining splits, must fit in
+400 ps. The SRAM read takes 218 ps from clock to data in its typical-only
+view, 240 ps with its 10% derate, and is captured in the next cycle. With the
+SRAM clock 20 ps early this leaves about 370 ps for the read select and the
+wires to the slice register (about 410 ps at 709 ps). Figures that rest on
+the SRAM view are estimates.
+
+The setup target of release 3.0 is +20 ps at SS, 3% of the period, and the
+hold target +8 ps at FF. Release 2.x aimed at +21.5 and +8.1 ps. At 709 ps
+release 2.1 has +53.9 ps of setup slack at SS, and the worst endpoints of
+its classes (lane products, detector, bank store, ports and control) lie
+between +53.9 and +66.8 ps (R20), so no single unit sets the clock. At the
+new periods a path between ``clk`` registers loses 43 ps and one between
+``axi_aclk`` registers 86 ps, and the crossings and reset inputs are bounded
+to 666 ps (Section 11.6). The worst paths are therefore read by capture
+clock (``clk``, ``axi_aclk``, crossings and reset inputs) as well as by
+class.
 
 11.6 Port budgets
 -----------------
@@ -1274,20 +1338,27 @@ nothing from them. The inside share is the period less the outside share. The
 last column also takes off the uncertainty and the port register's setup
 (inputs) or clock to output (outputs), before the 5% late derate.
 
-==============================  ========  ============  ===========  =============
-Ports                           Clock     Outside (ps)  Inside (ps)  For wire (ps)
-==============================  ========  ============  ===========  =============
-Tone and U-SIG inputs           clk       285           424          379
-``tone_ready``, ``usig_ready``  clk       285           424          311
-``flag_ready``                  clk       355           354          309
-Flag outputs                    clk       355           354          241
-AXI4-Lite inputs                axi_aclk  710           708          663
-AXI4-Lite outputs               axi_aclk  710           708          595
-==============================  ========  ============  ===========  =============
+The outside shares keep their values in release 3.0, because the output
+delays of the PHY and of the fabric do not shrink with this block's clock.
+The inside share of a ``clk`` port therefore shrinks by 43 ps and that of an
+AXI4-Lite port by 86 ps. The budgets at 666 ps and 1332 ps are listed below,
+with the inside share of release 2.x at 709 ps and 1418 ps.
+
+==============================  ========  ============  ===========  =============  =============
+Ports                           Clock     Outside (ps)  Inside (ps)  For wire (ps)  Inside, 2.x
+                                                                                    (ps)
+==============================  ========  ============  ===========  =============  =============
+Tone and U-SIG inputs           clk       285           381          336            424
+``tone_ready``, ``usig_ready``  clk       285           381          268            424
+``flag_ready``                  clk       355           311          266            354
+Flag outputs                    clk       355           311          198            354
+AXI4-Lite inputs                axi_aclk  710           622          577            708
+AXI4-Lite outputs               axi_aclk  710           622          509            708
+==============================  ========  ============  ===========  =============  =============
 
 Every input is driven by a BUFx4 (LVT) cell and every output drives 5 fF. The
-reset inputs are asynchronous and bounded to 709 ps from the pin, and every
-path between ``clk`` and ``axi_aclk`` is bounded to 709 ps in each direction.
+reset inputs are asynchronous and bounded to 666 ps from the pin, and every
+path between ``clk`` and ``axi_aclk`` is bounded to 666 ps in each direction.
 Hold is not checked on either.
 
 11.7 Clock gate closing
@@ -1406,7 +1477,7 @@ separates the last shift edge from the capture edge and the capture edge
 from the next shift edge.
 
 The scan ports get a fifth of the period of their chain's clock on each
-side, which is 1000 ps in shift mode, and 142 ps (``clk``) and 284 ps
+side, which is 1000 ps in shift mode, and 133 ps (``clk``) and 266 ps
 (``axi_aclk``) in the functional mode, where they carry nothing.
 
 13 Size
@@ -1444,16 +1515,94 @@ clock gates (the 25 above and the 24 SRAM gates).
 
 A tone takes ``36 / LANES`` cycles. The block's size at three allowed lane
 counts, from the same run record, is listed below with the tone rate at
-1.41 GHz.
+1.41 GHz and at 1.50 GHz.
 
-=====  =============  ========  ================
-LANES  Cycles a tone  Block     Tone rate (M/s)
-=====  =============  ========  ================
-18     2              103,678   705
-12     3              99,905    470
-9      4              97,624    353
-=====  =============  ========  ================
+=====  =============  ========  ================  ================
+LANES  Cycles a tone  Block     Tone rate (M/s)   Tone rate (M/s)
+                                at 1.41 GHz       at 1.50 GHz
+=====  =============  ========  ================  ================
+18     2              103,678   705               750.8
+12     3              99,905    470               500.5
+9      4              97,624    353               375.4
+=====  =============  ========  ================  ================
 
 Fewer lanes save at most 6,054 cells (5.8%), and they drop the tone rate
-under the 705 M tones/s goal and under the 480 M tones/s that both radios
-need. ``LANES = 18`` is kept.
+under the goal of either grade (705 M tones/s at 1.41 GHz, 750 M tones/s at
+1.50 GHz). At 1.41 GHz they also drop it under the 480 M tones/s that both
+radios need. ``LANES = 18`` is kept.
+
+14 Speed grade 1.50 GHz
+=======================
+
+14.1 Drop-in frame
+------------------
+
+Release 3.0 is the 1.50 GHz grade of the block and replaces release 2.1 in
+the chip without change beyond the clock. The items listed below stay those
+of release 2.1.
+
+====================================  ==============================================
+Item                                  Held in release 3.0
+====================================  ==============================================
+Outline                               Frozen die and core (Section 9.1)
+Signal pins                           426, on the spans of Section 9.6
+LEF abstract and bump table           Byte for byte those of release 2.1
+Power grid                            Straps and bumps of Section 10, not thinned
+SRAM clock gates                      24, one per SRAM (Section 4.6)
+Spare cells                           1,496 in 88 groups, each kind within 30 um
+Scan chains                           16 (Section 12.2)
+Port behaviour and register map       Sections 2 to 7
+U-SIG to flag path                    Five cycles (Section 6.3)
+Lane accumulate loop                  One cycle
+Tone rate                             One tone vector every two cycles
+====================================  ==============================================
+
+The clocks change as Section 8.1 gives, and with them the core cycle and
+port budgets (Sections 11.5 and 11.6), the power targets (Section 10.4) and
+the bounds on crossings and reset inputs. The utilization band is also
+judged on the final layout (Section 9.1). The clock tree keeps the structure
+and targets of Section 11.
+
+14.2 Closure
+------------
+
+The layout of release 2.1 is first timed at the new periods, and its worst
+endpoint, failing endpoints and shortfall against +20 ps are recorded by
+class and by capture clock. The netlist is then synthesized at the new
+period and placed on the same floorplan, and each class is judged at
+placement with scan flip-flops, clock gates, variation and uncertainty in.
+A class is fixed at its cause: the synthesis target and structure, the
+threshold plan within the SLVT limit, and placement. The RTL changes only
+where a class cannot reach its margin at placement, and such a change keeps
+the one-cycle accumulate loop and the five-cycle U-SIG path and updates the
+pipeline tables of this specification. No uncertainty, derate or budget is
+eased, and no exception is added without a proof or an assertion. Routing
+starts when placed timing is within 5% of the period (33 ps) and global
+routing shows no overflow, and the last violations are fixed in the ECO
+stage on the routed database.
+
+14.3 Testbench and clock line
+-----------------------------
+
+The testbench of release 2.1, with its cases and the SRAM model, does not
+change. Its verdicts count cycles and do not depend on the period, and it
+falls back to 0.709 ns when it is given no period. Every functional
+simulation of the project (the seed sweeps, the check of the release 1.1
+color rule, the clock gate watchers, the SRAM clock, four-state and access
+duty runs) therefore passes the core period of the design description to
+the testbench. Its script compares the clock line that the testbench prints
+(``clk ... ns axi_aclk ... ns``) with the design description and fails on a
+difference. ``make clock-line-bad`` shows the check failing on a run at
+another period. The scan shift simulation keeps the 200 MHz shift clock.
+Note that the regs, core_reset and axi_reset runs draw ``axi_aclk`` within
+0.4% of twice the core period, so their clock line gives 1.327 to 1.337 ns.
+
+14.4 Verification bars
+----------------------
+
+The bars of the sign-off command apply. Against release 2.1, which reaches
+1,531 of 1,537 lines and 536 of 540 branches and leaves control mutant 108
+alone alive (R24), release 3.0 adds no unreached line or branch and no
+surviving mutant. The testbench is held, so a miss that an RTL change brings
+cannot get a better test in this release. It stays listed as a miss with
+its cause.
