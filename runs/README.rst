@@ -41,4 +41,5 @@ R21     1a09538  release      +53.9     0          +13.7    -          0      64
 R22     cb0e275  seeds, 2.0   -         -          -        -          -      42 of 395 runs fail  r22_bench_seeds.rst
 R23     cd1ad7a  seeds, 2.1   -         -          -        -          -      747 of 747 pass      r23_bench_seeds.rst
 R24     bf94d6f  release      +53.9     0          +13.7    -          0      64.3%, PASS          r24_release.rst
+R25     cfa8b11  STA at 666   +10.9     0          +13.7    -          -      17 under +20 ps      r25_timing_666.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
