@@ -415,6 +415,36 @@ check: $(PLACED_DEF)
 bench:
 	$(SIGNOFF_RUN) --out $(BLOCK_DIR)/signoff/bench --only lock,design,bench,mutants,coverage
 
+# Every bench run takes the clk period of the design description as
+# +period_ns and must print it back in its clock line. The bench's verdicts
+# count cycles, so a run at another period would pass as well.
+BENCH_RTL  = SIMULATE_RTL=$(SIMULATE_RTL) scripts/bench_run.sh
+CLOCK_LINE = python3 scripts/clock_line.py
+
+# The check must fail on a bench run at release 2.1's 0.709 ns, on a log
+# without the clock line or with a cut one, on axi_aclk beyond the bench's
+# spread of 4/1000 or spread in a run that has none, and on a design
+# description whose axi_aclk is not twice clk.
+.PHONY: clock-line-bad
+clock-line-bad:
+	@$(make_scratch); \
+	$(call expect_fail,other-period,^clock line: FAIL .clk 0\.709 ns,$(BENCH_RTL) "$$scratch/slow" rtl 1 \
+	    "+test=workload +seed=1 +period_ns=0.709" scca_tb); \
+	grep -v '^test ' "$$scratch/slow/run.log" > "$$scratch/unlined.log"; \
+	$(call expect_fail,no-clock-line,^clock line: FAIL .no clock line,$(CLOCK_LINE) "$$scratch/unlined.log"); \
+	sed 's/ axi_aclk [0-9.]* ns$$//' "$$scratch/slow/run.log" > "$$scratch/cut.log"; \
+	$(call expect_fail,cut-clock-line,^clock line: FAIL .cannot read the clock line,$(CLOCK_LINE) "$$scratch/cut.log"); \
+	period=$$($(CLOCK_LINE) --period); \
+	awk -v period=$$period 'BEGIN { printf "test regs seed 6 clk %.3f ns axi_aclk %.3f ns\n", period, 2 * period * (1 + 6 / 1000) }' \
+	    > "$$scratch/wide.log"; \
+	$(call expect_fail,wide-spread,^clock line: FAIL .axi_aclk .* with a spread of,$(CLOCK_LINE) "$$scratch/wide.log"); \
+	awk -v period=$$period 'BEGIN { printf "test workload seed 1 clk %.3f ns axi_aclk %.3f ns\n", period, 2 * period * (1 + 2 / 1000) }' \
+	    > "$$scratch/spread.log"; \
+	$(call expect_fail,spread-in-workload,^clock line: FAIL .axi_aclk [0-9.]+ ns. design.json [0-9.]+ ns. test,$(CLOCK_LINE) "$$scratch/spread.log"); \
+	sed 's/\("port": "axi_aclk", "period_ns": \)[0-9.]*/\11.418/' $(DESIGN_JSON) > "$$scratch/design.json"; \
+	! cmp -s $(DESIGN_JSON) "$$scratch/design.json" || { echo "$@: no axi_aclk period to change"; exit 1; }; \
+	$(call expect_fail,axi-not-twice,is not twice clk,$(CLOCK_LINE) --design "$$scratch/design.json" "$$scratch/slow/run.log")
+
 # Seed sweep of the bench on the RTL (runs R22 and R23): every run kind at
 # the design description's seed, the seeds at which release 2.0's bench was
 # measured and 32 fresh seeds, each run printing its interleaving counts.
@@ -458,6 +488,7 @@ old-color:
 old-color-bad:
 	@$(make_scratch); \
 	$(call expect_fail,current-color,0 of 10 U-SIG runs,$(OLD_COLOR) rtl "$$scratch/current"); \
+	$(call clock_ran,current-color,"$$scratch"/current/runs/*/run.log); \
 	mkdir -p "$$scratch/rtl" && cp rtl/*.sv "$$scratch/rtl/" && cp tests/old_color/scca_color.sv "$$scratch/rtl/" \
 	    && rm "$$scratch/rtl/scca_sram_clock_gate.sv"; \
 	$(call expect_fail,missing-file,0 of 10 U-SIG runs,$(OLD_COLOR) "$$scratch/rtl" "$$scratch/missing")
@@ -469,7 +500,7 @@ old-color-copy:
 # Order of an AXI reset against the core (review case S5), checked inside
 # the RTL beside the axi_reset run, then on a copy of the RTL whose AXI
 # side clears the transfer one cycle into the reset, which must fail.
-RESET_ORDER = EXTRA_FILES=tests/reset_order/axi_reset_order.sv $(SIMULATE_RTL)
+RESET_ORDER = EXTRA_FILES=tests/reset_order/axi_reset_order.sv $(BENCH_RTL)
 
 .PHONY: reset-order reset-order-bad
 reset-order:
@@ -484,10 +515,11 @@ reset-order-bad:
 	! $(RESET_ORDER) $(BLOCK_DIR)/reset_order/bad/run $(BLOCK_DIR)/reset_order/bad/rtl 8 \
 	    "+test=axi_reset +seed=8" scca_tb axi_reset_order
 	grep -q 'AXI reset order: configuration toggle' $(BLOCK_DIR)/reset_order/bad/run/run.log
+	$(CLOCK_LINE) $(BLOCK_DIR)/reset_order/bad/run/run.log
 
 # SRAM access duty on the workload run (run R17), then on a copy of the RTL
 # whose SRAM gates are held open, which must fail.
-ACCESS_DUTY = EXTRA_FILES=tests/duty/scca_access_duty.sv $(SIMULATE_RTL)
+ACCESS_DUTY = EXTRA_FILES=tests/duty/scca_access_duty.sv $(BENCH_RTL)
 DUTY_DIR    = $(BLOCK_DIR)/access_duty
 
 .PHONY: access-duty access-duty-bad
@@ -504,13 +536,14 @@ access-duty-bad:
 	grep -q "en   (1'b1)" $(DUTY_DIR)/bad/rtl/scca_sram.sv
 	! $(ACCESS_DUTY) $(DUTY_DIR)/bad/run $(DUTY_DIR)/bad/rtl 1 "+test=workload +seed=1" scca_tb scca_access_duty
 	grep -q 'SRAM access duty: copy A bank 0 took' $(DUTY_DIR)/bad/run/run.log
+	$(CLOCK_LINE) $(DUTY_DIR)/bad/run/run.log
 
 # Timing of the SRAM read data at the bank slices (specification, Section
 # 4.6), checked by a watcher bound into the bank control on three runs, then
 # on copies of the RTL whose slices add or capture one cycle late, which must
 # fail. The state after DATA is always ADD in the store and DATA after READ in
 # the fetch, so each edit delays its register by exactly one stage.
-SRAM_USE     = EXTRA_FILES=tb/scca_sram_use.sv $(SIMULATE_RTL)
+SRAM_USE     = EXTRA_FILES=tb/scca_sram_use.sv $(BENCH_RTL)
 SRAM_USE_BAD = $(BLOCK_DIR)/sram_use/bad
 
 .PHONY: sram-use sram-use-bad
@@ -527,6 +560,7 @@ sram-use-bad:
 	grep -q 'add <= store_state == STORE_ADD;' $(SRAM_USE_BAD)/add/rtl/scca_bank_ctrl.sv
 	! $(SRAM_USE) $(SRAM_USE_BAD)/add/run $(SRAM_USE_BAD)/add/rtl 3 "+test=windows +seed=3 +sram_use_adds" scca_tb
 	grep -q 'sram use: bank [0-9]* add took read_data 3 cycles after its read, planned 2' $(SRAM_USE_BAD)/add/run/run.log
+	$(CLOCK_LINE) $(SRAM_USE_BAD)/add/run/run.log
 	cp rtl/*.sv $(SRAM_USE_BAD)/capture/rtl/
 	sed -i 's/capture <= fetch_state == FETCH_READ;/capture <= fetch_state == FETCH_DATA;/' \
 	    $(SRAM_USE_BAD)/capture/rtl/scca_bank_ctrl.sv
@@ -534,12 +568,13 @@ sram-use-bad:
 	! $(SRAM_USE) $(SRAM_USE_BAD)/capture/run $(SRAM_USE_BAD)/capture/rtl 10 "+test=detector +seed=10 +sram_use_adds" scca_tb
 	grep -q 'sram use: bank [0-9]* capture took the detector word 2 cycles after its read, planned 1' \
 	    $(SRAM_USE_BAD)/capture/run/run.log
+	$(CLOCK_LINE) $(SRAM_USE_BAD)/capture/run/run.log
 
 # Closing of the clock gates (specification, Section 11.7), checked by the
 # gate watchers on two runs of the RTL. The damaged copies must fail: lane 10
 # keeping its operand stage active while idle, SRAM gates left open, the lane
 # gates watched twice, and a spare gate cell that belongs to no gate.
-CLOCK_GATES = EXTRA_FILES=tb/scca_gate_watch.sv $(SIMULATE_RTL)
+CLOCK_GATES = EXTRA_FILES=tb/scca_gate_watch.sv $(BENCH_RTL)
 GATES_BAD   = $(BLOCK_DIR)/clock_gates/bad
 
 .PHONY: clock-gates clock-gates-bad
@@ -555,23 +590,27 @@ clock-gates-bad:
 	grep -q 'LANE == 10' $(GATES_BAD)/rtl/scca_mac_lane.sv
 	! $(CLOCK_GATES) $(GATES_BAD)/run $(GATES_BAD)/rtl 3 "+test=windows +seed=3 +gates" scca_tb
 	grep -q 'g_lane\[10\].u_lane.u_gate enable 1 after' $(GATES_BAD)/run/run.log
+	$(CLOCK_LINE) $(GATES_BAD)/run/run.log
 	cp rtl/*.sv $(GATES_BAD)/sram/rtl/
 	sed -i 's/\.en   (enable),/.en   (~scan_en),/' $(GATES_BAD)/sram/rtl/scca_sram.sv
 	grep -q '(~scan_en)' $(GATES_BAD)/sram/rtl/scca_sram.sv
 	! $(CLOCK_GATES) $(GATES_BAD)/sram/run $(GATES_BAD)/sram/rtl 3 "+test=windows +seed=3 +gates" scca_tb
 	grep -q 'g_copy\[0\].g_bank\[0\].u_sram.u_gate enable 1 in core reset' $(GATES_BAD)/sram/run/run.log
+	$(CLOCK_LINE) $(GATES_BAD)/sram/run/run.log
 	sed -n '/^bind ICGx2_ASAP7_75t_L /s/ u_watch / u_watch_again /p' tb/scca_gate_watch.sv \
 	    | cat tb/scca_gate_watch.sv - > $(GATES_BAD)/twice/scca_gate_watch.sv
 	grep -q 'u_watch_again' $(GATES_BAD)/twice/scca_gate_watch.sv
-	! EXTRA_FILES=$(GATES_BAD)/twice/scca_gate_watch.sv $(SIMULATE_RTL) $(GATES_BAD)/twice/run rtl 3 \
+	! EXTRA_FILES=$(GATES_BAD)/twice/scca_gate_watch.sv $(BENCH_RTL) $(GATES_BAD)/twice/run rtl 3 \
 	    "+test=windows +seed=3 +gates" scca_tb
 	grep -q 'clock gate g_lane\[0\].u_lane.u_gate has 2 watchers' $(GATES_BAD)/twice/run/run.log
+	$(CLOCK_LINE) $(GATES_BAD)/twice/run/run.log
 	cp rtl/*.sv $(GATES_BAD)/stray/rtl/
 	sed -i "/^endmodule/i \  ICGx1_ASAP7_75t_R u_spare_icg (.CLK(clk), .ENA(1'b0), .SE(1'b0), .GCLK());" \
 	    $(GATES_BAD)/stray/rtl/scca_top.sv
 	grep -q 'u_spare_icg' $(GATES_BAD)/stray/rtl/scca_top.sv
 	! $(CLOCK_GATES) $(GATES_BAD)/stray/run $(GATES_BAD)/stray/rtl 3 "+test=windows +seed=3 +gates" scca_tb
 	grep -q 'clock gate cell u_spare_icg (ICGx1_ASAP7_75t_R) belongs to no known gate' $(GATES_BAD)/stray/run/run.log
+	$(CLOCK_LINE) $(GATES_BAD)/stray/run/run.log
 
 # Floorplan check on damaged copies of the placed DEF and SDC. Each copy must
 # fail on the item that its damage breaks, and a file that cannot be read
@@ -677,6 +716,11 @@ grep -m1 -E '$(2)' "$$scratch/$(1).txt" | cut -c1-140 | sed 's/^/$@: $(1): /' | 
     || { tail -n 20 "$$scratch/$(1).txt"; echo "$@: $(1) failed, but not on $(2)"; exit 1; }
 endef
 
+# A damaged case that fails must still have run the bench at the clocks of
+# the design description, or it proves nothing.
+# $(call clock_ran,CASE,LOGS)
+clock_ran = $(CLOCK_LINE) $(2) | sed 's/^/$@: $(1): /'
+
 # Scratch folder of a -bad target, removed when it ends
 make_scratch = mkdir -p $(CHECK_DIR) && scratch=$$(mktemp -d -p $(CHECK_DIR) bad.XXXXXX) && trap 'rm -rf "$$scratch"' EXIT
 
@@ -721,8 +765,10 @@ sram-clocks-bad: $(NETLIST)
 	@$(make_scratch); \
 	$(call sram_gate_tied,1,$(NETLIST)) > "$$scratch/open.v" || { echo "$@: no SRAM clock gate to hold open"; exit 1; }; \
 	$(call expect_fail,gate-open,SRAM [^ ]+ clocked outside its access,$(SRAM_CLOCKS) "$$scratch/open.v" "$$scratch/open"); \
+	$(call clock_ran,gate-open,"$$scratch/open/sram_clocks.log"); \
 	$(call sram_gate_tied,0,$(NETLIST)) > "$$scratch/shut.v" || { echo "$@: no SRAM clock gate to hold shut"; exit 1; }; \
 	$(call expect_fail,gate-shut,SRAM [^ ]+ not clocked in an access,$(SRAM_CLOCKS) "$$scratch/shut.v" "$$scratch/shut"); \
+	$(call clock_ran,gate-shut,"$$scratch/shut/sram_clocks.log"); \
 	head -n 100000 $(NETLIST) > "$$scratch/truncated.v"; \
 	$(call expect_fail,truncated-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/truncated.v" "$$scratch/truncated"); \
 	$(call expect_fail,missing-netlist,cannot check,$(SRAM_CLOCKS) "$$scratch/missing.v" "$$scratch/missing"); \
@@ -756,6 +802,7 @@ clock-gates-netlist-bad: $(FINAL_NETLIST)
 	     /;/ { inside = 0 } { print } END { exit !done }' $(FINAL_NETLIST) > "$$scratch/open.v" \
 	    || { echo "$@: no gate of lane 10 to hold open"; exit 1; }; \
 	$(call expect_fail,gate-open,g_lane\[10\]\.u_lane\.u_gate enable 1 after,$(CLOCK_GATE_NETLIST) "$$scratch/open.v" "$$scratch/open"); \
+	$(call clock_ran,gate-open,"$$scratch/open/clock_gates.log"); \
 	cell=$$(awk -v name='$(LANE_TWIN_GATE)' '$$2 == name { print $$1 }' $(FINAL_NETLIST)); \
 	[[ $$cell == ICG* ]] || { echo "$@: no gate of lane 10 to unwatch"; exit 1; }; \
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell "$$scratch/cells.v" > /dev/null; \
@@ -765,6 +812,7 @@ clock-gates-netlist-bad: $(FINAL_NETLIST)
 	grep -q '^module unwatched_icg ' "$$scratch/unwatched.v" && grep -q '^ *unwatched_icg ' "$$scratch/unwatched.v" \
 	    || { echo "$@: no copy of $$cell for lane 10"; exit 1; }; \
 	$(call expect_fail,gate-unwatched,clock gate g_lane\[10\]\.u_lane\.u_gate has 0 watchers,$(CLOCK_GATE_NETLIST) "$$scratch/unwatched.v" "$$scratch/unwatched"); \
+	$(call clock_ran,gate-unwatched,"$$scratch/unwatched/clock_gates.log"); \
 	$(call expect_fail,missing-netlist,cannot check,$(CLOCK_GATE_NETLIST) "$$scratch/missing.v" "$$scratch/missing"); \
 	$(call expect_fail,time-out,ran past,CLOCK_GATES_TIMEOUT_S=1 $(CLOCK_GATE_NETLIST) $(FINAL_NETLIST) "$$scratch/slow")
 
@@ -778,6 +826,7 @@ xcheck-bad:
 	sed -i "/^ *flag_obss <= '0;$$/d" "$$scratch/rtl/scca_decision.sv"; \
 	! cmp -s rtl/scca_decision.sv "$$scratch/rtl/scca_decision.sv" || { echo "$@: no reset of flag_obss to remove"; exit 1; }; \
 	$(call expect_fail,flag_obss-without-reset,flag_obss is unknown,SIMULATE=$(SIMULATE) scripts/xcheck.sh --rtl "$$scratch/rtl" "$$scratch/unreset"); \
+	$(call clock_ran,flag_obss-without-reset,"$$scratch"/unreset/run_*.log); \
 	mkdir "$$scratch/empty"; \
 	$(call expect_fail,missing-rtl,cannot read the file list,SIMULATE=$(SIMULATE) scripts/xcheck.sh --rtl "$$scratch/empty" "$$scratch/missing"); \
 	$(call expect_fail,time-out,ran past,XCHECK_TIMEOUT_S=0.2 SIMULATE=$(SIMULATE) scripts/xcheck.sh "$$scratch/slow")
@@ -1053,7 +1102,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench seeds-ci seeds-bad old-color old-color-bad reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench seeds-ci seeds-bad clock-line-bad old-color old-color-bad reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
 
 .PHONY: clean
 clean:

@@ -64,9 +64,11 @@ EOF
 # Run
 # ------------------------------------------------------------------------------
 
+period=$(python3 scripts/clock_line.py --period) || { echo "$period"; fail "cannot check: no clk period"; }
+
 log=$out_dir/clock_gates.log
 start=$SECONDS
-timeout "$time_limit" "$simulate" --netlist "$file_list" scca_tb "${plusargs[@]}" +gates > "$log" 2>&1
+timeout "$time_limit" "$simulate" --netlist "$file_list" scca_tb "${plusargs[@]}" +gates +period_ns="$period" > "$log" 2>&1
 status=$?
 (( status == 124 )) && fail "the simulation ran past $time_limit s, log $log"
 elapsed=$(( SECONDS - start ))
@@ -81,8 +83,12 @@ grep -E '^clock gate ' "$log"
 watched=$(sed -n 's/^clock gates: \([0-9]*\) cells watched.*/\1/p' "$log" | tail -n 1)
 samples=$(sed -n 's/^clock gates: lanes checked in //p' "$log" | tail -n 1)
 bench=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1)
+clock=$(python3 scripts/clock_line.py "$log")
+clock_status=$?
+echo "$clock"
 if (( status != 0 )) || [[ $bench != "BENCH PASS" || $watched != "$cells" ]]; then
   grep -m 10 -E "BENCH FAIL|rror" "$log" | sed -E 's/^ERROR: [^ ]+: //' | cut -c1-200 | sed 's/^/    /'
   fail "${watched:-no} of $cells cells watched, ${bench:-no bench verdict}, exit $status, log $log"
 fi
+(( clock_status == 0 )) || fail "the run was not made at the clocks of design.json, log $log"
 echo "clock-gates: PASS ($cells cells watched, lanes checked in $samples, ${plusargs[*]} on $netlist, $elapsed s)"

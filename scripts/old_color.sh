@@ -60,7 +60,13 @@ while read -r kind seed status seconds; do
   fi
 done < "$results"
 
+# The U-SIG runs fail as they should at any period, so their clock lines are
+# checked here and not by their exit codes.
+python3 scripts/clock_line.py "$out_dir"/runs/*/run.log
+clock_status=$?
+
 if (( caught != 10 || missed != 0 )); then
   fail "$caught of 10 U-SIG runs failed first on the five-cycle check, $missed runs otherwise"
 fi
+(( clock_status == 0 )) || fail "the runs were not made at the clocks of design.json"
 echo "old-color: PASS (10 of 10 U-SIG runs failed first on the five-cycle check, detector run passed)"

@@ -8,7 +8,9 @@
 # and seeds 101 to 164 of backpressure on the RTL, each with the counter of
 # tb/scca_order_counts.sv bound into the decision unit. With REVISION the
 # bench, cases and RTL are taken from that commit and the counter from this
-# tree, so that benches of different releases give comparable counts.
+# tree, so that benches of different releases give comparable counts. Each
+# run is made at the clocks of the design description of its tree, and a run
+# whose clock line differs counts as failed.
 # Environment: SIMULATE_RTL (default tools/sim_rtl.sh), ORDER_COUNTS_JOBS
 
 set -uo pipefail
@@ -21,7 +23,8 @@ fi
 csv=$(realpath -m "$1")
 run_dir=$(realpath -m "$2")
 revision=${3:-}
-simulate=$(realpath "${SIMULATE_RTL:-tools/sim_rtl.sh}")
+SIMULATE_RTL=$(realpath "${SIMULATE_RTL:-tools/sim_rtl.sh}")
+bench=$(realpath scripts/bench_run.sh)
 counter=$(realpath tb/scca_order_counts.sv)
 jobs=${ORDER_COUNTS_JOBS:-12}
 
@@ -59,10 +62,10 @@ for kind, seed in runs:
     print(kind, seed)
 EOF
 
-export simulate counter run_dir
+export SIMULATE_RTL bench counter run_dir
 cd "$tree"
 xargs -P "$jobs" -L 1 bash -c \
-  'EXTRA_FILES=$counter "$simulate" "$run_dir/$0_$1" "$(pwd)/rtl" "$1" "+test=$0 +seed=$1" scca_tb > /dev/null' \
+  'EXTRA_FILES=$counter "$bench" "$run_dir/$0_$1" "$(pwd)/rtl" "$1" "+test=$0 +seed=$1" scca_tb > /dev/null' \
   < "$list"
 
 # ------------------------------------------------------------------------------
@@ -75,6 +78,7 @@ import csv, re, sys
 list_file, run_dir, out = sys.argv[1:]
 counts = re.compile(r"^order counts: a (\d+) b (\d+) in (\d+) c (\d+) d (\d+)$")
 missing = 0
+clock_failures = 0
 with open(out, "w", newline="") as handle:
     table = csv.writer(handle)
     table.writerow(["kind", "seed", "a", "b_cycles", "b_stretches", "c", "d", "result", "first_failure"])
@@ -87,8 +91,12 @@ with open(out, "w", newline="") as handle:
         values = next((m.groups() for m in map(counts.match, log) if m), None)
         verdict = [l for l in log if l in ("BENCH PASS", "BENCH FAIL")]
         ended = any(l == "simulator exit 0, BENCH PASS" for l in log)
-        result = "pass" if ended and verdict[-1:] == ["BENCH PASS"] else "fail"
+        clocked = any(l.startswith("clock line: PASS") for l in log)
+        result = "pass" if ended and clocked and verdict[-1:] == ["BENCH PASS"] else "fail"
         failure = next((l for l in log if l.startswith("BENCH FAIL [")), "")
+        if not clocked:
+            clock_failures += 1
+            failure = failure or next((l for l in log if l.startswith("clock line: FAIL")), "no clock line verdict")
         if not failure and result == "fail":
             failure = next((l for l in log if re.search(r"[Ee]rror", l)), log[-1] if log else "no log")
         if values is None:
@@ -97,6 +105,9 @@ with open(out, "w", newline="") as handle:
         table.writerow([kind, seed, *values, result, failure.strip()[:300]])
 if missing:
     print(f"order-counts: {missing} runs without counts, see {out}")
+if clock_failures:
+    print(f"order-counts: {clock_failures} runs off the clocks of design.json, see {out}")
+if missing or clock_failures:
     sys.exit(1)
 print(f"order-counts: table {out}")
 EOF

@@ -63,6 +63,8 @@ EOF
 # Run
 # ------------------------------------------------------------------------------
 
+# The shift bench keeps its own 200 MHz shift clock, so it takes no
+# +period_ns and prints no clock line to check.
 log=$out_dir/scan_shift.log
 timeout "$time_limit" "$simulate" --netlist "$file_list" scan_shift_tb +flops="$flops" > "$log" 2>&1
 status=$?

@@ -5,6 +5,8 @@
 #
 # Usage: scripts/seeds.sh SEED_LIST OUT_DIR [SET ...]
 # SEED_LIST: lines "SET KIND SEED"; only the named sets run (all by default)
+# Each run goes through scripts/bench_run.sh, so it runs at the design
+# description's clocks and fails on a clock line that differs.
 # Environment: SIMULATE_RTL (default tools/sim_rtl.sh), SEEDS_JOBS (8),
 # SEEDS_RTL (rtl), EXTRA_FILES, EXTRA_TOPS, SEEDS_TIMEOUT_S (600 a run)
 
@@ -19,7 +21,6 @@ list=$1
 out_dir=$2
 shift 2
 sets=" $* "
-simulate=${SIMULATE_RTL:-tools/sim_rtl.sh}
 jobs=${SEEDS_JOBS:-8}
 rtl=${SEEDS_RTL:-rtl}
 
@@ -50,12 +51,12 @@ sort -u "$runs" -o "$runs"
 
 # Each run writes one result line: KIND SEED STATUS SECONDS. A run that
 # writes none has crashed the loop and counts as failed.
-export simulate rtl out_dir
+export rtl out_dir
 export TIMEOUT_S=${SEEDS_TIMEOUT_S:-600}
 start=$SECONDS
 xargs -P "$jobs" -L 1 bash -c '
   kind=$0 seed=$1 folder=$out_dir/${0}_$1 began=$SECONDS
-  $simulate "$folder" "$rtl" "$seed" "+test=$kind +seed=$seed" scca_tb ${EXTRA_TOPS:-} > /dev/null 2>&1
+  scripts/bench_run.sh "$folder" "$rtl" "$seed" "+test=$kind +seed=$seed" scca_tb ${EXTRA_TOPS:-} > /dev/null 2>&1
   echo "$kind $seed $? $(( SECONDS - began ))"
 ' < "$runs" > "$out_dir/results.txt"
 elapsed=$(( SECONDS - start ))
@@ -73,6 +74,11 @@ awk '{ runs[$1]++; if ($3 == 0) passed[$1]++; else failed[$1]++ }
 
 failures=0
 counts_missing=0
+clock_failed=0
+
+# Clock lines of all runs together
+mapfile -t logs < <(awk -v dir="$out_dir" '{ print dir "/" $1 "_" $2 "/run.log" }' "$runs")
+python3 scripts/clock_line.py "${logs[@]}" || clock_failed=1
 
 # Interleaving counts of each run and their sums by run kind, when the order
 # counter is bound in. A run without its counts line fails.
@@ -114,12 +120,13 @@ fi
 while read -r kind seed status seconds; do
   (( status == 0 )) && continue
   failures=$(( failures + 1 ))
-  line=$(grep -m 1 -E 'BENCH FAIL|rror' "$out_dir/${kind}_${seed}/run.log" 2> /dev/null | cut -c1-160)
+  line=$(grep -m 1 -E 'BENCH FAIL|rror|^clock line: FAIL' "$out_dir/${kind}_${seed}/run.log" 2> /dev/null | cut -c1-160)
   echo "  $kind seed $seed: ${line:-no log line, exit $status}"
 done < <(sort -k1,1 -k2,2n "$out_dir/results.txt")
 
-if (( done_count != total || failures != 0 || counts_missing != 0 )); then
+if (( done_count != total || failures != 0 || counts_missing != 0 || clock_failed != 0 )); then
   fail "$failures of $total runs failed, $(( total - done_count )) ended without a result$( \
-        (( counts_missing )) && echo ", order counts missing"), $elapsed s"
+        (( counts_missing )) && echo ", order counts missing")$( \
+        (( clock_failed )) && echo ", clock lines failed"), $elapsed s"
 fi
 echo "seeds: PASS ($total runs, $(sort -u -k1,1 "$runs" | wc -l) run kinds, $elapsed s)"

@@ -69,9 +69,11 @@ EOF
 # Run
 # ------------------------------------------------------------------------------
 
+period=$(python3 scripts/clock_line.py --period) || { echo "$period"; fail "cannot check: no clk period"; }
+
 log=$out_dir/sram_clocks.log
 start=$SECONDS
-timeout "$time_limit" "$simulate" --netlist "$file_list" scca_tb "${plusargs[@]}" +srams="$srams" > "$log" 2>&1
+timeout "$time_limit" "$simulate" --netlist "$file_list" scca_tb "${plusargs[@]}" +srams="$srams" +period_ns="$period" > "$log" 2>&1
 status=$?
 (( status == 124 )) && fail "the simulation ran past $time_limit s, log $log"
 elapsed=$(( SECONDS - start ))
@@ -84,8 +86,12 @@ sed -n '/^  sram  /,/^scca_sram_clock_watch:/p' "$log"
 verdict=$(grep -E "^SRAM CLOCKS (PASS|FAIL)$" "$log" | tail -n 1)
 bench=$(grep -E "^BENCH (PASS|FAIL)$" "$log" | tail -n 1)
 summary=$(sed -n 's/^scca_sram_clock_watch: //p' "$log" | tail -n 1)
+clock=$(python3 scripts/clock_line.py "$log")
+clock_status=$?
+echo "$clock"
 if (( status != 0 )) || [[ $verdict != "SRAM CLOCKS PASS" || $bench != "BENCH PASS" ]]; then
   grep -m 10 -E "SRAM .* in cycle|BENCH FAIL|rror" "$log" | sed -E 's/^ERROR: [^ ]+: //' | cut -c1-200 | sed 's/^/    /'
   fail "${summary:-no report}, ${bench:-no bench verdict}, exit $status, log $log"
 fi
+(( clock_status == 0 )) || fail "the run was not made at the clocks of design.json, log $log"
 echo "sram-clocks: PASS ($summary, ${plusargs[*]}, $elapsed s)"

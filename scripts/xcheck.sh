@@ -63,6 +63,8 @@ runs=(
   "+seed=3 +again=axi"
 )
 
+period=$(python3 scripts/clock_line.py --period) || { echo "$period"; fail "cannot check: no clk period"; }
+
 failed=()
 clk_total=0
 axi_total=0
@@ -71,7 +73,7 @@ for index in "${!runs[@]}"; do
   log=$out_dir/run_$((index + 1)).log
 
   # shellcheck disable=SC2086
-  timeout "$time_limit" "$simulate" "$file_list" xcheck_tb $plusargs > "$log" 2>&1
+  timeout "$time_limit" "$simulate" "$file_list" xcheck_tb $plusargs +period_ns="$period" > "$log" 2>&1
   status=$?
   (( status == 124 )) && fail "$plusargs ran past $time_limit s, log $log"
 
@@ -93,7 +95,10 @@ done
 # Verdict
 # ------------------------------------------------------------------------------
 
+python3 scripts/clock_line.py "$out_dir"/run_*.log
+clock_status=$?
 if (( ${#failed[@]} > 0 )); then
   fail "${#failed[@]} of ${#runs[@]} runs failed: ${failed[*]}; logs in $out_dir"
 fi
+(( clock_status == 0 )) || fail "the runs were not made at the clocks of design.json, logs in $out_dir"
 echo "xcheck: PASS (${#runs[@]} runs, $clk_total clk and $axi_total axi_aclk cycles without an unknown control output)"

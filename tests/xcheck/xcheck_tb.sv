@@ -11,9 +11,6 @@ module xcheck_tb;
   // Settings
   // ==========================================================================
 
-  localparam int CLK_HIGH_PS    = 354;
-  localparam int CLK_LOW_PS     = 355;
-  localparam int AXI_HALF_PS    = 709;
   localparam int CORE_RESET_CLK = 16;
   localparam int CORE_RESET_AXI = 8;
   localparam int AXI_RESET_AXI  = 16;
@@ -39,6 +36,10 @@ module xcheck_tb;
   int    seed;
   int    min_cycles;
   string again;
+  real   period_ns;
+  int    clk_period_ps;
+  int    clk_high_ps;
+  int    clk_low_ps;
 
   // ==========================================================================
   // Ports
@@ -163,11 +164,22 @@ module xcheck_tb;
 
   int axi_phase_ps;
 
+  // axi_aclk runs at twice the clk period, as in the design description.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $fatal(1, "xcheck_tb: no +period_ns");
+    end
+    clk_period_ps = int'(period_ns * 1000.0);
+    clk_high_ps = clk_period_ps / 2;
+    clk_low_ps = clk_period_ps - clk_high_ps;
+  end
+
   initial begin
     clk = 1'b0;
+    wait (clk_period_ps > 0);
     forever begin
-      #(CLK_LOW_PS) clk = 1'b1;
-      #(CLK_HIGH_PS) clk = 1'b0;
+      #(clk_low_ps) clk = 1'b1;
+      #(clk_high_ps) clk = 1'b0;
     end
   end
 
@@ -177,8 +189,8 @@ module xcheck_tb;
     #1;
     #(axi_phase_ps);
     forever begin
-      #(AXI_HALF_PS) axi_aclk = 1'b1;
-      #(AXI_HALF_PS) axi_aclk = 1'b0;
+      #(clk_period_ps) axi_aclk = 1'b1;
+      #(clk_period_ps) axi_aclk = 1'b0;
     end
   end
 
@@ -585,7 +597,10 @@ module xcheck_tb;
     end
     random_state = 32'h9E37_79B9 ^ 32'(seed);
     void'(random32());
-    axi_phase_ps = random_below(2 * AXI_HALF_PS);
+    wait (clk_period_ps > 0);
+    axi_phase_ps = random_below(2 * clk_period_ps);
+    $display("test xcheck seed %0d clk %0.3f ns axi_aclk %0.3f ns", seed, clk_period_ps / 1000.0,
+             2 * clk_period_ps / 1000.0);
 
     // Reset from an unknown state
     idle_inputs();
@@ -640,7 +655,7 @@ module xcheck_tb;
   // Watchdog
   initial begin
     #1;
-    #(64'(CLK_HIGH_PS + CLK_LOW_PS) * 64'(min_cycles + 20000));
+    #(64'(clk_period_ps) * 64'(min_cycles + 20000));
     miss("watchdog: the run did not finish");
     finish_run();
   end
