@@ -511,6 +511,107 @@ dict for {sram gate} $sram_gates {
 set sram_pins [sram_clock_pins]
 report_insertion clk "SRAMs on the tree" $sram_pins
 
+# ------------------------------------------------------------------------------
+# Late branches
+# ------------------------------------------------------------------------------
+
+# The SRAM gates load the branch nets beside the SRAM rows, and the registers
+# under them come about 20 ps after the register mean, which routing
+# stretches to 30. Upsizing their leaf buffers loads those nets further, so
+# the branch is sped up higher in the tree. On the clock path of the latest
+# register, the topmost buffer below its largest size whose registers all
+# arrive later than branch_floor before the mean is made one size larger, in
+# its own threshold flavour. The registers that it makes earlier stay after
+# the SRAM clock pins, which lead the mean by sram_lead.
+set branch_floor   8
+set branch_passes  4
+
+# Earliest and latest register arrival under each tree buffer, as
+# {name {earliest latest}}, filled by a walk from the port
+proc branch_arrivals {net} {
+  set earliest {}
+  set latest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      lassign [branch_arrivals [output_net $inst]] first last
+      if {[string match BUF* [$master getName]] && $first ne {}} {
+        dict set ::branches [$inst getName] [list $first $last]
+      }
+    } elseif {[$master isSequential] && [$master getName] ne $::sram_master} {
+      set first [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set last $first
+    } else {
+      continue
+    }
+    if {$first eq {}} {
+      continue
+    }
+    if {$earliest eq {} || $first < $earliest} {
+      set earliest $first
+    }
+    if {$latest eq {} || $last > $latest} {
+      set latest $last
+    }
+  }
+  return [list $earliest $latest]
+}
+
+proc clock_driver {inst} {
+  set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return {}
+}
+
+set late_branches {}
+for {set pass 0} {$pass < $branch_passes} {incr pass} {
+  set mean [clock_mean clk SS]
+  set ::branches {}
+  branch_arrivals [[$block findBTerm clk] getNet]
+  set leaf {}
+  set latest {}
+  dict for {name times} $::branches {
+    if {$latest eq {} || [lindex $times 1] > $latest} {
+      set latest [lindex $times 1]
+      set leaf $name
+    }
+  }
+  set path {}
+  for {set inst [$block findInst $leaf]} {$inst ne {}} {set inst [clock_driver $inst]} {
+    set path [linsert $path 0 $inst]
+  }
+  set chosen {}
+  foreach inst $path {
+    set name [$inst getName]
+    if {![dict exists $::branches $name] || [lindex [dict get $::branches $name] 0] < $mean - $branch_floor} {
+      continue
+    }
+    regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour
+    set step [lsearch $clock_buffer_sizes $size]
+    if {$step >= 0 && $step < [llength $clock_buffer_sizes] - 1} {
+      set chosen $inst
+      break
+    }
+  }
+  if {$chosen eq {}} {
+    break
+  }
+  replace_cell [$chosen getName] [lindex $clock_buffer_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
+  lappend late_branches "[$chosen getName] [[$chosen getMaster] getName]"
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "Late branches: [llength $late_branches] buffers made larger: [join $late_branches {, }]"
+report_insertion clk "late branches" $sram_pins
+
 source_hook cts
 
 # ------------------------------------------------------------------------------

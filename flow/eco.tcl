@@ -92,6 +92,44 @@ foreach inst [slow_clock_drivers $clock_slew_goal] {
   }
   lappend resizes [$inst getName] [lindex $clock_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
 }
+
+# A leaf buffer whose latest register comes more than leaf_lateness after the
+# register mean on extracted wires is made one size larger as well, so that
+# the skew stays within its target.
+set leaf_lateness 22
+set register_mean [clock_mean clk SS]
+set late_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver {}
+  set latest {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal] && [$master isSequential] && [$master getName] ne $sram_master} {
+      set time [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$latest eq {} || $time > $latest} {
+        set latest $time
+      }
+    }
+  }
+  if {$driver eq {} || $latest eq {} || $latest - $register_mean <= $leaf_lateness
+      || [$driver getName] in $resizes
+      || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
+    continue
+  }
+  set step [lsearch $clock_sizes $size]
+  if {$step < 0 || [lindex $clock_sizes [expr {$step + 1}]] in {{} ICGx5}} {
+    continue
+  }
+  lappend resizes [$driver getName] [lindex $clock_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
+  incr late_leaves
+}
+puts "ECO: $late_leaves leaf buffers more than $leaf_lateness ps after the register mean"
 set clock_miss [expr {$resizes ne {}}]
 
 # ------------------------------------------------------------------------------
