@@ -30,3 +30,39 @@ if {$trunk_nets eq {}} {
 }
 set_net_routing -layers M6-M7 [get_nets $trunk_nets]
 puts "Trunk on M6 and M7: [join $trunk_nets {, }]"
+
+# ------------------------------------------------------------------------------
+# Clock branch layers
+# ------------------------------------------------------------------------------
+
+# The tree stage prices clock wires as M5. Branch nets, which feed only other
+# clock buffers and gates, are kept on M5 to M7 so that their routes match
+# that price. Leaf nets keep the clock layers, since their registers' pins
+# need M4.
+set branch_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_nets} {
+    continue
+  }
+  set loads 0
+  set branch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr loads
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![string match BUF* $master] && ![string match ICG* $master]} {
+      set branch 0
+      break
+    }
+  }
+  if {$branch && $loads > 0} {
+    lappend branch_nets [$net getName]
+  }
+}
+if {$branch_nets eq {}} {
+  error "no clock branch net found"
+}
+set_net_routing -layers M5-M7 [get_nets $branch_nets]
+puts "Clock branches on M5 to M7: [llength $branch_nets] nets"
