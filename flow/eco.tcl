@@ -130,6 +130,54 @@ foreach net [$block getNets] {
   incr late_leaves
 }
 puts "ECO: $late_leaves leaf buffers more than $leaf_lateness ps after the register mean"
+
+# The tree stage sets each SRAM clock pin sram_lead before the register mean
+# on placement estimates, and routing moves the pins by up to 7 ps. Each SRAM
+# gate more than sram_tolerance off its target on extracted wires takes the
+# cell, among the tree stage's gate cells, that comes nearest while the slew
+# at the pin stays within the goal.
+set sram_lead      20
+set sram_tolerance 3
+set sram_gate_cells {}
+foreach size {ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+  foreach vt {SL L R} {
+    lappend sram_gate_cells ${size}_ASAP7_75t_$vt
+  }
+}
+set sram_target [expr {$register_mean - $sram_lead}]
+set sram_trims 0
+foreach entry [find_srams] {
+  set sram [lindex $entry 2]
+  set pin "[$sram getName]/clk"
+  foreach iterm [[[$sram findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  set name [$gate getName]
+  set original [[$gate getMaster] getName]
+  set best $original
+  set best_miss [expr {abs([arrival $pin] - $sram_target)}]
+  if {$best_miss <= $sram_tolerance} {
+    continue
+  }
+  unset_dont_touch $name
+  foreach cell $sram_gate_cells {
+    replace_cell $name $cell
+    set miss [expr {abs([arrival $pin] - $sram_target)}]
+    if {$miss < $best_miss && [get_property [get_pins $pin] slew_max] <= $clock_slew_goal} {
+      set best $cell
+      set best_miss $miss
+    }
+  }
+  replace_cell $name $original
+  set_dont_touch $name
+  if {$best ne $original} {
+    lappend resizes $name $best
+    incr sram_trims
+  }
+}
+puts "ECO: $sram_trims SRAM clock gates resized toward $sram_lead ps before the register mean"
 set clock_miss [expr {$resizes ne {}}]
 
 # ------------------------------------------------------------------------------
@@ -188,12 +236,74 @@ if {$setup_miss || $hold_miss || $clock_miss} {
 
   set drc_report $report_dir/eco_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
-  write_stage 6_eco
   puts "Router violations: [drc_count $drc_report]"
 } else {
   puts "ECO: setup and hold met on extracted wires, the routed design is kept"
-  write_stage 6_eco
 }
+
+# ------------------------------------------------------------------------------
+# Threshold recovery
+# ------------------------------------------------------------------------------
+
+# The repairs leave many cells in SLVT and LVT on paths with slack to spare,
+# and the cell power then exceeds its share of the power goal. Each such cell
+# is moved one threshold voltage up, and moved back if a path through it falls
+# under recovery_margin at SS; SLVT cells get a second step. The flavours of a
+# cell share their LEF geometry, so the routed wires stay as they are. Clock
+# cells, spare cells and cells kept from the repairs stay.
+set recovery_margin 28
+
+proc slack_through {cell} {
+  set worst {}
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne {} && $slack ne "INF" && ($worst eq {} || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set clock_cells {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      dict set clock_cells [[$iterm getInst] getName] 1
+    }
+  }
+}
+
+extract_routed
+set cells_before [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [$inst getOrient]}]
+set raised 0
+foreach step {1 2} {
+  foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    set master [get_property $cell ref_name]
+    if {![regexp {^(\w+)_ASAP7_75t_(SL|L)$} $master -> base flavour]
+        || [dict exists $clock_cells $name] || [string match spare_* $name]
+        || [$block findInst $name] eq "NULL" || [[$block findInst $name] isDoNotTouch]} {
+      continue
+    }
+    set slack [slack_through $cell]
+    if {$slack eq {} || $slack < $recovery_margin + 5} {
+      continue
+    }
+    replace_cell $name ${base}_ASAP7_75t_[expr {$flavour eq "SL" ? "L" : "R"}]
+    set slack [slack_through $cell]
+    if {$slack ne {} && $slack < $recovery_margin} {
+      replace_cell $name $master
+    } else {
+      incr raised
+    }
+  }
+}
+set cells_after [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [$inst getOrient]}]
+if {$cells_after ne $cells_before} {
+  error "threshold recovery moved or added cells"
+}
+puts "ECO: $raised threshold steps up on cells with slack over $recovery_margin ps at SS"
+write_stage 6_eco
 
 # ------------------------------------------------------------------------------
 # Report
