@@ -42,4 +42,5 @@ R22     cb0e275  seeds, 2.0   -         -          -        -          -      42
 R23     cd1ad7a  seeds, 2.1   -         -          -        -          -      747 of 747 pass      r23_bench_seeds.rst
 R24     bf94d6f  release      +53.9     0          +13.7    -          0      64.3%, PASS          r24_release.rst
 R25     cfa8b11  STA at 666   +10.9     0          +13.7    -          -      17 under +20 ps      r25_timing_666.rst
+R26     ad33498  placement    +21.0     0          -        -          -      64.28% placed        r26_placement_666.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
