@@ -1019,6 +1019,30 @@ handoff-model-bad: handoff
 	$(call expect_fail,fast-tone_valid,^MISS  model: tone/usig inputs setup: tone_valid,$(call handoff_check,model,func,SS,"$$scratch/fast.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/fast")); \
 	$(call expect_fail,missing-model,cannot check,$(call handoff_check,model,func,SS,"$$scratch/missing.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/missing"))
 
+# The LEF abstract and the bump table must stay those of release 2.1, so that
+# release 3.0 drops into the chip in its place. The damaged copies move the
+# outline by 10 nm and a VDD bump by 1 um.
+FROZEN_VIEWS := tests/handoff/release_2_1.sha256
+FROZEN_CHECK  = python3 scripts/check_frozen.py
+
+.PHONY: frozen-views frozen-views-bad
+frozen-views: handoff
+	$(FROZEN_CHECK) $(FROZEN_VIEWS) $(HANDOFF_DIR)
+
+frozen-views-bad: handoff
+	@$(make_scratch); \
+	cp $(HANDOFF_VIEW).lef $(HANDOFF_VIEW)_bumps.txt "$$scratch/"; \
+	sed -i 's/^  SIZE 345.06 BY/  SIZE 345.07 BY/' "$$scratch/$(DESIGN).lef"; \
+	! cmp -s $(HANDOFF_VIEW).lef "$$scratch/$(DESIGN).lef" || { echo "$@: no outline to move"; exit 1; }; \
+	$(call expect_fail,moved-outline,$(DESIGN).lef not as in,$(FROZEN_CHECK) $(FROZEN_VIEWS) "$$scratch"); \
+	cp $(HANDOFF_VIEW).lef "$$scratch/"; \
+	sed -i '0,/^VDD  *22.530/s//VDD        23.530/' "$$scratch/$(DESIGN)_bumps.txt"; \
+	! cmp -s $(HANDOFF_VIEW)_bumps.txt "$$scratch/$(DESIGN)_bumps.txt" || { echo "$@: no bump to move"; exit 1; }; \
+	$(call expect_fail,moved-bump,$(DESIGN)_bumps.txt not as in,$(FROZEN_CHECK) $(FROZEN_VIEWS) "$$scratch"); \
+	rm "$$scratch/$(DESIGN).lef"; \
+	$(call expect_fail,missing-lef,cannot check,$(FROZEN_CHECK) $(FROZEN_VIEWS) "$$scratch"); \
+	$(call expect_fail,missing-list,cannot check,$(FROZEN_CHECK) "$$scratch/missing.sha256" $(HANDOFF_DIR))
+
 # Router DRC and final slack, failing on a miss that signoff/pending does not
 # list, then on damaged copies of the logs, which must fail.
 .PHONY: route-check route-check-bad
@@ -1058,7 +1082,7 @@ signoff: signoff-run own-checks handoff-checks
 signoff-run: seeds $(FINAL_GDS) $(FINAL_DEF) $(NETLIST) handoff
 	signoff run $(SIGNOFF_TOML) -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-handoff-checks: handoff-sdc handoff-model ir-handoff
+handoff-checks: handoff-sdc handoff-model ir-handoff frozen-views
 
 # Ten worst endpoints by path class and the enable of every SRAM clock gate,
 # timed on the parasitics that the last whole sign-off run extracted, one
