@@ -43,4 +43,5 @@ R23     cd1ad7a  seeds, 2.1   -         -          -        -          -      74
 R24     bf94d6f  release      +53.9     0          +13.7    -          0      64.3%, PASS          r24_release.rst
 R25     cfa8b11  STA at 666   +10.9     0          +13.7    -          -      17 under +20 ps      r25_timing_666.rst
 R26     ad33498  placement    +21.0     0          -        -          -      64.28% placed        r26_placement_666.rst
+R27     ba5f87d  sign-off     +21.0     0          +12.0    -          0      64.3%, PASS          r27_closure.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
