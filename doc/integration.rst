@@ -28,12 +28,14 @@ constraints (Section 8).
 Release 2.1 kept the layout of release 2.0, a new base layout of the current
 RTL in which each SRAM's clock is gated to its access cycles (Section 4),
 with the outline, the pins, the bumps, the grid and the spare lattice of
-releases 1.1 and 1.2. Measured figures below that name no other run come
-from the closure run R20 of that layout at 1.41 GHz (runs/r20_closure.rst):
-the layout built from an empty build folder, a whole run of the sign-off
-command, the project's own checks and the hand-off views. Releases 2.1, 2.0,
-1.2, 1.1 and 1.0 differ as the README lists. The open items are listed in
-Section 10.
+releases 1.1 and 1.2. Release 3.0 keeps its RTL and floorplan and is laid
+out again at the new clock. Measured figures below that name no other run
+come from the closure run R27 of release 3.0 (runs/r27_closure.rst): the
+layout of commit ba5f87d, a whole run of the sign-off command, the
+project's own checks and the hand-off views. Figures of release 2.1 come
+from its closure run R20 at 1.41 GHz (runs/r20_closure.rst). Releases 3.0,
+2.1, 2.0, 1.2, 1.1 and 1.0 differ as the README lists. The open items are
+listed in Section 10.
 
 2 Outline and pins
 ==================
@@ -100,8 +102,9 @@ both rails had 17 pads. The grid already held its M9 piece and vias, so
 filling it changes no supply wire. The layout of R12 carries the new pad's
 pin shapes.
 
-The workload power of run R20 is given below by part, at SS and 0.63 V,
-beside that of release 1.2 (run R12). The sign-off command's power check
+The workload power of the closure run R27 (release 3.0, 666 ps) is given
+below by part, at SS and 0.63 V, beside that of run R20 (releases 2.0 and
+2.1, 709 ps). The sign-off command's power check
 simulates the bench's workload run on the final netlist with its parasitics
 and adds the specification's 6 mW to each SRAM's own Liberty power. ``make
 power-report`` sums its per-instance table. Shift power is an estimate by
@@ -112,21 +115,27 @@ power (12.97 mW of the 41.6 mW that the timer reports) is taken off.
 
 =================  ============  ============  ============  ============
 Part               Functional    Shift         Functional    Shift
-                   2.0 (mW)      2.0 (mW,      1.2 (mW)      1.2 (mW,
+                   3.0 (mW)      3.0 (mW,      2.x (mW)      2.x (mW,
                                  est.)                       est.)
 =================  ============  ============  ============  ============
-SRAM, own Liberty  4.3           4.7           94.5          17.6
+SRAM, own Liberty  4.4           4.7           4.3           4.7
 SRAM allowance     144.0         -             144.0         -
-Clock network      10.1          2.1           9.8           2.0
-Registers          25.9          8.8           26.1          8.8
-Logic              17.4          13.1          18.2          13.4
-Total              201.7         28.6          292.6         41.8
+Clock network      11.2          2.1           10.1          2.1
+Registers          27.8          8.8           25.9          8.8
+Logic              15.1          11.1          17.4          13.1
+Total              202.5         26.8          201.7         28.6
 =================  ============  ============  ============  ============
 
-The sign-off command reports 201.7 mW for the functional mode, the sum of
-its table and the allowance, against the goal of 215 mW. The goal stays
-215 mW in release 3.0, and its part targets scale with the clock
-(Pademelon-SCCA specification, Section 10.4). The specification's limit is a static drop of
+The sign-off command reports 202.5 mW for the functional mode of release
+3.0, the sum of its table and the allowance, against the goal of 215 mW.
+The goal stays 215 mW in release 3.0, and its part targets scale with the
+clock (Pademelon-SCCA specification, Section 10.4): clock, registers and
+logic draw 54.1 mW against 57.6 mW, and the SRAMs' own power is 4.4 mW
+against 5.14 mW. The clock and the registers draw more than in release 2.x
+in proportion to the clock. The logic draws less, because the ECO stage of
+release 3.0 moves cells with slack to a higher threshold voltage, which
+leaves 3.6% of the cells in SLVT against 18.9% in release 2.x. Release 1.2
+drew 292.6 mW (run R12), with every SRAM clocked in every cycle. The specification's limit is a static drop of
 3% per rail at 1.25 times the workload power, measured from the pads down.
 Drop in the bumps, the package and the chip's supply network adds to the
 block's, so it belongs to the chip's share of its limit. Section 8.4 gives
@@ -155,32 +164,36 @@ shift mode both ports take one tester clock, in phase.
 
 The insertion delay of ``clk`` is at most 380 ps to every sink and its skew
 at most 60 ps, at SS, so the MAC and the PHY can balance against it. The
-figures of both clocks, from the clock tree check of run R20 on the extracted
-wires, are listed below in ps. Insertion is the latest sink, skew spans every
-sink (SRAM clock pins included), and the mean is taken over the registers.
+figures of both clocks, from the clock tree check of the closure run R27 on
+the extracted wires, are listed below in ps beside those of release 2.1
+(run R20). Insertion is the latest sink, skew spans every sink (SRAM clock
+pins included), and the mean is taken over the registers.
 
-============  ======  =========  =======  ==============================
-Clock         Corner  Insertion  Skew     Mean register arrival
-============  ======  =========  =======  ==============================
-``clk``       SS      351.3      43.5     329.7 (22,230 registers)
-``clk``       FF      226.4      34.3     210.9
-``axi_aclk``  SS      315.3      4.0      313.0 (700 registers)
-``axi_aclk``  FF      200.3      6.8      195.5
-============  ======  =========  =======  ==============================
+============  ======  =========  =======  ==========================  =========  =======
+Clock         Corner  Insertion  Skew     Mean register arrival       Insertion  Skew
+                      3.0        3.0      3.0                         2.1        2.1
+============  ======  =========  =======  ==========================  =========  =======
+``clk``       SS      359.4      52.3     331.1 (22,230 registers)    351.3      43.5
+``clk``       FF      235.2      41.5     210.9                       226.4      34.3
+``axi_aclk``  SS      322.5      3.3      320.9 (700 registers)       315.3      4.0
+``axi_aclk``  FF      199.4      3.1      198.0                       200.3      6.8
+============  ======  =========  =======  ==========================  =========  =======
 
-These are the figures of run R20 (releases 2.0 and 2.1), whose tree
-release 3.0 keeps in structure and targets. The insertion delay of
-``clk`` at SS is over its target of 340 ps (Pademelon-SCCA specification,
-Section 11.4) and within its limit, and its skew meets the 45 ps target. The
-clock paths of both clocks carry a transition limit of 120 ps in both modes.
-The worst clock-path slew at SS is 63.3 ps on ``clk``, at the root buffer's
-input, and 67.4 ps on ``axi_aclk``; 18 pins of ``clk`` lie between 60 and
-63.3 ps. At FF every clock-path pin is at 60.0 ps or less.
+Release 3.0 keeps the tree of release 2.1 in structure and targets, and
+speeds up the branches that the SRAM gates make late (run R27). The
+insertion delay of ``clk`` at SS is over its target of 340 ps
+(Pademelon-SCCA specification, Section 11.4) and within its limit, and its
+skew is over the 45 ps target and within its limit. The clock paths of both
+clocks carry a transition limit of 120 ps in both modes. The worst
+clock-path slew at SS is 75.4 ps on ``clk``, at the clock input of SRAM
+gate B1, and 53.4 ps on ``axi_aclk``. 93 pins of ``clk`` lie over the 60 ps
+target at SS and 10 at FF, all of them clock inputs of clock gates or
+buffers on branch nets of about 140 um behind a BUFx24.
 
 Each SRAM's clock passes a clock gate of its own, placed beside its clock
 pin, which is open only in the cycles in which the SRAM is accessed
-(specification, Section 4.6). The SRAM clock pins arrive 2.5 ps after to
-21.9 ps before the register mean at SS. A chip-level clock check sees the
+(specification, Section 4.6). The SRAM clock pins arrive 22.9 ps after to
+24.1 ps before the register mean at SS. A chip-level clock check sees the
 SRAM clock pins as gated sinks of ``clk``.
 
 The port budgets count from the mean clock arrival at the block's port
@@ -260,7 +273,7 @@ the share left inside the block is 43 ps smaller at the ``clk`` ports and
 Every flip-flop is a scan flip-flop on one of 16 chains. ``scan_in[c]`` enters
 chain ``c`` and ``scan_out[c]`` leaves it. No chain crosses between the two
 clocks, so the block holds no lockup latch (Pademelon-SCCA specification,
-Section 12). The chains of run R20 are listed below. Each chain inverts an
+Section 12). The chains of run R27 are listed below, as in run R20. Each chain inverts an
 even number of times, so a pattern leaves as it entered.
 
 =========  ============  ====================
@@ -270,7 +283,7 @@ Chains     Clock         Flip-flops per chain
 15         ``axi_aclk``  700
 =========  ============  ====================
 
-The scan shift check of R20 loads and unloads all 22,930 flip-flops of the
+The scan shift check of R27 loads and unloads all 22,930 flip-flops of the
 routed netlist through the 16 chains. A full load takes 1,482 shift cycles.
 
 In shift mode ``scan_en`` is high, both resets are held high and both clocks
@@ -356,14 +369,16 @@ each mode has one file for each corner. They are listed below in ps.
 Mode     Corner  ``clk``            ``axi_aclk``
                  early, late        early, late
 =======  ======  =================  =================
-func     SS      305.6, 354.0       290.7, 335.5
-func     FF      196.2, 225.4       182.1, 208.7
-shift    SS      305.6, 354.0       290.7, 335.5
-shift    FF      196.2, 225.4       182.1, 208.7
+func     SS      305.9, 356.4       298.4, 343.4
+func     FF      194.8, 227.0       184.7, 211.1
+shift    SS      305.9, 356.4       298.4, 343.4
+shift    FF      194.8, 227.0       184.7, 211.1
 =======  ======  =================  =================
 
-The numbers are those of run R20 (release 2.x) and hold for the routed
-block with propagated clocks, as in the files. In R20 all four files passed.
+The numbers are those of the closure run R27 (release 3.0) and hold for the
+routed block with propagated clocks, as in the files. In R20 (release 2.x)
+they were 305.6 and 354.0 ps for ``clk`` and 290.7 and 335.5 ps for
+``axi_aclk`` at SS. In R27 all four files passed.
 ``make handoff-sdc`` reads each file
 with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
@@ -419,7 +434,7 @@ chip would then miss a failing path, and at most 20 ps worse, because the
 router's hold arcs at the PHY port registers come out up to 19 ps above the
 flat timing at SS. Ports whose flat worst path ends on an exception, and
 ports that the flat timing does not reach, are listed and not compared. In
-R13 all four models passed.
+R13 and in R27 all four models passed.
 
 8.4 Static IR drop at peak power
 --------------------------------
@@ -428,9 +443,11 @@ R13 all four models passed.
 sign-off command on the final layout, multiplies it by 1.25 and computes the
 static drop of each rail from the 35 pads. Each SRAM draws its own Liberty
 power on the workload (0.18 mW, its clock gated to its accesses) plus the
-6 mW that the sign-off command adds, so the SRAMs draw 148.3 mW of the
-201.7 mW that the table sums to, and 252.1 mW is analysed. The results of
-run R20 are listed below.
+6 mW that the sign-off command adds, so the SRAMs draw 148.4 mW of the
+202.5 mW that the table sums to, and 253.1 mW is analysed. The results of
+run R27 are listed below. They equal those of run R20 (release 2.x) to the
+0.01 mV, because the worst points lie at the SRAM supply pins, whose power
+did not change.
 
 ======  ==============  =======  ==============  ============================
 Rail    Drop            Limit    Worst at (um)   Pin
@@ -461,6 +478,8 @@ Own, R12                     1.25    2.23%, SRAM A0         2.46%, SRAM B0
 Sign-off command, R12        1.00    0.73%, clock buffer    0.83%, clock buffer
 Own, R20 (release 2.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
 Sign-off command, R20        1.00    0.68%, clock buffer    0.80%, buffer
+Own, R27 (release 3.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
+Sign-off command, R27        1.00    0.86%, clock buffer    0.86%, clock buffer
 ===========================  ======  =====================  =====================
 
 The two analyses see the same grid. The router's database and the one that
@@ -577,14 +596,22 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
-* The insertion delay of ``clk`` at SS (351.3 ps) is over its target of
+* The insertion delay of ``clk`` at SS (359.4 ps) is over its target of
   340 ps, within its limit (Section 4). The tree reaches the middle of the
   band through a trunk of about 95 ps, with two repeaters that keep its
   slew near 60 ps, and five balanced levels follow.
-* The clock-path slew target of 60 ps is missed at 18 pins of ``clk`` (up
-  to 63.3 ps, at the root's input) and one of ``axi_aclk`` (67.4 ps) at SS,
-  each on a wire of 75 to 220 um behind a driver of the largest size in the
-  flow, or at an SRAM gate's output (specification, Section 11.4; run R20).
+* The skew of ``clk`` at SS (52.3 ps) is over its target of 45 ps, within
+  its limit. The SRAM clock pins lead the register mean by 20 ps on
+  purpose, and the registers behind the SRAM gates of row A stay up to
+  28 ps after it (run R27, three attempts).
+* The clock-path slew target of 60 ps is missed at 93 pins of ``clk`` at SS
+  (up to 75.4 ps) and 10 at FF, each a clock input on a branch net of about
+  140 um behind a BUFx24, the largest clock buffer (specification,
+  Section 11.4; run R27).
+* Setup slack at SS is +21.0 ps, 1.0 ps over the target, at the
+  ``flag_ready`` input. The ECO's threshold recovery spends slack down to
+  its margin on the router's extraction, which reads that port path more
+  than 5 ps better than sign-off does.
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
 * The eleven runs of the bench took 41 to 43 s together in sign-off's
@@ -603,7 +630,15 @@ The open items are listed below.
 11 What was run
 ===============
 
-The closure run R20 built the layout of release 2.0 from an empty folder,
+The closure run R27 built the layout of release 3.0 at eight threads, ran
+the whole sign-off command and a second run of its recorded checks, then
+``make own-checks``, ``make handoff``, ``make handoff-sdc``, ``make
+handoff-model``, ``make ir-handoff``, ``make frozen-views``, ``make
+worst-endpoints``, ``make power-report`` and ``make picture`` on the same
+build. ``make frozen-views-bad`` and ``make clock-line-bad`` failed on each
+damage as intended. Run R25 timed the layout of release 2.1 at the new
+periods, and run R26 read the worst path of each class at placement. The
+closure run R20 built the layout of release 2.0 from an empty folder,
 then ran the whole sign-off command with its bench and the further benches,
 mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop and timing of both modes at SS, TT and FF, and the power goal, then
