@@ -15,7 +15,8 @@ at ba5f87d then found every stage up to date and wrote the GDS alone. Then
 ``signoff run signoff/scca.toml -j 8 --record`` ran at ba5f87d, and ``make
 own-checks``, ``make handoff``, the checks of the hand-off views, ``make
 worst-endpoints``, ``make power-report`` and ``make picture`` ran on the
-same build.
+same build. Its synthesized netlist has the SHA-256 f9021fa7... and its
+final DEF 5c1c1006....
 
 The sign-off command took about 78 minutes (4,539 s to its last check,
 routing)
@@ -235,8 +236,15 @@ bump moved by 1 um, on a missing LEF and on a missing list. ``make
 clock-line-bad`` failed on a run at 0.709 ns, on logs without or with a cut
 clock line, on ``axi_aclk`` outside the bench's spread, and on a design
 description whose ``axi_aclk`` is not twice ``clk``. ``make
-utilization-bad`` failed on a final DEF over the band (commit bd9e2f8). The
-other damaged twins were not run on this build.
+utilization-bad`` failed on a final DEF over the band (commit bd9e2f8). ``make
+sram-clocks-bad`` (a gate held open, a gate held shut, a truncated and a
+missing netlist, a time-out) and ``make clock-gates-netlist-bad`` (lane
+10's gate held open and left unwatched, a missing netlist, a time-out)
+failed on each damage on this build, each simulation at the clocks of the
+design description. The RTL twins of the guard (``make xcheck-bad``,
+``old-color-bad``, ``reset-order-bad``, ``access-duty-bad``,
+``sram-use-bad`` and ``clock-gates-bad``) failed as intended on the RTL at
+commit 45d9648. The other damaged twins were not run on this build.
 
 6 Not run or not checked
 ========================
