@@ -32,7 +32,9 @@ releases 1.1 and 1.2. Release 3.0 keeps its RTL and floorplan and is laid
 out again at the new clock. Measured figures below that name no other run
 come from the closure run R27 of release 3.0 (runs/r27_closure.rst): the
 layout of commit ba5f87d, a whole run of the sign-off command, the
-project's own checks and the hand-off views. Figures of release 2.1 come
+project's own checks and the hand-off views. The release run R28 rebuilt
+that netlist and layout byte for byte from an empty clone of commit 58b7e37
+and signed it off with the release bars. Figures of release 2.1 come
 from its closure run R20 at 1.41 GHz (runs/r20_closure.rst). Releases 3.0,
 2.1, 2.0, 1.2, 1.1 and 1.0 differ as the README lists. The open items are
 listed in Section 10.
@@ -638,7 +640,11 @@ worst-endpoints``, ``make power-report`` and ``make picture`` on the same
 build. ``make frozen-views-bad`` and ``make clock-line-bad`` failed on each
 damage as intended. Run R25 timed the layout of release 2.1 at the new
 periods, and run R26 read the worst path of each class at placement. The
-closure run R20 built the layout of release 2.0 from an empty folder,
+release run R28 ran ``make signoff`` in an empty clone of release 3.0:
+the seed sweep at the new clocks, the layout, the hand-off views, the
+sign-off command with the release bars, the own checks and the hand-off
+checks with ``make frozen-views``. The closure run R20 built the layout of
+release 2.0 from an empty folder,
 then ran the whole sign-off command with its bench and the further benches,
 mutants, coverage, gate-level simulation, equivalence, DRC, LVS, power, IR
 drop and timing of both modes at SS, TT and FF, and the power goal, then

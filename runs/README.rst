@@ -44,4 +44,5 @@ R24     bf94d6f  release      +53.9     0          +13.7    -          0      64
 R25     cfa8b11  STA at 666   +10.9     0          +13.7    -          -      17 under +20 ps      r25_timing_666.rst
 R26     ad33498  placement    +21.0     0          -        -          -      64.28% placed        r26_placement_666.rst
 R27     ba5f87d  sign-off     +21.0     0          +12.0    -          0      64.3%, PASS          r27_closure.rst
+R28     58b7e37  release      +21.0     0          +12.0    -          0      64.3%, PASS          r28_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
