@@ -157,12 +157,28 @@ module scca_axi_regs (
 
   logic        write_ready;
   logic        write_accept;
+  logic        address_take;
+  logic        data_take;
+  logic        address_held;
+  logic        data_held;
+  logic [9:0]  held_word;
+  logic [31:0] held_data;
+  logic [3:0]  held_strb;
   logic [9:0]  write_word;
+  logic [31:0] write_data;
+  logic [3:0]  write_strb;
   logic [31:0] write_mask;
 
-  assign write_accept = write_ready & s_axi_awvalid & s_axi_wvalid;
-  assign write_word = s_axi_awaddr[11:2];
-  assign write_mask = {{8{s_axi_wstrb[3]}}, {8{s_axi_wstrb[2]}}, {8{s_axi_wstrb[1]}}, {8{s_axi_wstrb[0]}}};
+  // An address or data transfer that comes alone is held until its partner
+  // arrives, and the write is taken in that cycle.
+  assign address_take = s_axi_awready & s_axi_awvalid;
+  assign data_take = s_axi_wready & s_axi_wvalid;
+  assign write_accept = (address_take | address_held) & (data_take | data_held);
+
+  assign write_word = address_held ? held_word : s_axi_awaddr[11:2];
+  assign write_data = data_held ? held_data : s_axi_wdata;
+  assign write_strb = data_held ? held_strb : s_axi_wstrb;
+  assign write_mask = {{8{write_strb[3]}}, {8{write_strb[2]}}, {8{write_strb[1]}}, {8{write_strb[0]}}};
 
   // The strobes alone select byte lanes
   logic unused_address;
@@ -172,10 +188,14 @@ module scca_axi_regs (
   always_ff @(posedge axi_aclk) begin
     if (axi_rst) begin
       write_ready <= 1'b0;
+      address_held <= 1'b0;
+      data_held <= 1'b0;
       s_axi_bvalid <= 1'b0;
       s_axi_bresp <= RESP_OKAY;
     end else begin
       write_ready <= ~write_accept & (~s_axi_bvalid | s_axi_bready);
+      address_held <= (address_take | address_held) & ~write_accept;
+      data_held <= (data_take | data_held) & ~write_accept;
       if (write_accept) begin
         s_axi_bvalid <= 1'b1;
         s_axi_bresp <= mapped(write_word) ? RESP_OKAY : RESP_SLVERR;
@@ -185,8 +205,18 @@ module scca_axi_regs (
     end
   end
 
-  assign s_axi_awready = write_ready;
-  assign s_axi_wready = write_ready;
+  always_ff @(posedge axi_aclk) begin
+    if (address_take) begin
+      held_word <= s_axi_awaddr[11:2];
+    end
+    if (data_take) begin
+      held_data <= s_axi_wdata;
+      held_strb <= s_axi_wstrb;
+    end
+  end
+
+  assign s_axi_awready = write_ready & ~address_held;
+  assign s_axi_wready = write_ready & ~data_held;
 
   // --------------------------------------------------------------------------
   // Staged set
@@ -214,10 +244,10 @@ module scca_axi_regs (
   assign ndom_view = {28'd0, staged.ndom};
 
   // Bits outside the fields read 0 and are dropped here
-  assign ctrl_next = merge(ctrl_view, s_axi_wdata, write_mask);
-  assign own_color_next = merge(own_color_view, s_axi_wdata, write_mask);
-  assign tau_next = merge(tau_view, s_axi_wdata, write_mask);
-  assign ndom_next = merge(ndom_view, s_axi_wdata, write_mask);
+  assign ctrl_next = merge(ctrl_view, write_data, write_mask);
+  assign own_color_next = merge(own_color_view, write_data, write_mask);
+  assign tau_next = merge(tau_view, write_data, write_mask);
+  assign ndom_next = merge(ndom_view, write_data, write_mask);
 
   logic unused_fields;
 
@@ -237,22 +267,22 @@ module scca_axi_regs (
           staged.own_color <= own_color_next[5:0];
         end
         REG_SRG_BITMAP_LO: begin
-          staged.srg_bitmap[31:0] <= merge(staged.srg_bitmap[31:0], s_axi_wdata, write_mask);
+          staged.srg_bitmap[31:0] <= merge(staged.srg_bitmap[31:0], write_data, write_mask);
         end
         REG_SRG_BITMAP_HI: begin
-          staged.srg_bitmap[63:32] <= merge(staged.srg_bitmap[63:32], s_axi_wdata, write_mask);
+          staged.srg_bitmap[63:32] <= merge(staged.srg_bitmap[63:32], write_data, write_mask);
         end
         REG_ENERGY_THR: begin
-          staged.energy_thr <= merge(staged.energy_thr, s_axi_wdata, write_mask);
+          staged.energy_thr <= merge(staged.energy_thr, write_data, write_mask);
         end
         REG_OBSS_PD_THR: begin
-          staged.obss_pd_thr <= merge(staged.obss_pd_thr, s_axi_wdata, write_mask);
+          staged.obss_pd_thr <= merge(staged.obss_pd_thr, write_data, write_mask);
         end
         REG_TAU: begin
           staged.tau <= tau_next[15:0];
         end
         REG_TR_MIN: begin
-          staged.tr_min <= merge(staged.tr_min, s_axi_wdata, write_mask);
+          staged.tr_min <= merge(staged.tr_min, write_data, write_mask);
         end
         REG_NDOM: begin
           staged.ndom <= ndom_next[3:0];
@@ -275,7 +305,7 @@ module scca_axi_regs (
   logic send_held;
   logic resend_armed;
 
-  assign commit_write = write_accept & (write_word == REG_COMMIT) & s_axi_wstrb[0] & s_axi_wdata[0];
+  assign commit_write = write_accept & (write_word == REG_COMMIT) & write_strb[0] & write_data[0];
   assign config_idle = axi_ready & ~core_in_reset & ~config_busy;
   assign send_staged = (commit_write | commit_deferred) & config_idle;
 
@@ -303,8 +333,8 @@ module scca_axi_regs (
   logic snapshot_busy;
   logic snapshot_start;
 
-  assign snapshot_request = write_accept & (write_word == REG_SNAPSHOT) & s_axi_wstrb[0]
-                        & s_axi_wdata[0] & ~snapshot_wanted & ~snapshot_busy;
+  assign snapshot_request = write_accept & (write_word == REG_SNAPSHOT) & write_strb[0]
+                        & write_data[0] & ~snapshot_wanted & ~snapshot_busy;
   assign snapshot_start = (snapshot_request | snapshot_wanted) & axi_ready & ~snapshot_busy;
 
   always_ff @(posedge axi_aclk) begin

@@ -149,6 +149,7 @@ module scca_bank_ctrl (
   job_t                store_job;
   logic [15:0]         store_row;
   logic                store_hit;
+  logic                store_ended;
   logic                store_killed;
   logic                store_swap_wait;
   logic                store_load;
@@ -373,10 +374,12 @@ module scca_bank_ctrl (
   // The first store of a window waits in WAIT until the detector has read
   // the copy, then clears the radio's valid bits there and writes plainly.
   // A store whose radio is no longer live issues no request and so never
-  // writes, because its window is abandoned. The close that ended a window
-  // is stored all the same, since that window's job is owed.
+  // writes, if it belongs to the window in progress, which is abandoned. A
+  // store of a window that has ended, and whose copy has therefore swapped,
+  // is made in full with its clear, since that window's job is owed.
   assign store_load = queue_pop & ~queue_drop;
-  assign store_killed = ~live[store_radio] & ~store_end;
+  assign store_ended = store_end | (store_copy != copy_sel[store_radio]);
+  assign store_killed = ~live[store_radio] & ~store_ended;
   assign store_swap_wait = store_first & job_pending[store_radio][store_copy];
   assign store_read = (store_state == STORE_GO) & store_hit & ~store_first & ~store_killed;
   assign store_write = (((store_state == STORE_GO) & (~store_hit | store_first)) | (store_state == STORE_CARRY)) & ~store_killed;
