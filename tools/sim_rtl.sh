@@ -4,6 +4,8 @@
 # ==============================================================================
 #
 # Usage: tools/sim_rtl.sh FOLDER RTL_FOLDER SEED "PLUSARGS" TOP [TOP ...]
+# Environment: BENCH_PARAMETERS, top parameters as NAME=VALUE words (each
+# becomes -G NAME=VALUE)
 # Exit: 0 when the simulator ends cleanly and the bench's last verdict is
 # BENCH PASS, 1 otherwise.
 
@@ -40,11 +42,16 @@ for top in "$@"; do
     tops+=(--top "$top")
 done
 
+options=()
+for parameter in ${BENCH_PARAMETERS:-}; do
+    options+=(-G "$parameter")
+done
+
 # The bench reads its case files from the project's root.
 ln -sfn "$root/tests" "$folder/tests"
 cd "$folder"
 timeout "${TIMEOUT_S:-600}" poppy sim -f "$list" "${tops[@]}" --seed "$seed" --threads 1 \
-    $plusargs > run.log 2>&1
+    "${options[@]}" $plusargs > run.log 2>&1
 status=$?
 verdict=$(grep -E '^BENCH (PASS|FAIL)$' run.log | tail -n 1)
 echo "simulator exit $status, ${verdict:-no verdict}" >> run.log
