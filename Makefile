@@ -517,6 +517,62 @@ reset-order-bad:
 	grep -q 'AXI reset order: configuration toggle' $(BLOCK_DIR)/reset_order/bad/run/run.log
 	$(CLOCK_LINE) $(BLOCK_DIR)/reset_order/bad/run/run.log
 
+# Port cases, each run at 18 and at 9 lanes: AXI4-Lite writes whose address
+# and data are transferred in different cycles, and an enable cleared while
+# the closes of an ended window wait for the detector. The bad twin runs them
+# on copies of the RTL that take a write only when both halves come together
+# and drop every store of a disabled radio but the ending one, where every
+# run must fail on its own check, with either side of a write first and
+# either radio first. Each run must print the lane count that it was given.
+PORT_DIR  = $(BLOCK_DIR)/port_cases
+
+# $(call port_case,TEST,SEED,LANES,RTL_FOLDER,FOLDER[,PLUSARGS])
+port_case = BENCH_PARAMETERS=LANES=$(3) $(BENCH_RTL) $(5) $(4) $(2) "+test=$(1) +seed=$(2)$(if $(6), $(6))" scca_tb
+# $(call lanes_ran,CASE,LANES,LOG)
+lanes_ran = grep -q "^lanes $(2), " $(3) || { echo "$@: $(1) did not run at $(2) lanes"; exit 1; }
+
+.PHONY: port-cases port-cases-bad
+port-cases:
+	$(call port_case,split_writes,11,18,rtl,$(PORT_DIR)/split_writes_18)
+	$(call port_case,split_writes,11,9,rtl,$(PORT_DIR)/split_writes_9)
+	$(call port_case,disable_hold,12,18,rtl,$(PORT_DIR)/disable_hold_18)
+	$(call port_case,disable_hold,12,9,rtl,$(PORT_DIR)/disable_hold_9)
+	@$(call lanes_ran,split_writes,18,$(PORT_DIR)/split_writes_18/run.log)
+	@$(call lanes_ran,split_writes,9,$(PORT_DIR)/split_writes_9/run.log)
+	@$(call lanes_ran,disable_hold,18,$(PORT_DIR)/disable_hold_18/run.log)
+	@$(call lanes_ran,disable_hold,9,$(PORT_DIR)/disable_hold_9/run.log)
+
+port-cases-bad:
+	@$(make_scratch); \
+	mkdir -p "$$scratch/axi" "$$scratch/bank" && cp rtl/*.sv "$$scratch/axi/" && cp rtl/*.sv "$$scratch/bank/"; \
+	sed -i 's/assign write_accept = (address_take | address_held) & (data_take | data_held);/assign write_accept = address_take \& data_take;/' \
+	    "$$scratch/axi/scca_axi_regs.sv"; \
+	! cmp -s rtl/scca_axi_regs.sv "$$scratch/axi/scca_axi_regs.sv" \
+	    && grep -qF 'assign write_accept = address_take & data_take;' "$$scratch/axi/scca_axi_regs.sv" \
+	    || { echo "$@: the write mend was not undone"; exit 1; }; \
+	sed -i 's/assign store_ended = store_end | (store_copy != copy_sel\[store_radio\]);/assign store_ended = store_end;/' \
+	    "$$scratch/bank/scca_bank_ctrl.sv"; \
+	! cmp -s rtl/scca_bank_ctrl.sv "$$scratch/bank/scca_bank_ctrl.sv" \
+	    && grep -qF 'assign store_ended = store_end;' "$$scratch/bank/scca_bank_ctrl.sv" \
+	    || { echo "$@: the store mend was not undone"; exit 1; }; \
+	$(call expect_fail,split_writes_18,split write to 008. lead 1: no response,$(call port_case,split_writes,11,18,"$$scratch/axi","$$scratch/split_writes_18")); \
+	$(call expect_fail,split_writes_9,split write to 008. lead 1: no response,$(call port_case,split_writes,11,9,"$$scratch/axi","$$scratch/split_writes_9")); \
+	$(call expect_fail,data_first_18,split write to 008. lead -1: no response,$(call port_case,split_writes,11,18,"$$scratch/axi","$$scratch/data_first_18",+data_first)); \
+	$(call expect_fail,data_first_9,split write to 008. lead -1: no response,$(call port_case,split_writes,11,9,"$$scratch/axi","$$scratch/data_first_9",+data_first)); \
+	$(call expect_fail,disable_hold_radio0_18,disable_hold: ports disagree .* record [0-9a-f]{12}ffff,$(call port_case,disable_hold,12,18,"$$scratch/bank","$$scratch/disable_hold_radio0_18",+first_radio=0)); \
+	$(call expect_fail,disable_hold_radio0_9,disable_hold: ports disagree .* record [0-9a-f]{12}ffff,$(call port_case,disable_hold,12,9,"$$scratch/bank","$$scratch/disable_hold_radio0_9",+first_radio=0)); \
+	$(call expect_fail,disable_hold_radio1_18,disable_hold: ports disagree .* record 4[0-9a-f]{11}00ff,$(call port_case,disable_hold,12,18,"$$scratch/bank","$$scratch/disable_hold_radio1_18",+first_radio=1)); \
+	$(call expect_fail,disable_hold_radio1_9,disable_hold: ports disagree .* record 4[0-9a-f]{11}00ff,$(call port_case,disable_hold,12,9,"$$scratch/bank","$$scratch/disable_hold_radio1_9",+first_radio=1)); \
+	$(call lanes_ran,split_writes_18,18,"$$scratch/split_writes_18/run.log"); \
+	$(call lanes_ran,split_writes_9,9,"$$scratch/split_writes_9/run.log"); \
+	$(call lanes_ran,data_first_18,18,"$$scratch/data_first_18/run.log"); \
+	$(call lanes_ran,data_first_9,9,"$$scratch/data_first_9/run.log"); \
+	$(call lanes_ran,disable_hold_radio0_18,18,"$$scratch/disable_hold_radio0_18/run.log"); \
+	$(call lanes_ran,disable_hold_radio0_9,9,"$$scratch/disable_hold_radio0_9/run.log"); \
+	$(call lanes_ran,disable_hold_radio1_18,18,"$$scratch/disable_hold_radio1_18/run.log"); \
+	$(call lanes_ran,disable_hold_radio1_9,9,"$$scratch/disable_hold_radio1_9/run.log"); \
+	$(call clock_ran,port-cases,"$$scratch"/*/run.log)
+
 # SRAM access duty on the workload run (run R17), then on a copy of the RTL
 # whose SRAM gates are held open, which must fail.
 ACCESS_DUTY = EXTRA_FILES=tests/duty/scca_access_duty.sv $(BENCH_RTL)
@@ -1132,7 +1188,7 @@ $(POWER_DIR)/shift.txt: $(FINAL_DEF) scripts/power_shift.tcl
 # ------------------------------------------------------------------------------
 
 .PHONY: ci
-ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench seeds-ci seeds-bad clock-line-bad old-color old-color-bad reset-order reset-order-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
+ci: synth floorplan floorplan-bad place bumps-check early ir check check-bad final route-check route-check-bad bench seeds-ci seeds-bad clock-line-bad old-color old-color-bad reset-order reset-order-bad port-cases port-cases-bad access-duty access-duty-bad sram-use sram-use-bad clock-gates clock-gates-bad equiv equiv-bad spares spares-bad pins pins-bad
 
 .PHONY: clean
 clean:

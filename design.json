@@ -42,7 +42,9 @@
       "+test=core_reset +seed=7",
       "+test=axi_reset +seed=8",
       "+test=both_reset +seed=9",
-      "+test=detector +seed=10"
+      "+test=detector +seed=10",
+      "+test=split_writes +seed=11",
+      "+test=disable_hold +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,7 +2,9 @@
 // scca_tb.sv          Self-checking top-level testbench of the block
 // ============================================================================
 
-module scca_tb;
+module scca_tb #(
+  parameter int LANES = 18
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -17,6 +19,7 @@ module scca_tb;
   localparam int  CASE_DEPTH     = 65536;
   localparam int  MAX_ERRORS     = 8;
   localparam int  NEVER          = 32'h7FFF_FFFF;
+  localparam int  C              = 36 / LANES;
 
   string   test_name;
   int      seed;
@@ -80,7 +83,9 @@ module scca_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
-  scca_top dut (
+  scca_top #(
+    .LANES (LANES)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .axi_aclk       (axi_aclk),
@@ -505,8 +510,8 @@ module scca_tb;
     dropped = !applied.en[radio] || !window_active[radio];
 
     // A group closed ahead of a beat takes a close-only slot in the tone
-    // port, so the next beat is accepted one slot later than usual.
-    if (after_split && last_beat_cycle >= 0 && cycle - last_beat_cycle < 4) begin
+    // port, so the next beat is accepted C + 2 cycles after it at the soonest.
+    if (after_split && last_beat_cycle >= 0 && cycle - last_beat_cycle < C + 2) begin
       fail($sformatf("beat accepted %0d cycles after a beat that split a group", cycle - last_beat_cycle));
     end
 
@@ -1422,10 +1427,10 @@ module scca_tb;
       if (trace) $display("cycle %0d: beat radio %0d index %0d last %b data %032h", cycle, tone_radio, tone_index,
                           tone_last, tone_data);
       beat_accepted(tone_radio, tone_index, tone_last, tone_data);
-      if (last_beat_cycle >= 0 && cycle - last_beat_cycle < 2) begin
+      if (last_beat_cycle >= 0 && cycle - last_beat_cycle < C) begin
         fail($sformatf("two beats accepted %0d cycle apart", cycle - last_beat_cycle));
       end
-      if (bubble_check && last_beat_cycle >= 0 && valid_since_beat && cycle - last_beat_cycle > 2) begin
+      if (bubble_check && last_beat_cycle >= 0 && valid_since_beat && cycle - last_beat_cycle > C) begin
         fail($sformatf("tone stream bubble: %0d cycles between beats with tone_valid high", cycle - last_beat_cycle));
       end
       if (measure_rate) begin
@@ -2812,6 +2817,111 @@ module scca_tb;
   endtask
 
   // ==========================================================================
+  // disable_hold
+  // ==========================================================================
+
+  // Parts of magnitude 4 to 8 on every chain, so that one beat carries at
+  // least 256 of energy
+  function automatic logic [127:0] small_tone();
+    logic [127:0] data;
+    int           value;
+    for (int k = 0; k < 16; k++) begin
+      value = gen.range(4, 8);
+      if (gen.below(2) == 0) value = -value;
+      data[8 * k +: 8] = 8'(value);
+    end
+    return data;
+  endfunction
+
+  // Window A stores every word of the radio, and window B word 3 in the other
+  // copy. Window C writes A's copy again, so its first close (word 16) waits
+  // until the detector has read A's copy, and its ending close (word 40)
+  // queues behind it. The enable is cleared while both wait and set again
+  // later. C has ended, so it is reported with its own two words, and the
+  // window that followed it is abandoned without a record.
+  task automatic disable_during_hold(input config_t c, input logic radio);
+    int          words;
+    int          first_record;
+    int          first_window;
+    int          last_beat;
+    int          commit_cycle;
+    logic [63:0] rec;
+    logic [47:0] expected;
+
+    words = radio ? 64 : 128;
+    first_record = window_records_seen[radio];
+    first_window = windows_ended[radio];
+
+    // Windows A, B and C
+    for (int w = 0; w < words; w++) begin
+      tone_queue.push_back(tb_lib::make_beat(radio, 32 * w, w == words - 1, small_tone(), 0));
+    end
+    tone_queue.push_back(tb_lib::make_beat(radio, 32 * 3, 1'b1, small_tone(), 0));
+    for (int t = 0; t < 16; t++) tone_queue.push_back(tb_lib::make_beat(radio, 512 + t, 1'b0, small_tone(), 0));
+    tone_queue.push_back(tb_lib::make_beat(radio, 1292, 1'b1, small_tone(), 0));
+    wait_tones_sent();
+    last_beat = last_beat_cycle;
+    if (windows_ended[radio] != first_window + 3) begin
+      fail($sformatf("scenario error: radio %0d ended %0d windows, planned 3", radio, windows_ended[radio] - first_window));
+    end
+
+    // Enable cleared while C's closes wait for the detector
+    c.en[radio] = 1'b0;
+    stage_config(c, 0);
+    while (cycle < last_beat + 300) wait_cycles(1);
+    if (tone_ready !== 1'b0) begin
+      fail($sformatf("radio %0d: tone_ready %b 300 cycles after window C, whose closes wait for the detector", radio,
+                     tone_ready));
+    end
+    commit_cycle = cycle;
+    commit_config(c, 0);
+    if (window_records_seen[radio] != first_record) begin
+      fail($sformatf("scenario error: radio %0d window A was reported before the enable was cleared", radio));
+    end
+
+    // Enable set again
+    while (cycle < commit_cycle + 200) wait_cycles(1);
+    c.en[radio] = 1'b1;
+    commit_config(c, 0);
+    wait_records(40000);
+
+    // Records of A, B and C alone
+    if (window_records_seen[radio] != first_record + 3) begin
+      fail($sformatf("radio %0d: %0d window records after windows A, B and C", radio,
+                     window_records_seen[radio] - first_record));
+    end
+    rec = window_record(radio, first_record + 2);
+    expected = 48'h0000_0000_0024;
+    if (rec[63:62] !== 2'b01 || rec[48] !== radio || rec[53:49] !== 5'd0 || rec[47:0] !== expected) begin
+      fail($sformatf("radio %0d window C: record %016h, expected busy on subchannels 2 and 5 alone (%012h)", radio,
+                     rec, expected));
+    end
+    $display("disable_hold: radio %0d, window C record %016h, enable cleared %0d cycles after its last beat, cycle %0d",
+             radio, rec, commit_cycle - last_beat, cycle);
+  endtask
+
+  // +first_radio=R sets the order, which is drawn otherwise. The first
+  // record that disagrees ends the run, so a fault is only seen on the
+  // radio that goes first.
+  task automatic test_disable_hold();
+    config_t c;
+    int      first;
+    watchdog_cycles = 50000;
+    if (!$value$plusargs("first_radio=%d", first)) first = gen.below(2);
+    c = held;
+    c.en = 2'b11;
+    c.wlen = 2'd0;
+    c.ndom = 4'd0;
+    c.energy_thr = 32'd100;
+    commit_config(c, 1);
+    ready_random = 0;
+    ready_level = 1;
+    disable_during_hold(c, 1'(first));
+    disable_during_hold(c, 1'(1 - first));
+    check_statistics(0);
+  endtask
+
+  // ==========================================================================
   // obss
   // ==========================================================================
 
@@ -3381,6 +3491,222 @@ module scca_tb;
     check_reset_registers();
     probe_colors('{6'h34, 6'h03, 6'h23, 6'h00});
     expect_own(6'h34, "AXI reset alone");
+  endtask
+
+  // ==========================================================================
+  // split_writes
+  // ==========================================================================
+
+  int split_writes_done = 0;
+
+  // One write whose address and data are offered apart. A positive lead
+  // offers the data that many cycles after the address transfer, a negative
+  // one the address after the data transfer, and 0 offers both together.
+  // bready stays high, so every edge with bvalid high is one response.
+  task automatic split_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                             input int lead, output logic [1:0] resp, output bit completed);
+    int edges;
+    int address_edge;
+    int data_edge;
+    int later_edge;
+    int response_edge;
+    int responses;
+    bit address_offered;
+    bit data_offered;
+
+    completed = 0;
+    resp = 2'bxx;
+    wait (writes_issued == writes_done);
+    @(posedge axi_aclk);
+    #(DRIVE_DELAY_NS);
+    address_offered = (lead >= 0);
+    data_offered = (lead <= 0);
+    s_axi_awaddr = addr;
+    s_axi_wdata = data;
+    s_axi_wstrb = strb;
+    s_axi_awvalid = address_offered;
+    s_axi_wvalid = data_offered;
+    s_axi_bready = 1'b1;
+    edges = 0;
+    address_edge = -1;
+    data_edge = -1;
+    later_edge = -1;
+    response_edge = -1;
+    responses = 0;
+
+    // Transfers and responses, edge by edge. A side that has been
+    // transferred alone holds its own ready low and leaves the other high,
+    // and both are low while a response waits.
+    while (edges < 40 && (later_edge < 0 || edges < later_edge + 8)) begin
+      @(posedge axi_aclk);
+      edges++;
+      if (s_axi_bvalid === 1'b1) begin
+        responses++;
+        if (response_edge < 0) begin
+          response_edge = edges;
+          resp = s_axi_bresp;
+        end
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0) begin
+          fail($sformatf("split write to %03h, lead %0d: awready %b wready %b with bvalid high", addr, lead,
+                         s_axi_awready, s_axi_wready));
+        end
+      end
+      if (address_edge >= 0 && data_edge < 0 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b1)) begin
+        fail($sformatf("split write to %03h, lead %0d: awready %b wready %b while the address is held", addr, lead,
+                       s_axi_awready, s_axi_wready));
+      end
+      if (data_edge >= 0 && address_edge < 0 && (s_axi_wready !== 1'b0 || s_axi_awready !== 1'b1)) begin
+        fail($sformatf("split write to %03h, lead %0d: awready %b wready %b while the data is held", addr, lead,
+                       s_axi_awready, s_axi_wready));
+      end
+      if (address_offered && address_edge < 0 && s_axi_awready === 1'b1) address_edge = edges;
+      if (data_offered && data_edge < 0 && s_axi_wready === 1'b1) data_edge = edges;
+      if (later_edge < 0 && address_edge >= 0 && data_edge >= 0) begin
+        later_edge = (address_edge > data_edge) ? address_edge : data_edge;
+        last_write_accept = $realtime;
+      end
+      // A transferred side leaves other values on its bus, which the slave
+      // must not take for the held ones.
+      #(DRIVE_DELAY_NS);
+      if (address_edge >= 0) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = addr ^ 12'h028;
+      end
+      if (data_edge >= 0) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~data;
+        s_axi_wstrb = ~strb;
+      end
+      if (!data_offered && address_edge >= 0 && edges >= address_edge + lead - 1) begin
+        data_offered = 1;
+        s_axi_wvalid = 1'b1;
+      end
+      if (!address_offered && data_edge >= 0 && edges >= data_edge - lead - 1) begin
+        address_offered = 1;
+        s_axi_awvalid = 1'b1;
+      end
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+
+    // One response, at the edge after the later transfer
+    if (address_edge < 0 || data_edge < 0) begin
+      fail($sformatf("split write to %03h, lead %0d: address taken at edge %0d, data at edge %0d of 40", addr, lead,
+                     address_edge, data_edge));
+      return;
+    end
+    if (data_edge - address_edge != lead) begin
+      fail($sformatf("scenario error: split write to %03h taken with lead %0d, planned %0d", addr,
+                     data_edge - address_edge, lead));
+    end
+    if (responses == 0) begin
+      fail($sformatf("split write to %03h, lead %0d: no response", addr, lead));
+      return;
+    end
+    if (responses > 1) fail($sformatf("split write to %03h, lead %0d: %0d responses", addr, lead, responses));
+    if (response_edge != later_edge + 1) begin
+      fail($sformatf("split write to %03h, lead %0d: response %0d edges after the later transfer, expected 1", addr,
+                     lead, response_edge - later_edge));
+    end
+    completed = 1;
+    split_writes_done++;
+  endtask
+
+  task automatic check_split_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                   input int lead, input logic [1:0] expected_resp);
+    logic [1:0] resp;
+    bit         done;
+    split_write(addr, data, strb, lead, resp, done);
+    if (done && resp !== expected_resp) begin
+      fail($sformatf("split write to %03h, lead %0d: answered %b, expected %b", addr, lead, resp, expected_resp));
+    end
+  endtask
+
+  task automatic test_split_writes();
+    int          leads [9] = '{1, -1, 2, -2, 3, -3, 4, -4, 0};
+    logic [11:0] unmapped [3] = '{12'h028, 12'h0FC, 12'h800};
+    int          unmapped_leads [3] = '{3, -2, 0};
+    logic [31:0] value [9];
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          pick;
+    config_t     c;
+    logic [5:0]  previous;
+    int          begin_cycle;
+    int          end_cycle;
+    logic [31:0] status;
+    int          polls;
+
+    watchdog_cycles = 30000;
+    for (int i = 0; i < 9; i++) value[i] = tb_lib::config_field(staged, RW_REGS[i]);
+
+    // A stuck write ends the run within a few errors, so +data_first puts
+    // the data ahead of the address in the first write, and in every other
+    // write whose lead is not 0.
+    if ($test$plusargs("data_first")) foreach (leads[k]) leads[k] = -leads[k];
+
+    // OWN_COLOR at every lead
+    foreach (leads[k]) begin
+      data = gen.next();
+      check_split_write(REG_OWN_COLOR, data, 4'hF, leads[k], 2'b00);
+      value[1] = data;
+      check_read(REG_OWN_COLOR, value[1], tb_lib::field_mask(REG_OWN_COLOR), 2'b00);
+    end
+
+    // Read-write registers with random strobes
+    for (int n = 0; n < 27; n++) begin
+      pick = gen.below(9);
+      data = gen.next();
+      strb = 4'(gen.next());
+      check_split_write(RW_REGS[pick], data, strb, leads[n % 9], 2'b00);
+      value[pick] = strobe_merge(value[pick], data, strb);
+      check_read(RW_REGS[pick], value[pick], tb_lib::field_mask(RW_REGS[pick]), 2'b00);
+    end
+
+    // Unmapped addresses answer SLVERR and write nothing
+    foreach (unmapped[k]) begin
+      check_split_write(unmapped[k], gen.next(), 4'hF, unmapped_leads[k], 2'b10);
+      check_read(unmapped[k], 32'd0, 32'hFFFF_FFFF, 2'b10);
+    end
+    for (int i = 0; i < 9; i++) begin
+      check_read(RW_REGS[i], value[i], tb_lib::field_mask(RW_REGS[i]), 2'b00);
+      staged = tb_lib::config_write(staged, RW_REGS[i], value[i]);
+    end
+
+    // Whole sets staged and committed by split writes, data first and then
+    // address first. The U-SIG probes show which own color the core applied.
+    c = tb_lib::reset_config();
+    for (int round = 0; round < 2; round++) begin
+      previous = applied.own;
+      do c.own = 6'(gen.range(1, 63));
+      while (c.own == previous);
+      for (int i = 0; i < 9; i++) begin
+        check_split_write(RW_REGS[i], tb_lib::config_field(c, RW_REGS[i]), 4'hF, leads[(i + round) % 9], 2'b00);
+      end
+      staged = c;
+      commit_open = 1;
+      commit_writes_issued++;
+      begin_cycle = cycle - 2;
+      check_split_write(REG_COMMIT, 32'd1, 4'hF, (round == 0) ? -2 : 3, 2'b00);
+      commit_writes_done++;
+      transfers++;
+      held = staged;
+      wait_commit_done(end_cycle);
+      config_applied(held, begin_cycle, end_cycle, 0);
+      probe_colors('{c.own, previous});
+      expect_own(c.own, "commit by a split write");
+    end
+
+    // SNAPSHOT by a split write, data first, copies the probes' U-SIG count
+    check_split_write(REG_SNAPSHOT, 32'd1, 4'hF, -3, 2'b00);
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (status[1] !== 1'b0 && polls < 100);
+    check_read(REG_STAT_USIG, 32'(stat_usig), 32'hFFFF_FFFF, 2'b00);
+    $display("split_writes: %0d split writes answered, %0d U-SIGs in the snapshot", split_writes_done, stat_usig);
   endtask
 
   // ==========================================================================
@@ -4023,6 +4349,7 @@ module scca_tb;
 
     $display("test %s seed %0d clk %0.3f ns axi_aclk %0.3f ns", test_name, seed,
              (clk_high_ps + clk_low_ps) / 1000.0, axi_period_ns);
+    $display("lanes %0d, %0d cycles a tone", LANES, C);
     start_reset = 1;
     wait (axi_first_done && core_first_done);
     wait_configured_core();
@@ -4040,6 +4367,8 @@ module scca_tb;
       "core_reset":   test_core_reset();
       "axi_reset":    test_axi_reset();
       "both_reset":   test_both_reset();
+      "split_writes": test_split_writes();
+      "disable_hold": test_disable_hold();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("scoreboard: at most %0d decision states and %0d possible window records of a radio", states_most,
