@@ -224,16 +224,20 @@ Reset            Minimum low time                              At speed
 ``axi_aresetn``  16 ``axi_aclk`` cycles and 16 ``clk`` cycles  22.69 ns
 ===============  ============================================  ==========
 
-Each reset may be asserted alone, at any time, and the other domain runs on.
+Both resets must be asserted at power-up, because after ``rst_n`` alone the
+register file's held settings are unknown and are sent to the core. From
+then on each reset may be asserted alone, at any time, and the other domain
+runs on.
 
 * ``rst_n`` alone clears the core. ``tone_ready``, ``usig_ready`` and
-  ``flag_valid`` are low from the third rising edge of ``clk`` after the pin
+  ``flag_valid`` are low from the fourth rising edge of ``clk`` after the pin
   falls at the latest. After the reset the register file sends the last
   committed settings to the core on its own, and the ready outputs stay low
   until the core has applied them. No software action is needed.
 * ``axi_aresetn`` alone clears the AXI4-Lite slave, the staged and held
   settings and the statistics registers, and its ready and valid outputs are
-  low. The core keeps the settings that it applied and runs on. Register
+  low from the fourth rising edge of ``axi_aclk`` after the pin falls at the
+  latest. The core keeps the settings that it applied and runs on. Register
   reads then return the reset values while the core still uses the last
   committed settings, until software writes and commits them again.
 * Two resets that overlap act as one reset of both domains, and the core

@@ -24,30 +24,40 @@ to 7, and is not repeated here.
 Every stream is valid/ready. A transfer happens at a rising edge of ``clk``
 at which valid and ready are both high. The source may raise valid at any
 time and must hold its payload until the transfer. The block's ready outputs
-are registered and do not depend on the valid input of the same cycle. The
-block's ``flag_valid`` and ``flag_data`` do not change while a record waits.
+come from registers and do not depend on the valid input of the same cycle.
+The block's ``flag_valid`` and ``flag_data`` do not change while a record
+waits.
 
 2.2 Tone stream
 ---------------
 
 The interface behaviour is listed below.
 
-==============================  =============================================
-Condition                       ``tone_ready``
-==============================  =============================================
-Core in reset                   0
-Core out of reset, no           0
-configuration applied yet
-Within ``C - 1`` cycles after   0 (one beat every ``C`` cycles; ``C = 2``)
-a transfer
-Within ``2C - 1`` cycles after  0 (the open group is first closed in a
-the transfer of a beat that is  slot of its own)
-not dropped and opens a group
-while another is open
-A close waits for an earlier    0 until the earlier close is stored
-close, or for the detector
-Otherwise                       1
-==============================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Condition
+     - ``tone_ready``
+   * - Core in reset
+     - 0
+   * - Core out of reset, no configuration applied yet
+     - 0
+   * - Within ``C - 1`` cycles after a transfer
+     - 0 (one beat every ``C`` cycles; ``C = 2``)
+   * - Within ``C + 1`` cycles, or up to ``2C - 1`` while the previous
+       beat's slot runs, after the transfer of a beat that is not dropped
+       and opens a group while another is open
+     - 0 (the open group is first closed in a slot of its own, of ``C``
+       cycles, which starts when the previous beat's slot ends)
+   * - A close waits for an earlier close (specification, Section 4.3)
+     - 0 until the earlier close is stored
+   * - A close waits for the detector (specification, Section 4.4)
+     - 0 from when the close reaches the bank controller, at most
+       ``C + 8`` cycles after the beat that closed its group, until the
+       detector has read the copy that the close writes
+   * - Otherwise
+     - 1
 
 A beat of a disabled radio is transferred and dropped. It neither closes nor
 changes the open group of the other radio, which closes on its own last beat
@@ -87,11 +97,15 @@ U-SIG record that is transferred at edge ``n+5``.
 2.5 AXI4-Lite
 -------------
 
-The slave takes a write when ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
-high and no write response is waiting, and raises ``s_axi_bvalid`` in the
-next cycle. It takes a read when ``s_axi_arvalid`` is high and no read
-response is waiting, and raises ``s_axi_rvalid`` in the next cycle. Responses
-are OKAY (0) or SLVERR (2) as the specification's register map states.
+The slave takes a write at the edge of the later of its address and data
+transfers, or of both when they come together, and raises ``s_axi_bvalid``
+in the next cycle. An address or data transfer that comes alone is held
+until its partner arrives. While it is held, its own ready
+(``s_axi_awready`` or ``s_axi_wready``) is low and the other is high. Both
+are low while ``s_axi_bvalid`` is high. The slave takes a read when
+``s_axi_arvalid`` is high and no read response is waiting, and raises
+``s_axi_rvalid`` in the next cycle. Responses are OKAY (0) or SLVERR (2) as
+the specification's register map states.
 
 3 Requests that meet
 ====================
@@ -105,7 +119,7 @@ follows.
 
    * - Requests
      - Outcome
-   * - A read and a write of one register accepted at the same edge
+   * - A read of one register accepted at the edge that takes a write of it
      - The read returns the value from before the write.
    * - Two writes of one register
      - They are taken one at a time in the order accepted.

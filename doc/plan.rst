@@ -35,7 +35,8 @@ That is 750.8 M tones/s at 1.50 GHz (705 M tones/s at 1.41 GHz), against the
 2 Ports
 =======
 
-The ports are listed below. All outputs are driven from registers. Every
+The ports are listed below. All outputs are driven from registers, two of
+them (``s_axi_awready`` and ``s_axi_wready``) through an AND gate. Every
 stream uses valid/ready: a transfer happens on a rising clock edge at which
 valid and ready are both high, and a payload that waits with valid high holds
 until it is transferred.
@@ -97,9 +98,10 @@ within the symbol: 0 to 4095 for radio 0 and 0 to 2047 for radio 1
 The block accepts at most one beat every ``C`` cycles (two cycles at 18 lanes).
 ``tone_ready`` is also low while the core is in reset, until the core has
 applied a configuration after its reset (Section 8.4), while a group close
-waits for the bank controller (Section 4.3), and while a swap waits for the
-detector (Section 4.4). A beat of a disabled radio is accepted and dropped. A beat accepted within a
-few cycles of an enable change can be taken under either setting.
+waits for the bank controller (Section 4.3), and while a close waits for the
+detector (Section 4.4). A beat is accepted and dropped when its radio is
+disabled at its transfer or when it leaves the tone port, which is at most
+``2C`` cycles later unless a close ahead of it waits (Sections 4.3 and 4.4).
 
 3.3 Groups
 ----------
@@ -153,9 +155,12 @@ the window takes a snapshot of the applied window length ``W``, the energy and
 OBSS-PD thresholds, ``TAU``, ``TR_MIN`` and ``NDOM`` (Section 7), and clears
 that radio's valid bits in the copy that it writes. Radio ``r``'s window ends
 at the close that follows its ``W``-th accepted ``tone_last`` beat of the
-window. Its copy select then swaps at once, and later closes of radio ``r`` go
-to the other copy. Every close carries the copy that was active for its radio
-when it closed.
+window, when that close reaches the bank controller, which can wait behind a
+close that waits for the detector (Section 4.4). Its copy select then swaps,
+and the next window starts, by the second edge after the next beat is
+transferred. Later closes of radio ``r`` go to the other copy. Every close
+carries the copy that is active for its radio when it reaches the bank
+controller.
 
 4.2 Storing a group
 -------------------
@@ -171,8 +176,10 @@ reads a word that an earlier close has not yet written.
 
 A group close that is issued while the previous close has not been stored
 holds the tone stream: ``tone_ready`` stays low until the earlier close is
-stored. With 32-tone groups the store finishes long before the next close and
-the stream is never held.
+stored. A close that does not wait for the detector is stored within ``8C``
+cycles of the beat that closed its group, and ``tone_ready`` rises again
+within ``2C`` cycles after that. With 32-tone groups the store finishes long
+before the next close and the stream is never held.
 
 4.4 Swap and detector
 ---------------------
@@ -182,13 +189,14 @@ every word of radio ``r`` in the copy that the window used, in ascending word
 order, once each. A word whose valid bit is clear counts as an all-zero matrix
 and is not read. The next window of radio ``r`` writes the other copy. A radio
 waits at the start of a window only while the detector still has to read that
-radio's words in the copy that the new window will write: its first close in
-the new window then holds the tone stream, and the statistic
-``STAT_SWAP_HOLD`` counts the cycles. Jobs run one at a time, in the order
-that their windows ended. A job starts only when the previous
-window record of the same radio has been loaded into the flag port
-(Section 6.3), so a stopped flag stream finally holds the tone stream, and
-nothing is lost.
+radio's words in the copy that the new window will write. Its first close in
+the new window then holds the tone stream from when it reaches the bank
+controller, at most ``C + 8`` cycles after the beat that closed its group,
+until the detector has read that copy, and the statistic ``STAT_SWAP_HOLD``
+counts the cycles. Jobs run one at a time, in the order that their windows
+ended. A job starts only when the previous window record of the same radio
+has been loaded into the flag port (Section 6.3), so a stopped flag stream
+finally holds the tone stream, and nothing is lost.
 
 One SRAM copy can serve a store for one radio and a detector read for the
 other radio in the same cycle range. Each copy's port is therefore arbitrated:
@@ -199,10 +207,14 @@ is the same in either order, because they touch different words.
 ----------
 
 Clearing a radio's enable takes effect when the configuration is applied:
-the radio's later beats are accepted and dropped, its open group is
-discarded, its window in progress is abandoned without a window record, and
-a job already given to the detector finishes normally. Setting the enable
-starts a new window.
+the radio's later beats are accepted and dropped (Section 3.2), its open
+group is discarded, and its window in progress is abandoned without a window
+record and without the stores of its closes. A window is in progress until
+its ending close reaches the bank controller (Section 4.1). A window that
+has ended before the enable clears gives its record. Its stores are made in
+full, the first with the window's clear of the valid bits, so its record is
+built on its own words. Its job, and a job already given to the detector,
+finish normally. Setting the enable starts a new window.
 
 4.6 SRAM clocks
 ---------------
@@ -215,7 +227,7 @@ chip enable pin receives the same signal. The gate latches its enable while
 enable is high, and no other, so each SRAM is clocked exactly at its
 accesses. The gate is closed throughout scan shift (Section 12.3).
 
-The chip enable register resets low, so no SRAM is clocked from the fourth
+The chip enable register resets low, so no SRAM is clocked from the fifth
 rising edge after ``rst_n`` falls until its first access after the reset,
 which the gate passes. An access issued before the reset reaches the bank
 slices (Section 8.3) still takes place. At power-up the gates and the arrays
@@ -507,9 +519,11 @@ U-SIG record loaded between the two decisions, by ``flag_obss`` and
 ----------
 
 The AXI4-Lite slave runs on ``axi_aclk`` with 12-bit byte addresses and
-32-bit data. It accepts one write (address and data together) and one read at
-a time and answers each in the cycle after acceptance. A read accepted in the
-same cycle as a write returns the register's value from before the write.
+32-bit data. It takes one write and one read at a time and answers each in
+the cycle after it is taken, and the address and data of a write can come
+together or apart (Pademelon-SCCA interface, Section 2.5). A read accepted at
+the edge that takes a write returns the register's value from before the
+write.
 Byte strobes are honored on read-write registers, and address bits 1:0
 are ignored. A read or write of an address outside the map answers SLVERR
 (read data 0); a write to a read-only register is ignored and answers OKAY.
@@ -550,8 +564,10 @@ Offset  Name              Access  Reset        Fields
 0x05C   STAT_RECORDS      RO      0            Records transferred on the flag stream
 ======  ================  ======  ===========  ==========================================
 
-Statistics are 32-bit core counters that wrap and clear at a core reset. The
-STAT registers show the last snapshot, and 0 after an AXI reset.
+Bits outside a register's listed fields read 0 and are ignored on writes,
+and ENERGY_THR, OBSS_PD_THR, SRG_BITMAP_LO, SRG_BITMAP_HI and TR_MIN hold all
+32 bits. Statistics are 32-bit core counters that wrap and clear at a core
+reset. The STAT registers show the last snapshot, and 0 after an AXI reset.
 
 7.3 Commit
 ----------
@@ -562,20 +578,34 @@ has acknowledged it. A commit written while a transfer is pending, or while
 the core is in reset, sets STATUS[4]; the staged set is then copied and sent
 as soon as the pending transfer ends or the core leaves reset. The core
 applies OWN_COLOR, the SRG bitmap and the enables at once, and W, the
-thresholds, TAU, TR_MIN and NDOM at each radio's next window start.
+thresholds, TAU, TR_MIN and NDOM at each radio's next window start. It
+applies a committed set within one ``axi_aclk`` and four ``clk`` cycles after
+the COMMIT write is taken, and STATUS[0] falls within two ``clk`` and five
+``axi_aclk`` cycles after that.
 
 Whenever the core is out of reset, reports itself unconfigured and no
 transfer is pending, the register file sends the held set on its own. After a
 core reset alone the core therefore receives the last committed set, and after
 both resets the reset values. A repeated send of the same set is harmless.
+A deferred or automatic send starts within three ``axi_aclk`` cycles after
+its condition holds. STATUS[2] and STATUS[3] follow the core within two
+``clk`` and five ``axi_aclk`` cycles.
 
 7.4 Snapshot
 ------------
 
 A write of 1 to SNAPSHOT asks the core to copy all statistics at one clock
 edge; the STAT registers take the copy when the acknowledgement returns, and
-STATUS[1] is high until then. A snapshot request while one is pending is
-ignored, and a snapshot taken while the core is in reset reads zeros.
+STATUS[1] is high until then. The core takes the copy within one
+``axi_aclk`` and four ``clk`` cycles after the SNAPSHOT write is taken, and
+the copy reaches the STAT registers within two ``clk`` and five ``axi_aclk``
+cycles after that. Each counter counts its event at its own pipeline stage,
+up to six cycles after the transfer, drop, class decision, record load or
+hold cycle that it counts. One snapshot can therefore hold an event in one
+counter and not yet in another, for example a dropped beat in STAT_TONES
+and not yet in STAT_DROPPED, or a U-SIG in STAT_USIG and not yet in
+STAT_USIG_OBSS. A snapshot request while one is pending is ignored, and a
+snapshot taken while the core is in reset reads zeros.
 STATUS[0] is also high while an automatic send is in flight.
 
 8 Clocks, resets and test
@@ -648,10 +678,11 @@ through a synchronized status bit.
   ``usig_ready`` and ``flag_valid`` are low while the core is in reset, and
   ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
   ``s_axi_rvalid`` are low while the AXI side is in reset. The reset reaches
-  the logic through its synchronizer, so these outputs fall at the third
-  rising edge after the pin falls at the latest. A transfer in the cycles
-  before is taken by logic that is not yet in reset and is then cleared with
-  it.
+  the logic through its synchronizer over a path of up to 666 ps, which can
+  end inside the first stage's setup window, so these outputs fall at the
+  fourth rising edge of their clock after the pin falls at the latest. A
+  transfer in the cycles before is taken by logic that is not yet in reset
+  and is then cleared with it.
 
 8.4 After a core reset
 ----------------------
@@ -1572,25 +1603,33 @@ class and by capture clock. The netlist is then synthesized at the new
 period and placed on the same floorplan, and each class is judged at
 placement with scan flip-flops, clock gates, variation and uncertainty in.
 A class is fixed at its cause: the synthesis target and structure, the
-threshold plan within the SLVT limit, and placement. The RTL changes only
-where a class cannot reach its margin at placement, and such a change keeps
-the one-cycle accumulate loop and the five-cycle U-SIG path and updates the
-pipeline tables of this specification. No uncertainty, derate or budget is
-eased, and no exception is added without a proof or an assertion. Routing
-starts when placed timing is within 5% of the period (33 ps) and global
-routing shows no overflow, and the last violations are fixed in the ECO
-stage on the routed database.
+threshold plan within the SLVT limit, and placement. For timing, the RTL
+changes only where a class cannot reach its margin at placement, and such a
+change keeps the one-cycle accumulate loop and the five-cycle U-SIG path and
+updates the pipeline tables of this specification. No uncertainty, derate
+or budget is eased, and no exception is added without a proof or an
+assertion. Detailed routing starts when the worst setup slack on the
+repaired global routes is -35 ps or better and global routing shows no
+overflow, and the last violations are fixed in the ECO stage on the routed
+database.
 
 14.3 Testbench and clock line
 -----------------------------
 
-The testbench of release 2.1, with its cases and the SRAM model, does not
-change. Its verdicts count cycles and do not depend on the period, and it
-falls back to 0.709 ns when it is given no period. Every functional
-simulation of the project (the seed sweeps, the check of the release 1.1
-color rule, the clock gate watchers, the SRAM clock, four-state and access
-duty runs) therefore passes the core period of the design description to
-the testbench. Its script compares the clock line that the testbench prints
+The testbench (``scca_tb.sv`` and ``scca_tb_pkg.sv``) is the project's own. It
+holds the tests of release 2.1 and two more, each run at ``LANES = 18`` and
+``LANES = 9``. ``split_writes`` makes AXI4-Lite writes whose address comes
+before, after and with its data, and ``disable_hold`` clears the enable of
+each radio while the closes of an ended window wait for the detector. The
+limits file, the SRAM model, the three case files and the three bench
+monitors (``scca_gate_watch.sv``, ``scca_order_counts.sv`` and
+``scca_sram_use.sv``) are locked and stay those of release 2.1. The
+testbench's verdicts count cycles and do not depend on the period, and it
+falls back to 0.709 ns when it is given no period. Every functional simulation
+of the project (the seed sweeps, the check of the release 1.1 color rule, the
+clock gate watchers, the SRAM clock, four-state and access duty runs)
+therefore passes the core period of the design description to the testbench.
+Its script compares the clock line that the testbench prints
 (``clk ... ns axi_aclk ... ns``) with the design description and fails on a
 difference. ``make clock-line-bad`` shows the check failing on a run at
 another period. The scan shift simulation keeps the 200 MHz shift clock.
@@ -1603,6 +1642,5 @@ Note that the regs, core_reset and axi_reset runs draw ``axi_aclk`` within
 The bars of the sign-off command apply. Against release 2.1, which reaches
 1,531 of 1,537 lines and 536 of 540 branches and leaves control mutant 108
 alone alive (R24), release 3.0 adds no unreached line or branch and no
-surviving mutant. The testbench is held, so a miss that an RTL change brings
-cannot get a better test in this release. It stays listed as a miss with
-its cause.
+surviving mutant. A line, branch or mutant that no test of the testbench
+reaches stays listed as a miss with its cause.
