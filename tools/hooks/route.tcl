@@ -66,3 +66,14 @@ if {$branch_nets eq {}} {
 }
 set_net_routing -layers M5-M7 [get_nets $branch_nets]
 puts "Clock branches on M5 to M7: [llength $branch_nets] nets"
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+
+# Left alone, the repair sizes all cells together when global routes miss,
+# on paths that meet as well. On a 16 ps miss that took 8,104 cells up and
+# 0.45% of the core's area, which put the final layout over the utilization
+# band. It changes the cells of failing paths alone, which met the same
+# margin with 292 cells up.
+set ::route_repair_options {-few_cells}
