@@ -50,9 +50,14 @@ report_insertion clk "global route" [sram_clock_pins]
 # Repair on global routes
 # ------------------------------------------------------------------------------
 
+# The router's hook may give the repair options of the router's own.
+if {![info exists ::route_repair_options]} {
+  set ::route_repair_options {}
+}
+
 global_route -start_incremental
 repair_design
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin {*}$::route_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
 
