@@ -211,6 +211,11 @@ if {$setup_miss || $hold_miss || $clock_miss} {
     set_dont_touch $name
   }
   puts "ECO: [expr {[llength $resizes] / 2}] clock drivers made larger for clock-path slew over $clock_slew_goal ps"
+
+  # The port budgets are set from the register mean when the constraints are
+  # read, and the clock changes above move that mean, so the constraints are
+  # read again before the repairs time the port paths.
+  read_constraints
   if {$setup_miss} {
     repair_timing -setup -setup_margin $setup_margin
   }
@@ -273,6 +278,8 @@ foreach net [$block getNets] {
   }
 }
 
+# The rerouted clock nets move the register mean again.
+read_constraints
 extract_routed
 set cells_before [lmap inst [$block getInsts] {list [$inst getName] [$inst getLocation] [$inst getOrient]}]
 set raised 0
