@@ -1644,3 +1644,14 @@ The bars of the sign-off command apply. Against release 2.1, which reaches
 alone alive (R24), release 3.0 adds no unreached line or branch and no
 surviving mutant. A line, branch or mutant that no test of the testbench
 reaches stays listed as a miss with its cause.
+
+14.5 Release 3.1
+----------------
+
+Release 3.1 is release 3.0 with two changes at the ports, laid out again
+with the items of Section 14.1 held. The AXI4-Lite
+slave takes a write whose address and data are transferred in different
+cycles (Section 7.1), and clearing an enable keeps the stores of a window
+that has already ended (Section 4.5). A master that presents the address and
+data of a write together sees the timing of release 3.0. The bars of Section
+14.4 apply, with the two tests of Section 14.3 among the bench's runs.
