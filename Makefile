@@ -487,11 +487,11 @@ old-color:
 
 old-color-bad:
 	@$(make_scratch); \
-	$(call expect_fail,current-color,0 of 10 U-SIG runs,$(OLD_COLOR) rtl "$$scratch/current"); \
+	$(call expect_fail,current-color,0 of 11 U-SIG runs,$(OLD_COLOR) rtl "$$scratch/current"); \
 	$(call clock_ran,current-color,"$$scratch"/current/runs/*/run.log); \
 	mkdir -p "$$scratch/rtl" && cp rtl/*.sv "$$scratch/rtl/" && cp tests/old_color/scca_color.sv "$$scratch/rtl/" \
 	    && rm "$$scratch/rtl/scca_sram_clock_gate.sv"; \
-	$(call expect_fail,missing-file,0 of 10 U-SIG runs,$(OLD_COLOR) "$$scratch/rtl" "$$scratch/missing")
+	$(call expect_fail,missing-file,0 of 11 U-SIG runs,$(OLD_COLOR) "$$scratch/rtl" "$$scratch/missing")
 
 # Writes the committed copy again from release 1.1; outside CI
 old-color-copy:

@@ -485,8 +485,9 @@ Sections 6.7 and of the interface carries each fix.
        looks like eleven caught runs.
      - medium
      - ``make old-color`` takes only the color unit from release 1.1 and
-       requires the ten runs that send U-SIGs to fail first on the
-       five-cycle check while the detector run passes.
+       requires the eleven runs that send U-SIGs to fail first on the
+       five-cycle check while the detector and disable_hold runs, which
+       send none, pass.
      - ``make old-color`` and ``make old-color-bad`` in CI
    * - V5
      - The 24 SRAM gates are ICG cells too, so a bind to every ICG type

@@ -7,7 +7,7 @@
 # RTL_DIR: the RTL with the color unit of release 1.1 in place of the current
 # one. The check passes when every run of the design description that sends
 # U-SIGs fails first on the five-cycle check of a color-0 U-SIG and the
-# detector run, which sends none, passes.
+# detector and disable_hold runs, which send none, pass.
 # Environment: as scripts/seeds.sh
 
 set -uo pipefail
@@ -33,7 +33,12 @@ python3 scripts/seed_list.py --out "$out_dir/seed_list.txt" || fail "cannot list
 SEEDS_RTL=$rtl_dir scripts/seeds.sh "$out_dir/seed_list.txt" "$out_dir/runs" design > "$out_dir/seeds.txt" 2>&1
 results=$out_dir/runs/results.txt
 [[ -s $results ]] || fail "cannot check: no run results, $(tail -n 1 "$out_dir/seeds.txt")"
-(( $(wc -l < "$results") == 11 )) || fail "cannot check: $(wc -l < "$results") results for 11 runs"
+# Runs that send no U-SIG and so pass with either color unit
+no_usig=" detector disable_hold "
+expected=$(grep -c '^design ' "$out_dir/seed_list.txt")
+(( expected > 2 )) || fail "cannot check: the seed list names $expected runs of the design description"
+usig_runs=$(( expected - 2 ))
+(( $(wc -l < "$results") == expected )) || fail "cannot check: $(wc -l < "$results") results for $expected runs"
 
 # ------------------------------------------------------------------------------
 # Verdict
@@ -44,7 +49,7 @@ missed=0
 printf '  %-14s %s\n' "run" "first failure"
 while read -r kind seed status seconds; do
   first=$(grep -m 1 'BENCH FAIL' "$out_dir/runs/${kind}_${seed}/run.log" 2> /dev/null | cut -c1-150)
-  if [[ $kind == detector ]]; then
+  if [[ $no_usig == *" $kind "* ]]; then
     if (( status == 0 )); then
       printf '  %-14s %s\n' "$kind" "passes (no U-SIG)"
     else
@@ -65,8 +70,8 @@ done < "$results"
 python3 scripts/clock_line.py "$out_dir"/runs/*/run.log
 clock_status=$?
 
-if (( caught != 10 || missed != 0 )); then
-  fail "$caught of 10 U-SIG runs failed first on the five-cycle check, $missed runs otherwise"
+if (( caught != usig_runs || missed != 0 )); then
+  fail "$caught of $usig_runs U-SIG runs failed first on the five-cycle check, $missed runs otherwise"
 fi
 (( clock_status == 0 )) || fail "the runs were not made at the clocks of design.json"
-echo "old-color: PASS (10 of 10 U-SIG runs failed first on the five-cycle check, detector run passed)"
+echo "old-color: PASS ($caught of $usig_runs U-SIG runs failed first on the five-cycle check, detector and disable_hold runs passed)"
