@@ -527,7 +527,7 @@ reset-order-bad:
 PORT_DIR  = $(BLOCK_DIR)/port_cases
 
 # $(call port_case,TEST,SEED,LANES,RTL_FOLDER,FOLDER[,PLUSARGS])
-port_case = BENCH_PARAMETERS=LANES=$(3) $(BENCH_RTL) $(5) $(4) $(2) "+test=$(1) +seed=$(2)$(if $(6), $(6))" scca_tb
+port_case = BENCH_PARAMETERS=LANES=$(3) BENCH_DEFINES=SCCA_TB_LANES $(BENCH_RTL) $(5) $(4) $(2) "+test=$(1) +seed=$(2)$(if $(6), $(6))" scca_tb
 # $(call lanes_ran,CASE,LANES,LOG)
 lanes_ran = grep -q "^lanes $(2), " $(3) || { echo "$@: $(1) did not run at $(2) lanes"; exit 1; }
 

@@ -83,9 +83,15 @@ module scca_tb #(
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // A netlist has no parameters, so the lane count is passed to the RTL only
+  // in runs that define SCCA_TB_LANES. Runs without it are at 18 lanes.
+`ifdef SCCA_TB_LANES
   scca_top #(
     .LANES (LANES)
   ) dut (
+`else
+  scca_top dut (
+`endif
     .clk            (clk),
     .rst_n          (rst_n),
     .axi_aclk       (axi_aclk),
@@ -4350,6 +4356,14 @@ module scca_tb #(
     $display("test %s seed %0d clk %0.3f ns axi_aclk %0.3f ns", test_name, seed,
              (clk_high_ps + clk_low_ps) / 1000.0, axi_period_ns);
     $display("lanes %0d, %0d cycles a tone", LANES, C);
+`ifndef SCCA_TB_LANES
+    if (LANES != 18) begin
+      $display("BENCH FAIL [%0t] %s: %0d lanes asked for without SCCA_TB_LANES, so the design has 18",
+               $realtime, test_name, LANES);
+      $display("BENCH FAIL");
+      $finish;
+    end
+`endif
     start_reset = 1;
     wait (axi_first_done && core_first_done);
     wait_configured_core();
