@@ -5,7 +5,7 @@
 #
 # Usage: tools/sim_rtl.sh FOLDER RTL_FOLDER SEED "PLUSARGS" TOP [TOP ...]
 # Environment: BENCH_PARAMETERS, top parameters as NAME=VALUE words (each
-# becomes -G NAME=VALUE)
+# becomes -G NAME=VALUE); BENCH_DEFINES, macro names (each becomes -D NAME)
 # Exit: 0 when the simulator ends cleanly and the bench's last verdict is
 # BENCH PASS, 1 otherwise.
 
@@ -45,6 +45,9 @@ done
 options=()
 for parameter in ${BENCH_PARAMETERS:-}; do
     options+=(-G "$parameter")
+done
+for macro in ${BENCH_DEFINES:-}; do
+    options+=(-D "$macro")
 done
 
 # The bench reads its case files from the project's root.
