@@ -94,11 +94,57 @@ foreach inst [slow_clock_drivers $clock_slew_goal] {
 }
 
 # A leaf buffer whose latest register comes more than leaf_lateness after the
-# register mean on extracted wires is made one size larger as well, so that
-# the skew stays within its target.
+# register mean on extracted wires takes, among the buffer sizes from its own
+# up in its own flavour, the one that brings the latest register below its
+# branch net earliest. A larger leaf loads the branch net that drives its
+# siblings, and a BUFx8 is slower than a BUFx6f behind a slow edge, so a
+# change that does not bring that register at least 0.5 ps earlier, or that
+# takes a clock pin over the slew goal, is not made. Each change stays in
+# place while the later leaves are judged, and all are undone here to be made
+# in the repair below.
 set leaf_lateness 22
+set leaf_gain     0.5
 set register_mean [clock_mean clk SS]
-set late_leaves 0
+
+# Latest register clock arrival at or below a clock net, through its buffers
+# and gates, SRAMs left out
+proc branch_latest {net} {
+  set latest {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      set time [branch_latest [output_net $inst]]
+    } elseif {[$master isSequential] && [$master getName] ne $::sram_master} {
+      set time [arrival "[$inst getName]/[[$iterm getMTerm] getName]"]
+    } else {
+      continue
+    }
+    if {$time ne {} && ($latest eq {} || $time > $latest)} {
+      set latest $time
+    }
+  }
+  return $latest
+}
+
+# Worst slew at the input pins of the nets given
+proc worst_pin_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+      }
+    }
+  }
+  return $worst
+}
+
+set late_leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
@@ -117,19 +163,78 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$driver eq {} || $latest eq {} || $latest - $register_mean <= $leaf_lateness
-      || [$driver getName] in $resizes
-      || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size flavour]} {
-    continue
+  if {$driver ne {} && $latest ne {} && $latest - $register_mean > $leaf_lateness
+      && [$driver getName] ni $resizes
+      && [regexp {^BUFx\w+_ASAP7_75t_\w+$} [[$driver getMaster] getName]]} {
+    lappend late_leaves [list $latest $driver]
   }
-  set step [lsearch $clock_sizes $size]
-  if {$step < 0 || [lindex $clock_sizes [expr {$step + 1}]] in {{} ICGx5}} {
-    continue
-  }
-  lappend resizes [$driver getName] [lindex $clock_sizes [expr {$step + 1}]]_ASAP7_75t_$flavour
-  incr late_leaves
 }
-puts "ECO: $late_leaves leaf buffers more than $leaf_lateness ps after the register mean"
+
+# The latest leaves are judged first.
+set leaf_changes {}
+foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
+  set driver [lindex $entry 1]
+  set name [$driver getName]
+  set original [[$driver getMaster] getName]
+  regexp {^(\w+?)_ASAP7_75t_(\w+)$} $original -> size flavour
+  set step [lsearch $clock_sizes $size]
+  if {$step < 0} {
+    continue
+  }
+  set branch {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set branch [$iterm getNet]
+    }
+  }
+  if {$branch eq {}} {
+    continue
+  }
+  set nets [list $branch [output_net $driver]]
+  set held [$driver isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $name
+  }
+  set best $original
+  set best_latest [branch_latest $branch]
+  set slew_bound [expr {max($clock_slew_goal, [worst_pin_slew $nets])}]
+  foreach bigger [lrange $clock_sizes [expr {$step + 1}] end] {
+    if {![string match BUF* $bigger]} {
+      break
+    }
+    set cell ${bigger}_ASAP7_75t_$flavour
+    replace_cell $name $cell
+    set latest [branch_latest $branch]
+    if {$latest < $best_latest - $leaf_gain && [worst_pin_slew $nets] <= $slew_bound} {
+      set best $cell
+      set best_latest $latest
+    }
+  }
+  replace_cell $name $best
+  if {$held} {
+    set_dont_touch $name
+  }
+  if {$best ne $original} {
+    lappend leaf_changes $name $original $best
+  }
+}
+foreach {name original best} $leaf_changes {
+  lappend resizes $name $best
+}
+# Undone from the last change to the first
+for {set i [expr {[llength $leaf_changes] - 3}]} {$i >= 0} {incr i -3} {
+  set name [lindex $leaf_changes $i]
+  set held [[$block findInst $name] isDoNotTouch]
+  if {$held} {
+    unset_dont_touch $name
+  }
+  replace_cell $name [lindex $leaf_changes [expr {$i + 1}]]
+  if {$held} {
+    set_dont_touch $name
+  }
+}
+puts "ECO: [llength $late_leaves] leaf buffers more than $leaf_lateness ps after the register mean,\
+      [expr {[llength $leaf_changes] / 3}] made larger"
 
 # The tree stage sets each SRAM clock pin sram_lead before the register mean
 # on placement estimates, and routing moves the pins by up to 7 ps. Each SRAM
