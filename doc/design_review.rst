@@ -463,9 +463,10 @@ Sections 6.7 and of the interface carries each fix.
        runs, over sign-off's twelve runs in 40 seconds, and the mutant and
        gate checks repeat them.
      - high
-     - The design description keeps its eleven runs. ``make seeds`` runs the
-       sweep in the simulator, ``make seeds-ci`` four seeds a run kind in CI,
-       and ``make signoff`` the whole sweep before the sign-off command.
+     - The design description keeps one run of each run kind. ``make
+       seeds`` runs the sweep in the simulator, ``make seeds-ci`` four seeds
+       a run kind in CI, and ``make signoff`` the whole sweep before the
+       sign-off command.
      - CI's wall time and the sweep's counts (runs R22 and R23)
    * - V3
      - Holding U-SIGs back near window reports or shortening the output

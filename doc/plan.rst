@@ -1416,7 +1416,8 @@ x vector        ``g_gate[s].u_gate_x`` (``x_en[s]``)        last cycle of slot s
 The last column is the last cycle in which the enable can still be high,
 counted from the last cycle of the work, so a lane gate is closed from the
 fifth cycle after its last slot. These figures follow from the RTL and
-equal the largest values that the simulator showed in the eleven bench runs.
+equal the largest values that the simulator showed in the eleven bench runs
+of release 3.0.
 The 24 SRAM gates are not in the table, because each follows its chip enable
 cycle by cycle (Section 4.6).
 
