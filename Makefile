@@ -471,8 +471,8 @@ seeds-bad:
 	$(call expect_fail,failing-run,1 of 1 runs failed,SEEDS_RTL="$$scratch/rtl" $(SEEDS) "$$scratch/one.txt" "$$scratch/fails")
 
 # Release 1.2's color fault (specification, Section 6.5) still caught, as in
-# run R14: the current RTL with release 1.1's color unit, on which the ten
-# runs that send U-SIGs must fail first on the five-cycle check and the
+# run R14: the current RTL with release 1.1's color unit, on which the
+# eleven runs that send U-SIGs must fail first on the five-cycle check and the
 # detector run must pass. The check itself must fail on the current color
 # unit and on an RTL folder that lacks a file.
 OLD_COLOR_DIR := $(BLOCK_DIR)/old_color

@@ -43,8 +43,7 @@
       "+test=axi_reset +seed=8",
       "+test=both_reset +seed=9",
       "+test=detector +seed=10",
-      "+test=split_writes +seed=11",
-      "+test=disable_hold +seed=12"
+      "+test=port_cases +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

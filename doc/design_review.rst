@@ -487,8 +487,7 @@ Sections 6.7 and of the interface carries each fix.
      - medium
      - ``make old-color`` takes only the color unit from release 1.1 and
        requires the eleven runs that send U-SIGs to fail first on the
-       five-cycle check while the detector and disable_hold runs, which
-       send none, pass.
+       five-cycle check while the detector run passes.
      - ``make old-color`` and ``make old-color-bad`` in CI
    * - V5
      - The 24 SRAM gates are ICG cells too, so a bind to every ICG type

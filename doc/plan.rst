@@ -1618,11 +1618,13 @@ database.
 -----------------------------
 
 The testbench (``scca_tb.sv`` and ``scca_tb_pkg.sv``) is the project's own. It
-holds the tests of release 2.1 and two more, each run at ``LANES = 18`` and
-``LANES = 9``. ``split_writes`` makes AXI4-Lite writes whose address comes
-before, after and with its data, and ``disable_hold`` clears the enable of
-each radio while the closes of an ended window wait for the detector. The
-limits file, the SRAM model, the three case files and the three bench
+holds the tests of release 2.1 and two more, which ``make port-cases`` runs
+at ``LANES = 18`` and ``LANES = 9``. ``split_writes`` makes AXI4-Lite writes
+whose address comes before, after and with its data, and ``disable_hold``
+clears the enable of each radio while the closes of an ended window wait for
+the detector. The design description runs both in one run, ``port_cases``,
+beside the eleven runs of release 2.1, since sign-off takes at most twelve.
+The limits file, the SRAM model, the three case files and the three bench
 monitors (``scca_gate_watch.sv``, ``scca_order_counts.sv`` and
 ``scca_sram_use.sv``) are locked and stay those of release 2.1. The
 testbench's verdicts count cycles and do not depend on the period, and it

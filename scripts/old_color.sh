@@ -7,7 +7,7 @@
 # RTL_DIR: the RTL with the color unit of release 1.1 in place of the current
 # one. The check passes when every run of the design description that sends
 # U-SIGs fails first on the five-cycle check of a color-0 U-SIG and the
-# detector and disable_hold runs, which send none, pass.
+# detector run, which sends none, passes.
 # Environment: as scripts/seeds.sh
 
 set -uo pipefail
@@ -33,11 +33,15 @@ python3 scripts/seed_list.py --out "$out_dir/seed_list.txt" || fail "cannot list
 SEEDS_RTL=$rtl_dir scripts/seeds.sh "$out_dir/seed_list.txt" "$out_dir/runs" design > "$out_dir/seeds.txt" 2>&1
 results=$out_dir/runs/results.txt
 [[ -s $results ]] || fail "cannot check: no run results, $(tail -n 1 "$out_dir/seeds.txt")"
-# Runs that send no U-SIG and so pass with either color unit
-no_usig=" detector disable_hold "
+# Run kinds that send no U-SIG and so pass with either color unit
+no_usig=" detector "
 expected=$(grep -c '^design ' "$out_dir/seed_list.txt")
-(( expected > 2 )) || fail "cannot check: the seed list names $expected runs of the design description"
-usig_runs=$(( expected - 2 ))
+quiet=0
+for kind in $no_usig; do
+  quiet=$(( quiet + $(grep -c "^design  *$kind " "$out_dir/seed_list.txt") ))
+done
+usig_runs=$(( expected - quiet ))
+(( quiet == 1 && usig_runs > 0 )) || fail "cannot check: the seed list names $expected runs of the design description, $quiet without U-SIGs"
 (( $(wc -l < "$results") == expected )) || fail "cannot check: $(wc -l < "$results") results for $expected runs"
 
 # ------------------------------------------------------------------------------
@@ -74,4 +78,4 @@ if (( caught != usig_runs || missed != 0 )); then
   fail "$caught of $usig_runs U-SIG runs failed first on the five-cycle check, $missed runs otherwise"
 fi
 (( clock_status == 0 )) || fail "the runs were not made at the clocks of design.json"
-echo "old-color: PASS ($caught of $usig_runs U-SIG runs failed first on the five-cycle check, detector and disable_hold runs passed)"
+echo "old-color: PASS ($caught of $usig_runs U-SIG runs failed first on the five-cycle check, detector run passed)"

@@ -2912,7 +2912,7 @@ module scca_tb #(
   task automatic test_disable_hold();
     config_t c;
     int      first;
-    watchdog_cycles = 50000;
+    watchdog_cycles = cycle + 50000;
     if (!$value$plusargs("first_radio=%d", first)) first = gen.below(2);
     c = held;
     c.en = 2'b11;
@@ -4383,6 +4383,11 @@ module scca_tb #(
       "both_reset":   test_both_reset();
       "split_writes": test_split_writes();
       "disable_hold": test_disable_hold();
+      // Both port tests in one run, as the design description runs them
+      "port_cases": begin
+        test_split_writes();
+        test_disable_hold();
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     $display("scoreboard: at most %0d decision states and %0d possible window records of a radio", states_most,
