@@ -1474,7 +1474,8 @@ last flip-flop of a chain is one, it is swapped with the one before it, and
 the stitch stops with an error if the chain would still end on one.
 
 At the first full synthesis chains 0 to 14 hold 1,415 to 1,420 flip-flops
-each and chain 15 holds 700.
+each and chain 15 holds 700. In release 3.1 chains 0 to 14 hold 1,482 each
+and chain 15 holds 748.
 
 12.3 Test mode
 --------------
@@ -1645,7 +1646,11 @@ Note that the regs, core_reset and axi_reset runs draw ``axi_aclk`` within
 The bars of the sign-off command apply. Against release 2.1, which reaches
 1,531 of 1,537 lines and 536 of 540 branches and leaves control mutant 108
 alone alive (R24), release 3.0 adds no unreached line or branch and no
-surviving mutant. A line, branch or mutant that no test of the testbench
+surviving mutant. Release 3.1 reaches 1,544 of 1,550 lines and 546 of 550
+branches (R29). The four branches that it leaves are those of release 3.0,
+among them the drop of a store of the window in progress when an enable
+clears, and by the design's own bench one control mutant survives, as in
+release 3.0. A line, branch or mutant that no test of the testbench
 reaches stays listed as a miss with its cause.
 
 14.5 Release 3.1
