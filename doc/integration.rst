@@ -17,27 +17,31 @@ reached over AXI4-Lite from the north. It runs on two clocks, ``clk`` at
 1.50 GHz and ``axi_aclk`` from the fabric at 705 MHz, and is supplied by VDD
 and VSS bumps over its whole outline.
 
-This is release 3.0, the 1.50 GHz grade of the block. The chip sees no
-difference from release 2.1 beyond the clock. The outline, the signal pins,
-the grid, the 24 SRAM clock gates, the spare cells and the 16 scan chains
-are those of release 2.1, and the LEF abstract and the bump table are byte
-for byte the same (Pademelon-SCCA specification, Section 14.1). The timing
-models and the plain SDC files of the hand-off are those of the 1.50 GHz
-constraints (Section 8).
+This is release 3.1, the 1.50 GHz grade of the block. It is release 3.0
+with two mends at the ports, which the chip sees: the AXI4-Lite slave takes
+a write whose address and data are transferred in different cycles and
+answers it one cycle after the later of the two (Pademelon-SCCA interface,
+Section 2.5), and clearing a radio's enable keeps the record of a window
+that has already ended (Pademelon-SCCA specification, Section 4.5). A
+master that presents the address and data of a write together sees the
+timing of release 3.0. The outline, the signal pins, the grid, the 24 SRAM
+clock gates, the spare cells and the 16 scan chains are those of release
+2.1, and the LEF abstract and the bump table are byte for byte the same
+(specification, Section 14.1). The netlist, the layout and with them the
+timing models, the plain SDC files and the SPEF of the hand-off are new,
+from the constraints of 1.50 GHz (Section 8).
 
-Release 2.1 kept the layout of release 2.0, a new base layout of the current
-RTL in which each SRAM's clock is gated to its access cycles (Section 4),
-with the outline, the pins, the bumps, the grid and the spare lattice of
-releases 1.1 and 1.2. Release 3.0 keeps its RTL and floorplan and is laid
-out again at the new clock. Measured figures below that name no other run
-come from the closure run R27 of release 3.0 (runs/r27_closure.rst): the
-layout of commit ba5f87d, a whole run of the sign-off command, the
-project's own checks and the hand-off views. The release run R28 rebuilt
-that netlist and layout byte for byte from an empty clone of commit 58b7e37
-and signed it off with the release bars. Figures of release 2.1 come
-from its closure run R20 at 1.41 GHz (runs/r20_closure.rst). Releases 3.0,
-2.1, 2.0, 1.2, 1.1 and 1.0 differ as the README lists. The open items are
-listed in Section 10.
+Release 3.0 laid out the RTL of release 2.1 again at the new clock on the
+floorplan of release 2.0, whose outline, pins, bumps, grid and spare
+lattice are those of releases 1.1 and 1.2. Release 3.1 lays out its mended
+RTL on the same floorplan. Measured figures below that name no other run
+come from the release run R30 of release 3.1 (runs/r30_release.rst): the
+layout of the closure run R29 (runs/r29_closure.rst) with its final stage
+run again, rebuilt from an empty clone of commit cb6b810, a whole run of the
+sign-off command with the release bars, the project's own checks and the
+hand-off views. Figures of release 3.0 come from its closure run R27
+(runs/r27_closure.rst). Releases 3.1, 3.0, 2.1, 2.0, 1.2, 1.1 and 1.0
+differ as the README lists. The open items are listed in Section 10.
 
 2 Outline and pins
 ==================
@@ -104,9 +108,9 @@ both rails had 17 pads. The grid already held its M9 piece and vias, so
 filling it changes no supply wire. The layout of R12 carries the new pad's
 pin shapes.
 
-The workload power of the closure run R27 (release 3.0, 666 ps) is given
-below by part, at SS and 0.63 V, beside that of run R20 (releases 2.0 and
-2.1, 709 ps). The sign-off command's power check
+The workload power of release 3.1 (runs R29 and R30, whose power tables
+agree) is given below by part, at SS and 0.63 V, beside that of release 3.0
+(run R27), both at 666 ps. The sign-off command's power check
 simulates the bench's workload run on the final netlist with its parasitics
 and adds the specification's 6 mW to each SRAM's own Liberty power. ``make
 power-report`` sums its per-instance table. Shift power is an estimate by
@@ -117,26 +121,24 @@ power (12.97 mW of the 41.6 mW that the timer reports) is taken off.
 
 =================  ============  ============  ============  ============
 Part               Functional    Shift         Functional    Shift
-                   3.0 (mW)      3.0 (mW,      2.x (mW)      2.x (mW,
+                   3.1 (mW)      3.1 (mW,      3.0 (mW)      3.0 (mW,
                                  est.)                       est.)
 =================  ============  ============  ============  ============
-SRAM, own Liberty  4.4           4.7           4.3           4.7
+SRAM, own Liberty  4.4           4.7           4.4           4.7
 SRAM allowance     144.0         -             144.0         -
-Clock network      11.2          2.1           10.1          2.1
-Registers          27.8          8.8           25.9          8.8
-Logic              15.1          11.1          17.4          13.1
-Total              202.5         26.8          201.7         28.6
+Clock network      10.7          2.1           11.2          2.1
+Registers          27.8          8.9           27.8          8.8
+Logic              14.8          11.0          15.1          11.1
+Total              201.7         26.6          202.5         26.8
 =================  ============  ============  ============  ============
 
-The sign-off command reports 202.5 mW for the functional mode of release
-3.0, the sum of its table and the allowance, against the goal of 215 mW.
-The goal stays 215 mW in release 3.0, and its part targets scale with the
-clock (Pademelon-SCCA specification, Section 10.4): clock, registers and
-logic draw 54.1 mW against 57.6 mW, and the SRAMs' own power is 4.4 mW
-against 5.14 mW. The clock and the registers draw more than in release 2.x
-in proportion to the clock. The logic draws less, because the ECO stage of
-release 3.0 moves cells with slack to a higher threshold voltage, which
-leaves 3.6% of the cells in SLVT against 18.9% in release 2.x. Release 1.2
+The sign-off command reports 201.7 mW for the functional mode of release
+3.1, the sum of its table and the allowance, against the goal of 215 mW.
+The part targets scale with the clock (Pademelon-SCCA specification,
+Section 10.4): clock, registers and logic draw 53.3 mW against 57.6 mW,
+and the SRAMs' own power is 4.4 mW against 5.14 mW. The ECO stage moves
+cells with slack to a higher threshold voltage, which leaves 4.3% of the
+cells in SLVT (3.6% in release 3.0, 18.9% in release 2.x). Release 1.2
 drew 292.6 mW (run R12), with every SRAM clocked in every cycle. The specification's limit is a static drop of
 3% per rail at 1.25 times the workload power, measured from the pads down.
 Drop in the bumps, the package and the chip's supply network adds to the
@@ -166,36 +168,36 @@ shift mode both ports take one tester clock, in phase.
 
 The insertion delay of ``clk`` is at most 380 ps to every sink and its skew
 at most 60 ps, at SS, so the MAC and the PHY can balance against it. The
-figures of both clocks, from the clock tree check of the closure run R27 on
-the extracted wires, are listed below in ps beside those of release 2.1
-(run R20). Insertion is the latest sink, skew spans every sink (SRAM clock
+figures of both clocks, from the clock tree check of the release run R30 on
+the extracted wires, are listed below in ps beside those of release 3.0
+(run R27). Insertion is the latest sink, skew spans every sink (SRAM clock
 pins included), and the mean is taken over the registers.
 
 ============  ======  =========  =======  ==========================  =========  =======
 Clock         Corner  Insertion  Skew     Mean register arrival       Insertion  Skew
-                      3.0        3.0      3.0                         2.1        2.1
+                      3.1        3.1      3.1                         3.0        3.0
 ============  ======  =========  =======  ==========================  =========  =======
-``clk``       SS      359.4      52.3     331.1 (22,230 registers)    351.3      43.5
-``clk``       FF      235.2      41.5     210.9                       226.4      34.3
-``axi_aclk``  SS      322.5      3.3      320.9 (700 registers)       315.3      4.0
-``axi_aclk``  FF      199.4      3.1      198.0                       200.3      6.8
+``clk``       SS      361.1      55.8     329.8 (22,230 registers)    359.4      52.3
+``clk``       FF      236.7      49.1     206.7                       235.2      41.5
+``axi_aclk``  SS      341.5      4.9      338.1 (748 registers)       322.5      3.3
+``axi_aclk``  FF      213.5      5.8      210.9                       199.4      3.1
 ============  ======  =========  =======  ==========================  =========  =======
 
-Release 3.0 keeps the tree of release 2.1 in structure and targets, and
-speeds up the branches that the SRAM gates make late (run R27). The
-insertion delay of ``clk`` at SS is over its target of 340 ps
+Release 3.1 keeps the tree of release 2.1 in structure and targets, and the
+speed-up of the branches that the SRAM gates make late of release 3.0.
+The insertion delay of ``clk`` at SS is over its target of 340 ps
 (Pademelon-SCCA specification, Section 11.4) and within its limit, and its
 skew is over the 45 ps target and within its limit. The clock paths of both
 clocks carry a transition limit of 120 ps in both modes. The worst
-clock-path slew at SS is 75.4 ps on ``clk``, at the clock input of SRAM
-gate B1, and 53.4 ps on ``axi_aclk``. 93 pins of ``clk`` lie over the 60 ps
-target at SS and 10 at FF, all of them clock inputs of clock gates or
-buffers on branch nets of about 140 um behind a BUFx24.
+clock-path slew at SS is 70.6 ps on ``clk``, at the output of the gate of
+SRAM A11, and 54.3 ps on ``axi_aclk``. 59 pins of ``clk`` lie over the
+60 ps target at SS and none at FF: the outputs and clock inputs of SRAM
+gates, the input of the trunk's first buffer and leaf buffers.
 
 Each SRAM's clock passes a clock gate of its own, placed beside its clock
 pin, which is open only in the cycles in which the SRAM is accessed
-(specification, Section 4.6). The SRAM clock pins arrive 22.9 ps after to
-24.1 ps before the register mean at SS. A chip-level clock check sees the
+(specification, Section 4.6). The SRAM clock pins arrive 18.1 ps after to
+24.5 ps before the register mean at SS. A chip-level clock check sees the
 SRAM clock pins as gated sinks of ``clk``.
 
 The port budgets count from the mean clock arrival at the block's port
@@ -279,17 +281,17 @@ the share left inside the block is 43 ps smaller at the ``clk`` ports and
 Every flip-flop is a scan flip-flop on one of 16 chains. ``scan_in[c]`` enters
 chain ``c`` and ``scan_out[c]`` leaves it. No chain crosses between the two
 clocks, so the block holds no lockup latch (Pademelon-SCCA specification,
-Section 12). The chains of run R27 are listed below, as in run R20. Each chain inverts an
-even number of times, so a pattern leaves as it entered.
+Section 12). The chains of release 3.1 (run R29) are listed below. Each
+chain inverts an even number of times, so a pattern leaves as it entered.
 
 =========  ============  ====================
 Chains     Clock         Flip-flops per chain
 =========  ============  ====================
 0 to 14    ``clk``       1,482
-15         ``axi_aclk``  700
+15         ``axi_aclk``  748
 =========  ============  ====================
 
-The scan shift check of R27 loads and unloads all 22,930 flip-flops of the
+The scan shift check of R30 loads and unloads all 22,978 flip-flops of the
 routed netlist through the 16 chains. A full load takes 1,482 shift cycles.
 
 In shift mode ``scan_en`` is high, both resets are held high and both clocks
@@ -375,16 +377,17 @@ each mode has one file for each corner. They are listed below in ps.
 Mode     Corner  ``clk``            ``axi_aclk``
                  early, late        early, late
 =======  ======  =================  =================
-func     SS      305.9, 356.4       298.4, 343.4
-func     FF      194.8, 227.0       184.7, 211.1
-shift    SS      305.9, 356.4       298.4, 343.4
-shift    FF      194.8, 227.0       184.7, 211.1
+func     SS      303.9, 355.8       315.0, 361.5
+func     FF      191.3, 221.8       196.7, 225.1
+shift    SS      303.9, 355.8       315.0, 361.5
+shift    FF      191.3, 221.8       196.7, 225.1
 =======  ======  =================  =================
 
-The numbers are those of the closure run R27 (release 3.0) and hold for the
-routed block with propagated clocks, as in the files. In R20 (release 2.x)
-they were 305.6 and 354.0 ps for ``clk`` and 290.7 and 335.5 ps for
-``axi_aclk`` at SS. In R27 all four files passed.
+The numbers are those of the release run R30 (release 3.1) and hold for
+the routed block with propagated clocks, as in the files; they are read
+from the files as the budget subtracted from each number. In R27 (release
+3.0) they were 305.9 and 356.4 ps for ``clk`` and 298.4 and 343.4 ps for
+``axi_aclk`` at SS. In R27 and R30 all four files passed.
 ``make handoff-sdc`` reads each file
 with the hand-off netlist and
 SPEF in a session of its own and compares the worst setup and hold slack of
@@ -440,7 +443,14 @@ chip would then miss a failing path, and at most 20 ps worse, because the
 router's hold arcs at the PHY port registers come out up to 19 ps above the
 flat timing at SS. Ports whose flat worst path ends on an exception, and
 ports that the flat timing does not reach, are listed and not compared. In
-R13 and in R27 all four models passed.
+R13 and in R27 all four models passed. In R30 the two models at FF passed,
+and the two at SS failed on one port: the hold arc of ``s_axi_wdata[30]``
+reads 74.2 ps against 107.9 ps of flat timing, 33.7 ps worse (at FF 21.6
+against 39.8 ps, 18.3 ps worse). The model is pessimistic there, so a chip
+timed on it misses no path, but it is over the 20 ps that this check
+allows, and the miss stands (Section 10). That port's path passes a hold
+buffer and an AO32 gate with eight loads into the staged registers and
+the held write data.
 
 8.4 Static IR drop at peak power
 --------------------------------
@@ -450,10 +460,10 @@ sign-off command on the final layout, multiplies it by 1.25 and computes the
 static drop of each rail from the 35 pads. Each SRAM draws its own Liberty
 power on the workload (0.18 mW, its clock gated to its accesses) plus the
 6 mW that the sign-off command adds, so the SRAMs draw 148.4 mW of the
-202.5 mW that the table sums to, and 253.1 mW is analysed. The results of
-run R27 are listed below. They equal those of run R20 (release 2.x) to the
-0.01 mV, because the worst points lie at the SRAM supply pins, whose power
-did not change.
+201.7 mW that the table sums to, and 252.2 mW is analysed. The results of
+run R30 are listed below. They equal those of runs R27 (release 3.0) and
+R20 (release 2.x) to the 0.01 mV, because the worst points lie at the SRAM
+supply pins, whose power did not change.
 
 ======  ==============  =======  ==============  ============================
 Rail    Drop            Limit    Worst at (um)   Pin
@@ -486,6 +496,8 @@ Own, R20 (release 2.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
 Sign-off command, R20        1.00    0.68%, clock buffer    0.80%, buffer
 Own, R27 (release 3.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
 Sign-off command, R27        1.00    0.86%, clock buffer    0.86%, clock buffer
+Own, R30 (release 3.1)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
+Sign-off command, R29        1.00    0.71%, clock buffer    0.81%, clock buffer
 ===========================  ======  =====================  =====================
 
 The two analyses see the same grid. The router's database and the one that
@@ -602,30 +614,36 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
-* The insertion delay of ``clk`` at SS (359.4 ps) is over its target of
+* The timing models at SS read the hold arc of ``s_axi_wdata[30]`` 33.7 ps
+  worse than the flat timing, over the 20 ps that ``make handoff-model``
+  allows, so that check fails on them (Section 8.3, run R30). The models
+  at FF pass.
+* The insertion delay of ``clk`` at SS (361.1 ps) is over its target of
   340 ps, within its limit (Section 4). The tree reaches the middle of the
   band through a trunk of about 95 ps, with two repeaters that keep its
   slew near 60 ps, and five balanced levels follow.
-* The skew of ``clk`` at SS (52.3 ps) is over its target of 45 ps, within
+* The skew of ``clk`` at SS (55.8 ps) is over its target of 45 ps, within
   its limit. The SRAM clock pins lead the register mean by 20 ps on
-  purpose, and the registers behind the SRAM gates of row A stay up to
-  28 ps after it (run R27, three attempts).
-* The clock-path slew target of 60 ps is missed at 93 pins of ``clk`` at SS
-  (up to 75.4 ps) and 10 at FF, each a clock input on a branch net of about
-  140 um behind a BUFx24, the largest clock buffer (specification,
-  Section 11.4; run R27).
-* Setup slack at SS is +21.0 ps, 1.0 ps over the target, at the
-  ``flag_ready`` input. The ECO's threshold recovery spends slack down to
-  its margin on the router's extraction, which reads that port path more
-  than 5 ps better than sign-off does.
+  purpose, and the registers behind the branches that the SRAM gates make
+  late stay up to 31 ps after it (runs R27 and R29).
+* The clock-path slew target of 60 ps is missed at 59 pins of ``clk`` at SS
+  (up to 70.6 ps, at SRAM gates, the trunk's first buffer and leaf
+  buffers) and at none at FF (specification, Section 11.4; run R30).
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
-* The eleven runs of the bench took 41 to 43 s together in sign-off's
-  simulator on the RTL of release 2.1 (runs R23 and R24), over the 40 s that
-  the design description and sign-off ask for, which sign-off reports as a
-  note. The windows run's new phase adds about 0.7 s of this, and the run
-  times vary by up to 1 s a run between runs of the same bench on this
-  machine.
+* The twelve runs of the bench took 44 s together in sign-off's simulator
+  (run R30), over the 40 s that the design description and sign-off ask
+  for, which sign-off reports as a note. The eleven runs of release 3.0
+  took 41 to 43 s (runs R23 and R24), and the run times vary by up to 1 s a
+  run between runs of the same bench on this machine.
+* Only the port tests run at ``LANES = 9``. Of the eleven other tests, run
+  there once, the workload run failed on its watchdog, which is sized for
+  18 lanes. The gate-level runs have the netlist's 18 lanes.
+* ``split_writes`` holds ``s_axi_bready`` high, and makes no split write
+  across an AXI reset or behind a response that waits. ``disable_hold``
+  clears the enable 300 cycles after window C's last beat, which puts C's
+  closes in the store's wait on this RTL, and does not check the window
+  that starts after the enable is set again.
 * Window records of both radios wait together only in the windows run's
   closing phase, so a decision unit that loads radio 1 first passes the
   backpressure and core reset runs and fails only the windows run (R23).
@@ -636,7 +654,18 @@ The open items are listed below.
 11 What was run
 ===============
 
-The closure run R27 built the layout of release 3.0 at eight threads, ran
+The closure run R29 laid out the mended RTL of release 3.1 at eight
+threads in ten trials and ran the whole sign-off command with its bench
+and the further benches on the ninth, which failed on three slew pins
+alone; the final stage of the tenth mends them. The release run R30 ran
+``make signoff`` in an empty clone of release 3.1: the seed sweep (812
+runs), the layout, the hand-off views, the sign-off command with the
+release bars, the own checks and the hand-off checks, of which ``make
+handoff-model`` failed at SS (Section 10); ``make ir-handoff``, ``make
+frozen-views`` and ``make power-report`` ran on its build after it. The
+tests of the two port faults ran at 18 and 9 lanes (``make port-cases``),
+and failed on the RTL with each fault put back (``make port-cases-bad``),
+in CI. CI passed from an empty clone of the release's code. The closure run R27 built the layout of release 3.0 at eight threads, ran
 the whole sign-off command and a second run of its recorded checks, then
 ``make own-checks``, ``make handoff``, ``make handoff-sdc``, ``make
 handoff-model``, ``make ir-handoff``, ``make frozen-views``, ``make
