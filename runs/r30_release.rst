@@ -143,7 +143,29 @@ The power split of ``make power-report`` read::
 The shift power estimate read 26.61 mW, with the 12.97 mW of SRAM
 internal power taken off that the timer gives the closed SRAM clocks.
 
-4 Not run
+4 Port tests on the RTL of release 3.0
+======================================
+
+In the working checkout at 6a4afa9, ``scripts/bench_run.sh`` ran each port
+test with the RTL files of release 3.0 (commit 1ec27d6) in place of the
+current ones, with ``BENCH_DEFINES=SCCA_TB_LANES``. Every run failed on its
+own check, at both lane counts, with the address first and with the data
+first, and the design description's ``port_cases`` run failed on its first
+split write::
+
+    split_writes lanes 18: BENCH FAIL [44039] split_writes: split write to 008, lead 1: awready 1 wready 1 while the address is held
+    split_writes lanes 9:  BENCH FAIL [44039] split_writes: split write to 008, lead 1: awready 1 wready 1 while the address is held
+    split_writes lanes 18, +data_first: BENCH FAIL [44039] split_writes: split write to 008, lead -1: awready 1 wready 1 while the data is held
+    disable_hold lanes 18: BENCH FAIL [11921833] disable_hold: ports disagree with every decision state: ... record 408000000000ffff (loaded 1)
+    disable_hold lanes 9:  BENCH FAIL [12093661] disable_hold: ports disagree with every decision state: ... record 408000000000ffff (loaded 1)
+    port_cases lanes 18: BENCH FAIL [44039] port_cases: split write to 008, lead 1: awready 1 wready 1 while the address is held
+
+Record ``408000000000ffff`` is window C of radio 0 with busy set on all 16
+subchannels, the fault of release 3.0. On the current RTL window C's record
+has busy on subchannels 2 and 5 alone (``...0024``), and all of these runs
+pass (``make port-cases`` in CI and in R29's build).
+
+5 Not run
 =========
 
 ``make worst-endpoints`` was not run on this build. The damaged twins of
