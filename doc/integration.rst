@@ -497,7 +497,7 @@ Sign-off command, R20        1.00    0.68%, clock buffer    0.80%, buffer
 Own, R27 (release 3.0)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
 Sign-off command, R27        1.00    0.86%, clock buffer    0.86%, clock buffer
 Own, R30 (release 3.1)       1.25    1.39%, SRAM A0         1.53%, SRAM B0
-Sign-off command, R29        1.00    0.71%, clock buffer    0.81%, clock buffer
+Sign-off command, R30        1.00    0.71%, clock buffer    0.81%, clock buffer
 ===========================  ======  =====================  =====================
 
 The two analyses see the same grid. The router's database and the one that

@@ -46,5 +46,5 @@ R26     ad33498  placement    +21.0     0          -        -          -      64
 R27     ba5f87d  sign-off     +21.0     0          +12.0    -          0      64.3%, PASS          r27_closure.rst
 R28     58b7e37  release      +21.0     0          +12.0    -          0      64.3%, PASS          r28_release.rst
 R29     f2ef884  sign-off     +21.7     0          +10.1    -          0      64.25%, slew FAIL    r29_closure.rst
-R30     cb6b810  release      -         -          -        -          -      64.25%, running      r30_release.rst
+R30     cb6b810  release      +21.0     0          +10.1    -          0      64.25%, PASS         r30_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================

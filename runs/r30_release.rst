@@ -59,32 +59,50 @@ the final database, DEF and GDS that sign-off reads were not written.
 2 Verdict
 =========
 
-The sign-off command had not ended when this record was first written.
-The checks that had ended by then passed::
+The sign-off command took 6,144 s to its last check (mutants) and ended
+in SIGNOFF PASS with the release bars. The report lines of the verdict
+are::
 
     PASS  design       14 of 14 items passed, 76 s
     PASS  size         2 of 2 items passed, 80 s
-    PASS  structure    7 of 7 items passed, 132 s
-    PASS  crossings    10 of 10 items passed, 370 s
     PASS  equiv        6 of 6 items passed, 433 s
-    PASS  placement    4 of 4 items passed, 460 s
     PASS  lvs          7 of 7 items passed, 1544 s
     PASS  bench        16 of 16 items passed, 1558 s
             note: the runs took 44 s in all; over 40 s makes gatesim and mutants slow
     PASS  coverage     3 of 3 items passed, 1568 s
-    PASS  grid         7 of 7 items passed, 2236 s
     PASS  power        4 of 4 items passed, 2495 s
-    PASS  macros       7 of 7 items passed, 2529 s
-    PASS  rtl          7 of 7 items passed, 2604 s
     PASS  electrical   13 of 13 items passed, 2731 s
-    PASS  parasitics   3 of 3 items passed, 2735 s
     PASS  slack        36 of 36 items passed, 2739 s
-    PASS  corners      11 of 11 items passed, 2739 s
     PASS  ir           2 of 2 items passed, 3442 s
+    PASS  clocks       16 of 16 items passed, 3987 s
+    PASS  gatesim      24 of 24 items passed, 4340 s
+    PASS  routing      6 of 6 items passed, 4896 s
+    PASS  drc          3 of 3 items passed, 6085 s
+    PASS  mutants      2 of 2 items passed, 6144 s
+            note: survivor 109 (control): rtl/scca_mac_lane.sv:89: u_tone_in.bc_close stuck at 1 in 'bc_valid | bc_close', in the logic of g_lane[10].u_lane.opnd_act
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS scca: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lock check has nothing to compare in a clone outside the working
+The other checks (structure, crossings, placement, grid, macros, rtl,
+parasitics, corners, exceptions, constrained, sdc) passed as well. The
+lock check has nothing to compare in a clone outside the working
 checkout, so it was run in the working checkout, where it passed (``LOCK
-PASS``, 0 of 8 locked files changed, no pending row).
+PASS``, 0 of 8 locked files changed, no pending row). The record check
+compared the figures with runs/signoff.csv of cb6b810, release 3.0's
+record; R29's record, committed after, lies within 2% of them too::
+
+    figures: bench_mtones_per_s=750.8 bench_usig_latency_cycles=5 synth_cells=1.0586e+05 die_area_um2=85433 core_area_um2=82892 cell_area_um2=19418 wire_length_um=1.3526e+06 power_mw=201.73 period_ns=0.666 setup_slack_ns=0.021027 hold_slack_ns=0.010083 timed_endpoints=1.2141e+05 exceptions=8 excepted_endpoints=910 max_delays_ns=0.666
+
+Setup slack is +21.0 ps at SS, on ``flag_ready`` into
+``u_decision.record_seq[6]``, and hold +10.1 ps at FF in both modes. The
+power goal read 201.73 mW (at most 215), and the IR check ``drop/VDD:
+0.71 %`` and ``drop/VSS: 0.81063 % (at most 2.4)``. Coverage was 1,544 of
+1,550 lines and 546 of 550 branches, with the four unreached branches of
+release 3.0. With the release bars the mutants are judged by the design's
+own bench alone: 30 of 30 caught, and 19 of 20 in control, where mutant
+109 survived; it keeps lane 10's operand stage running while idle, as
+mutant 108 did in release 3.0.
 
 3 Own and hand-off checks
 =========================
