@@ -50,7 +50,8 @@ The interface behaviour is listed below.
        and opens a group while another is open
      - 0 (the open group is first closed in a slot of its own, of ``C``
        cycles, which starts when the previous beat's slot ends)
-   * - A close waits for an earlier close (specification, Section 4.3)
+   * - A close, or the discard of an open group, waits for an earlier
+       close (specification, Section 4.3)
      - 0 until the earlier close is stored
    * - A close waits for the detector (specification, Section 4.4)
      - 0 from when the close reaches the bank controller, at most
@@ -63,7 +64,8 @@ A beat of a disabled radio is transferred and dropped. It neither closes nor
 changes the open group of the other radio, which closes on its own last beat
 (``tone_index[4:0] = 31`` or ``tone_last``) or ahead of the next beat of
 another group that is not dropped. An open group is discarded when its own
-radio is disabled (specification, Section 4.5). A sustained stream of 32-tone
+radio is disabled (specification, Section 4.5), in a close-only slot of its
+own that holds ``tone_ready`` as a close does. A sustained stream of 32-tone
 groups with one-symbol windows is accepted at one beat every two cycles,
 750.8 M tones/s at 1.50 GHz (705 M tones/s at the 1.41 GHz of release 2.x).
 
