@@ -126,8 +126,10 @@ PLACE_DB      := $(BLOCK_DIR)/3_place.odb
 BUMPS         := $(BLOCK_DIR)/power_sources.toml
 BUMP_MAP      := $(BLOCK_DIR)/bumps.csv
 BUMP_TABLE    := $(BLOCK_DIR)/bumps.txt
-# Every stage reruns when the library that it sources or a hook changes.
-LAYOUT_COMMON := flow/tables.tcl flow/scan.tcl flow/timing.tcl $(wildcard tools/hooks/*.tcl)
+# Every stage reruns when the library that it sources or a hook changes. The
+# hook of the hand-off timing models is read by those alone.
+MODEL_HOOK    := $(wildcard tools/hooks/model.tcl)
+LAYOUT_COMMON := flow/tables.tcl flow/scan.tcl flow/timing.tcl $(filter-out $(MODEL_HOOK),$(wildcard tools/hooks/*.tcl))
 LOG_DIR       := $(BLOCK_DIR)/logs
 
 # Placement regions are for a comparison run alone (runs/, R08).
@@ -264,7 +266,7 @@ $(HANDOFF_VIEW)_FF.spef &: $(HANDOFF_INPUTS)
 
 # $(call handoff_mode,MODE,CORNER)
 define handoff_mode
-$(HANDOFF_VIEW)_$(1)_$(2).lib: flow/handoff_model.tcl $(HANDOFF_TIMING) $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_$(2).spef constraints/$(DESIGN)_$(1).sdc
+$(HANDOFF_VIEW)_$(1)_$(2).lib: flow/handoff_model.tcl $(MODEL_HOOK) $(HANDOFF_TIMING) $(HANDOFF_VIEW).v $(HANDOFF_VIEW)_$(2).spef constraints/$(DESIGN)_$(1).sdc
 	$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) SDC_FILE=constraints/$(DESIGN)_$(1).sdc \
 	    HANDOFF_NETLIST=$(HANDOFF_VIEW).v HANDOFF_SPEF=$(HANDOFF_VIEW)_$(2).spef HANDOFF_MODEL=$$@ \
 	    $$(call layout,flow/handoff_model.tcl,$(LOG_DIR)/handoff_$(1)_$(2)_model.log) > /dev/null 2>&1 \
@@ -1024,11 +1026,12 @@ HANDOFF_CHECK_DIR  := $(CHECK_DIR)/handoff
 HANDOFF_CHECK       = $(LAYOUT_ENV) TOP=$(TOP) $(CHECK_TIMEOUT) python3 scripts/check_handoff.py
 HANDOFF_SDC_MARGIN := 2
 # A model must not read better than the flat timing by more than 2 ps, since
-# the top would then hide a miss. It may read up to 20 ps worse, because it is
-# written by the router, whose hold arcs at the PHY port registers came out up
-# to 19 ps above OpenROAD's flat hold at SS.
+# the top would then hide a miss, nor worse by more than 5 ps, since the top
+# would then pay for time that the block has. With every gate input timed by
+# its own arc, the models of release 3.1 came within 1.4 ps of the flat timing
+# at every port (run R31).
 HANDOFF_MODEL_MARGIN    := 2
-HANDOFF_MODEL_PESSIMISM := 20
+HANDOFF_MODEL_PESSIMISM := 5
 
 # $(call handoff_check,KIND,MODE,CORNER,VIEW,MARGIN,FOLDER)
 handoff_check = $(HANDOFF_CHECK) $(1) --mode $(2) --corner $(3) --sdc constraints/$(DESIGN)_$(2).sdc \
@@ -1050,8 +1053,12 @@ handoff-model: handoff
 	exit $$status
 
 # The damaged SDC gives flag_ready 10 ps more input delay, and the other names
-# a port that does not exist. The damaged model has every setup table of
-# tone_valid lowered by 20 ps.
+# a port that does not exist. One damaged model has every setup table of
+# tone_valid lowered by 20 ps, which reads better than the flat timing; the
+# other has every hold table of s_axi_wdata[30] raised by 10 ps, which reads
+# worse by more than the bound.
+SHIFT_MODEL = awk -f scripts/shift_model_tables.awk
+
 handoff-sdc-bad: handoff
 	@$(make_scratch); \
 	awk '!done && /^set_input_delay .* -max .*\{flag_ready\}/ { $$2 += 10; done = 1 } { print }' \
@@ -1064,15 +1071,12 @@ handoff-sdc-bad: handoff
 
 handoff-model-bad: handoff
 	@$(make_scratch); \
-	awk '/pin\("tone_valid"\)/ { inside = 1 } inside && /timing_type : setup_rising/ { setup = 1 } \
-	     setup && /^ (values\(|")/ { line = $$0; out = ""; \
-	         while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { \
-	             out = out substr(line, 1, RSTART - 1) (substr(line, RSTART, RLENGTH) - 20); line = substr(line, RSTART + RLENGTH) } \
-	         $$0 = out line; changed++ } \
-	     setup && /^      }$$/ { setup = 0 } inside && /^    }$$/ { inside = 0 } { print } \
-	     END { if (!changed) exit 1 }' $(HANDOFF_VIEW)_func_SS.lib > "$$scratch/fast.lib" \
+	$(SHIFT_MODEL) -v pin=tone_valid -v kind=setup_rising -v delta=-20 $(HANDOFF_VIEW)_func_SS.lib > "$$scratch/fast.lib" \
 	    || { echo "$@: no setup table of tone_valid to change"; exit 1; }; \
 	$(call expect_fail,fast-tone_valid,^MISS  model: tone/usig inputs setup: tone_valid,$(call handoff_check,model,func,SS,"$$scratch/fast.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/fast")); \
+	$(SHIFT_MODEL) -v 'pin=s_axi_wdata[30]' -v kind=hold_rising -v delta=10 $(HANDOFF_VIEW)_func_SS.lib > "$$scratch/slow.lib" \
+	    || { echo "$@: no hold table of s_axi_wdata[30] to change"; exit 1; }; \
+	$(call expect_fail,slow-s_axi_wdata30,^MISS  model: AXI inputs hold: s_axi_wdata\[30\],$(call handoff_check,model,func,SS,"$$scratch/slow.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/slow")); \
 	$(call expect_fail,missing-model,cannot check,$(call handoff_check,model,func,SS,"$$scratch/missing.lib",$(HANDOFF_MODEL_MARGIN),"$$scratch/missing"))
 
 # The LEF abstract and the bump table must stay those of release 2.1, so that

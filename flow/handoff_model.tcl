@@ -12,6 +12,10 @@ set model  $::env(HANDOFF_MODEL)
 # the fast model takes the slow clock-to-output delays.
 read_handoff_block $corner $::env(HANDOFF_NETLIST) $::env(HANDOFF_SPEF)
 
+# The hook sets the timer to read every arc as sign-off does, so that the
+# model's arcs are those of the flat timing (tools/hooks/model.tcl).
+source_hook model
+
 # ------------------------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------------------------
