@@ -3629,10 +3629,254 @@ module scca_tb #(
     end
   endtask
 
+  // Writes whose responses the master holds off. Each write offers its first
+  // half at the edge after the response to the write before it is first
+  // seen, so with a stall that half arrives while the response waits. bready
+  // stays low for the stall's number of edges with bvalid high, then rises.
+  typedef struct packed {
+    logic [11:0] addr;
+    logic [31:0] data;
+    logic [3:0]  strb;
+    int          lead;
+    int          stall;
+    logic [1:0]  expected_resp;
+  } stalled_write_t;
+
+  int stalled_writes_done = 0;
+
+  function automatic string stalled_name(string setting, stalled_write_t entry);
+    string name;
+    name = $sformatf("stalled write to %03h, lead %0d, stall %0d", entry.addr, entry.lead, entry.stall);
+    if (setting != "") name = {name, ", ", setting};
+    return name;
+  endfunction
+
+  task automatic stalled_writes(input string setting, input stalled_write_t writes[$]);
+    int             count;
+    int             edges;
+    int             limit;
+    int             sending;
+    int             taken;
+    int             answering;
+    int             address_edge[];
+    int             data_edge[];
+    int             later_edge[];
+    int             response_edge[];
+    int             handshake_edge[];
+    int             valid_edges[];
+    logic [1:0]     resp[];
+    bit             late_reported[];
+    bit             address_offered;
+    bit             data_offered;
+    bit             started;
+    bit             bready_now;
+    bit             completed_now;
+    bit             stray_reported;
+    string          names[];
+    stalled_write_t entry;
+
+    count = writes.size();
+    address_edge = new[count];
+    data_edge = new[count];
+    later_edge = new[count];
+    response_edge = new[count];
+    valid_edges = new[count];
+    resp = new[count];
+    late_reported = new[count];
+    handshake_edge = new[count];
+    names = new[count];
+    for (int i = 0; i < count; i++) begin
+      names[i] = stalled_name(setting, writes[i]);
+      address_edge[i] = -1;
+      data_edge[i] = -1;
+      later_edge[i] = -1;
+      response_edge[i] = -1;
+      valid_edges[i] = 0;
+      resp[i] = 2'bxx;
+      late_reported[i] = 0;
+      handshake_edge[i] = -1;
+    end
+    wait (writes_issued == writes_done);
+    @(posedge axi_aclk);
+    #(DRIVE_DELAY_NS);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = (writes[0].stall == 0);
+    edges = 0;
+    limit = 40 * count + 40;
+    sending = 0;
+    taken = 0;
+    answering = 0;
+    started = 0;
+    stray_reported = 0;
+    address_offered = 0;
+    data_offered = 0;
+
+    while (answering < count && edges < limit) begin
+      if (sending < count && !started && (sending == 0 || valid_edges[sending - 1] > 0)) begin
+        entry = writes[sending];
+        started = 1;
+        address_offered = (entry.lead >= 0);
+        data_offered = (entry.lead <= 0);
+        s_axi_awaddr = entry.addr;
+        s_axi_wdata = entry.data;
+        s_axi_wstrb = entry.strb;
+        s_axi_awvalid = address_offered;
+        s_axi_wvalid = data_offered;
+      end
+
+      @(posedge axi_aclk);
+      edges++;
+      bready_now = s_axi_bready;
+
+      // Response channel
+      if (s_axi_bvalid === 1'b1) begin
+        if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0) begin
+          fail($sformatf("%s: awready %b wready %b with bvalid high", names[answering], s_axi_awready, s_axi_wready));
+        end
+        if (answering >= taken) begin
+          if (!stray_reported) begin
+            fail($sformatf("%s: bvalid high with no write waiting for its response", names[answering]));
+          end
+          stray_reported = 1;
+        end else begin
+          if (valid_edges[answering] == 0) begin
+            response_edge[answering] = edges;
+            resp[answering] = s_axi_bresp;
+          end else if (s_axi_bresp !== resp[answering]) begin
+            fail($sformatf("%s: bresp changed from %b to %b while the response waited", names[answering],
+                           resp[answering], s_axi_bresp));
+          end
+          valid_edges[answering]++;
+          if (bready_now) begin
+            handshake_edge[answering] = edges;
+            answering++;
+            stalled_writes_done++;
+          end
+        end
+      end else if (answering < taken) begin
+        if (valid_edges[answering] > 0) begin
+          fail($sformatf("%s: bvalid fell after %0d edges with bready low, before the handshake",
+                         names[answering], valid_edges[answering]));
+          answering++;
+        end else if (!late_reported[answering] && edges > later_edge[answering] + 1) begin
+          fail($sformatf("%s: no response in the cycle after the later transfer", names[answering]));
+          late_reported[answering] = 1;
+        end
+      end
+
+      // Held halves
+      if (s_axi_bvalid !== 1'b1 && sending < count) begin
+        if (address_edge[sending] >= 0 && data_edge[sending] < 0
+            && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b1)) begin
+          fail($sformatf("%s: awready %b wready %b while the address is held", names[sending], s_axi_awready,
+                         s_axi_wready));
+        end
+        if (data_edge[sending] >= 0 && address_edge[sending] < 0
+            && (s_axi_wready !== 1'b0 || s_axi_awready !== 1'b1)) begin
+          fail($sformatf("%s: awready %b wready %b while the data is held", names[sending], s_axi_awready,
+                         s_axi_wready));
+        end
+      end
+
+      // Transfers
+      completed_now = 0;
+      if (sending < count && started) begin
+        if (address_offered && address_edge[sending] < 0 && s_axi_awready === 1'b1) address_edge[sending] = edges;
+        if (data_offered && data_edge[sending] < 0 && s_axi_wready === 1'b1) data_edge[sending] = edges;
+        if (address_edge[sending] >= 0 && data_edge[sending] >= 0) begin
+          completed_now = 1;
+          later_edge[sending] = (address_edge[sending] > data_edge[sending]) ? address_edge[sending]
+                                                                              : data_edge[sending];
+          last_write_accept = $realtime;
+        end
+      end
+
+      // Buses after a transfer
+      #(DRIVE_DELAY_NS);
+      if (sending < count && started) begin
+        if (address_edge[sending] >= 0) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_awaddr = entry.addr ^ 12'h028;
+        end
+        if (data_edge[sending] >= 0) begin
+          s_axi_wvalid = 1'b0;
+          s_axi_wdata = ~entry.data;
+          s_axi_wstrb = ~entry.strb;
+        end
+        if (!data_offered && address_edge[sending] >= 0 && edges >= address_edge[sending] + entry.lead - 1) begin
+          data_offered = 1;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = entry.data;
+          s_axi_wstrb = entry.strb;
+        end
+        if (!address_offered && data_edge[sending] >= 0 && edges >= data_edge[sending] - entry.lead - 1) begin
+          address_offered = 1;
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = entry.addr;
+        end
+        if (completed_now) begin
+          taken++;
+          sending++;
+          started = 0;
+        end
+      end
+      s_axi_bready = (answering < count && valid_edges[answering] >= writes[answering].stall);
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+
+    // No second response
+    s_axi_bready = 1'b1;
+    repeat (4) begin
+      @(posedge axi_aclk);
+      if (s_axi_bvalid === 1'b1) begin
+        fail($sformatf("%s: a second response after the last handshake", names[count - 1]));
+      end
+    end
+    #(DRIVE_DELAY_NS);
+    s_axi_bready = 1'b0;
+
+    // One response each
+    for (int i = 0; i < count; i++) begin
+      if (address_edge[i] < 0 || data_edge[i] < 0) begin
+        fail($sformatf("%s: address taken at edge %0d, data at edge %0d of %0d", names[i],
+                       address_edge[i], data_edge[i], limit));
+        break;
+      end
+      if (i > 0 && handshake_edge[i - 1] >= 0
+          && (address_edge[i] <= handshake_edge[i - 1] || data_edge[i] <= handshake_edge[i - 1])) begin
+        fail($sformatf("%s: taken at edges %0d and %0d while the response to the write before waited until edge %0d",
+                       names[i], address_edge[i], data_edge[i], handshake_edge[i - 1]));
+      end
+      if (data_edge[i] - address_edge[i] != writes[i].lead) begin
+        fail($sformatf("scenario error: %s taken with lead %0d", names[i], data_edge[i] - address_edge[i]));
+      end
+      if (response_edge[i] < 0) begin
+        fail($sformatf("%s: no response", names[i]));
+      end else begin
+        if (response_edge[i] != later_edge[i] + 1) begin
+          fail($sformatf("%s: response %0d edges after the later transfer, expected 1", names[i],
+                         response_edge[i] - later_edge[i]));
+        end
+        if (resp[i] !== writes[i].expected_resp) begin
+          fail($sformatf("%s: answered %b, expected %b", names[i], resp[i], writes[i].expected_resp));
+        end
+        if (handshake_edge[i] >= 0 && valid_edges[i] != writes[i].stall + 1) begin
+          fail($sformatf("scenario error: %s handshake after %0d edges with bvalid high", names[i], valid_edges[i]));
+        end
+      end
+    end
+  endtask
+
   task automatic test_split_writes();
     int          leads [9] = '{1, -1, 2, -2, 3, -3, 4, -4, 0};
     logic [11:0] unmapped [3] = '{12'h028, 12'h0FC, 12'h800};
     int          unmapped_leads [3] = '{3, -2, 0};
+    int          stalled_leads [9] = '{2, -2, 0, 1, -1, 0, 3, -3, 0};
+    int          stall_offset;
+    stalled_write_t entry;
+    stalled_write_t chain[$];
     logic [31:0] value [9];
     logic [31:0] data;
     logic [3:0]  strb;
@@ -3669,6 +3913,34 @@ module scca_tb #(
       value[pick] = strobe_merge(value[pick], data, strb);
       check_read(RW_REGS[pick], value[pick], tb_lib::field_mask(RW_REGS[pick]), 2'b00);
     end
+
+    // Held-off responses at every lead
+    stall_offset = gen.below(3);
+    for (int n = 0; n < 13; n++) begin
+      if (n < 9 || n == 12) begin
+        pick = gen.below(9);
+        entry.addr = RW_REGS[pick];
+        entry.expected_resp = 2'b00;
+      end else begin
+        entry.addr = unmapped[n - 9];
+        entry.expected_resp = 2'b10;
+      end
+      entry.data = gen.next();
+      entry.strb = 4'(gen.next());
+      if (n < 9) entry.lead = stalled_leads[n];
+      else if (n < 12) entry.lead = unmapped_leads[n - 9];
+      else entry.lead = -1;
+      case ((n + n / 3 + stall_offset) % 3)
+        0: entry.stall = 0;
+        1: entry.stall = 1;
+        default: entry.stall = gen.range(2, 6);
+      endcase
+      if (n >= 9 && n < 12 && entry.stall == 0) entry.stall = 1;
+      chain.push_back(entry);
+      if (entry.expected_resp == 2'b00) value[pick] = strobe_merge(value[pick], entry.data, entry.strb);
+    end
+    stalled_writes("", chain);
+    for (int i = 0; i < 9; i++) check_read(RW_REGS[i], value[i], tb_lib::field_mask(RW_REGS[i]), 2'b00);
 
     // Unmapped addresses answer SLVERR and write nothing
     foreach (unmapped[k]) begin
@@ -3712,7 +3984,8 @@ module scca_tb #(
       polls++;
     end while (status[1] !== 1'b0 && polls < 100);
     check_read(REG_STAT_USIG, 32'(stat_usig), 32'hFFFF_FFFF, 2'b00);
-    $display("split_writes: %0d split writes answered, %0d U-SIGs in the snapshot", split_writes_done, stat_usig);
+    $display("split_writes: %0d split writes answered, %0d held off, %0d U-SIGs in the snapshot", split_writes_done,
+             stalled_writes_done, stat_usig);
   endtask
 
   // ==========================================================================
