@@ -3869,6 +3869,133 @@ module scca_tb #(
     end
   endtask
 
+  // An AXI reset while the slave holds a lone address (kind 0) or lone data
+  // (kind 1), or while a response waits with bready low (kind 2). Nothing of
+  // it may show afterwards. bready stays low after the reset, so a stale
+  // response would stay in view, and the new write offers first the half
+  // that a left-over one would complete, so it writes only its own register.
+  int axi_reset_writes = 0;
+
+  task automatic reset_in_write(input int kind, output int pick, output logic [31:0] data);
+    config_t        defaults;
+    int             lost_pick;
+    logic [11:0]    lost_addr;
+    logic [31:0]    lost_data;
+    logic [31:0]    mask;
+    logic [31:0]    lost_mask;
+    logic [31:0]    expected;
+    real            length_ns;
+    real            phase;
+    int             hold;
+    int             edges;
+    bit             address_taken;
+    bit             data_taken;
+    string          name;
+    stalled_write_t entry;
+    stalled_write_t writes[$];
+
+    defaults = tb_lib::reset_config();
+    lost_pick = gen.below(9);
+    pick = (lost_pick + 1 + gen.below(8)) % 9;
+    lost_addr = RW_REGS[lost_pick];
+    mask = tb_lib::field_mask(RW_REGS[pick]);
+    lost_mask = tb_lib::field_mask(lost_addr);
+    do data = gen.next();
+    while (((data ^ tb_lib::config_field(defaults, RW_REGS[pick])) & mask) == 32'd0
+           || ((data ^ tb_lib::config_field(defaults, lost_addr)) & lost_mask) == 32'd0);
+    do lost_data = gen.next();
+    while (((lost_data ^ data) & mask) == 32'd0
+           || ((lost_data ^ tb_lib::config_field(defaults, RW_REGS[pick])) & mask) == 32'd0);
+    case (kind)
+      0: name = $sformatf("AXI reset with the address %03h held", lost_addr);
+      1: name = $sformatf("AXI reset with the data %08h held", lost_data);
+      default: name = $sformatf("AXI reset with the response to %03h waiting", lost_addr);
+    endcase
+
+    // Before the reset
+    wait (writes_issued == writes_done);
+    @(posedge axi_aclk);
+    #(DRIVE_DELAY_NS);
+    s_axi_awaddr = lost_addr;
+    s_axi_wdata = lost_data;
+    s_axi_wstrb = 4'hF;
+    s_axi_awvalid = (kind != 1);
+    s_axi_wvalid = (kind != 0);
+    s_axi_bready = 1'b0;
+    address_taken = 0;
+    data_taken = 0;
+    edges = 0;
+    while (!address_taken && !data_taken && edges < 40) begin
+      @(posedge axi_aclk);
+      edges++;
+      address_taken = (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1);
+      data_taken = (s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1);
+    end
+    #(DRIVE_DELAY_NS);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_awaddr = lost_addr ^ 12'h028;
+    s_axi_wdata = ~lost_data;
+    s_axi_wstrb = 4'h0;
+    if (address_taken != (kind != 1) || data_taken != (kind != 0)) begin
+      fail($sformatf("%s: address taken %b, data taken %b before the reset", name, address_taken, data_taken));
+      return;
+    end
+    hold = gen.range(1, 4);
+    repeat (hold) begin
+      @(posedge axi_aclk);
+      if ((kind == 0 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b1 || s_axi_bvalid !== 1'b0))
+          || (kind == 1 && (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0))
+          || (kind == 2 && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b1))) begin
+        fail($sformatf("%s: awready %b wready %b bvalid %b before the reset", name, s_axi_awready, s_axi_wready,
+                       s_axi_bvalid));
+      end
+    end
+
+    // The specification, Section 8.2, counts the axi_aclk cycles of the
+    // minimum length at 1418 ps, longer than the period that the bench
+    // drives, so the reset is held for the longer of the two.
+    length_ns = axi_reset_ns();
+    if (length_ns < 16.0 * 1.418) length_ns = 16.0 * 1.418;
+    phase = 0.1 + 0.8 * gen.below(1000) / 1000.0;
+    #(phase * axi_period_ns);
+    axi_aresetn = 1'b0;
+    #(length_ns);
+    axi_aresetn = 1'b1;
+    staged = tb_lib::reset_config();
+    held = tb_lib::reset_config();
+    transfers = 0;
+    axi_reset_writes++;
+
+    // Quiet after the reset
+    repeat (8) begin
+      @(posedge axi_aclk);
+      if (s_axi_bvalid !== 1'b0) begin
+        fail($sformatf("%s: bvalid %b after the reset, with no write since", name, s_axi_bvalid));
+      end
+    end
+
+    // New write, partner half first
+    entry.addr = RW_REGS[pick];
+    entry.data = data;
+    entry.strb = 4'hF;
+    case (kind)
+      0: entry.lead = -gen.range(1, 3);
+      1: entry.lead = gen.range(1, 3);
+      default: entry.lead = gen.range(-2, 2);
+    endcase
+    entry.stall = gen.range(0, 3);
+    entry.expected_resp = 2'b00;
+    writes.push_back(entry);
+    stalled_writes($sformatf("after an %s", name), writes);
+
+    // Read back
+    for (int i = 0; i < 9; i++) begin
+      expected = (i == pick) ? data : tb_lib::config_field(defaults, RW_REGS[i]);
+      check_read(RW_REGS[i], expected, tb_lib::field_mask(RW_REGS[i]), 2'b00);
+    end
+  endtask
+
   task automatic test_split_writes();
     int          leads [9] = '{1, -1, 2, -2, 3, -3, 4, -4, 0};
     logic [11:0] unmapped [3] = '{12'h028, 12'h0FC, 12'h800};
@@ -3947,6 +4074,13 @@ module scca_tb #(
       check_split_write(unmapped[k], gen.next(), 4'hF, unmapped_leads[k], 2'b10);
       check_read(unmapped[k], 32'd0, 32'hFFFF_FFFF, 2'b10);
     end
+
+    // AXI resets inside a write
+    for (int kind = 0; kind < 3; kind++) begin
+      reset_in_write(kind, pick, data);
+      for (int i = 0; i < 9; i++) value[i] = tb_lib::config_field(tb_lib::reset_config(), RW_REGS[i]);
+      value[pick] = data;
+    end
     for (int i = 0; i < 9; i++) begin
       check_read(RW_REGS[i], value[i], tb_lib::field_mask(RW_REGS[i]), 2'b00);
       staged = tb_lib::config_write(staged, RW_REGS[i], value[i]);
@@ -3984,8 +4118,8 @@ module scca_tb #(
       polls++;
     end while (status[1] !== 1'b0 && polls < 100);
     check_read(REG_STAT_USIG, 32'(stat_usig), 32'hFFFF_FFFF, 2'b00);
-    $display("split_writes: %0d split writes answered, %0d held off, %0d U-SIGs in the snapshot", split_writes_done,
-             stalled_writes_done, stat_usig);
+    $display("split_writes: %0d split writes answered, %0d held off, %0d AXI resets in a write, %0d U-SIGs in the snapshot",
+             split_writes_done, stalled_writes_done, axi_reset_writes, stat_usig);
   endtask
 
   // ==========================================================================
