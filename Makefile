@@ -520,12 +520,18 @@ reset-order-bad:
 	$(CLOCK_LINE) $(BLOCK_DIR)/reset_order/bad/run/run.log
 
 # Port cases, each run at 18 and at 9 lanes: AXI4-Lite writes whose address
-# and data are transferred in different cycles, and an enable cleared while
-# the closes of an ended window wait for the detector. The bad twin runs them
-# on copies of the RTL that take a write only when both halves come together
+# and data are transferred in different cycles, also with responses held off
+# and across AXI resets, and an enable cleared while the closes of an ended
+# window wait for the detector, then set again. The bad twin runs them on
+# copies of the RTL that take a write only when both halves come together
 # and drop every store of a disabled radio but the ending one, where every
 # run must fail on its own check, with either side of a write first and
-# either radio first. Each run must print the lane count that it was given.
+# either radio first. Further copies raise the write readies while a response
+# waits, drop bvalid before bready, keep a held address or held data through
+# an AXI reset, and skip the clear of the valid bits at an enable, each
+# caught at one lane count. A held flag kept through the reset is written as
+# (flag === 1'b1), because a plain hold would stay unknown from time zero in
+# a four-state run. Each run must print the lane count that it was given.
 PORT_DIR  = $(BLOCK_DIR)/port_cases
 
 # $(call port_case,TEST,SEED,LANES,RTL_FOLDER,FOLDER[,PLUSARGS])
@@ -557,6 +563,23 @@ port-cases-bad:
 	! cmp -s rtl/scca_bank_ctrl.sv "$$scratch/bank/scca_bank_ctrl.sv" \
 	    && grep -qF 'assign store_ended = store_end;' "$$scratch/bank/scca_bank_ctrl.sv" \
 	    || { echo "$@: the store mend was not undone"; exit 1; }; \
+	for fault in ready bvalid address data enable; do mkdir -p "$$scratch/$$fault" && cp rtl/*.sv "$$scratch/$$fault/"; done; \
+	sed -i 's/write_ready <= ~write_accept & (~s_axi_bvalid | s_axi_bready);/write_ready <= ~write_accept;/' \
+	    "$$scratch/ready/scca_axi_regs.sv"; \
+	grep -qF 'write_ready <= ~write_accept;' "$$scratch/ready/scca_axi_regs.sv" \
+	    || { echo "$@: the ready fault was not made"; exit 1; }; \
+	sed -i 's/end else if (s_axi_bready) begin/end else begin/' "$$scratch/bvalid/scca_axi_regs.sv"; \
+	! grep -qF 'end else if (s_axi_bready) begin' "$$scratch/bvalid/scca_axi_regs.sv" \
+	    || { echo "$@: the bvalid fault was not made"; exit 1; }; \
+	sed -i "s/      address_held <= 1'b0;/      address_held <= (address_held === 1'b1);/" "$$scratch/address/scca_axi_regs.sv"; \
+	grep -qF 'address_held <= (address_held === 1' "$$scratch/address/scca_axi_regs.sv" \
+	    || { echo "$@: the address fault was not made"; exit 1; }; \
+	sed -i "s/      data_held <= 1'b0;/      data_held <= (data_held === 1'b1);/" "$$scratch/data/scca_axi_regs.sv"; \
+	grep -qF 'data_held <= (data_held === 1' "$$scratch/data/scca_axi_regs.sv" \
+	    || { echo "$@: the data fault was not made"; exit 1; }; \
+	sed -i "s/window_fresh\[r\] <= 1'b1;/window_fresh[r] <= window_end[r];/" "$$scratch/enable/scca_bank_ctrl.sv"; \
+	grep -qF 'window_fresh[r] <= window_end[r];' "$$scratch/enable/scca_bank_ctrl.sv" \
+	    || { echo "$@: the enable fault was not made"; exit 1; }; \
 	$(call expect_fail,split_writes_18,split write to 008. lead 1: no response,$(call port_case,split_writes,11,18,"$$scratch/axi","$$scratch/split_writes_18")); \
 	$(call expect_fail,split_writes_9,split write to 008. lead 1: no response,$(call port_case,split_writes,11,9,"$$scratch/axi","$$scratch/split_writes_9")); \
 	$(call expect_fail,data_first_18,split write to 008. lead -1: no response,$(call port_case,split_writes,11,18,"$$scratch/axi","$$scratch/data_first_18",+data_first)); \
@@ -565,6 +588,12 @@ port-cases-bad:
 	$(call expect_fail,disable_hold_radio0_9,disable_hold: ports disagree .* record [0-9a-f]{12}ffff,$(call port_case,disable_hold,12,9,"$$scratch/bank","$$scratch/disable_hold_radio0_9",+first_radio=0)); \
 	$(call expect_fail,disable_hold_radio1_18,disable_hold: ports disagree .* record 4[0-9a-f]{11}00ff,$(call port_case,disable_hold,12,18,"$$scratch/bank","$$scratch/disable_hold_radio1_18",+first_radio=1)); \
 	$(call expect_fail,disable_hold_radio1_9,disable_hold: ports disagree .* record 4[0-9a-f]{11}00ff,$(call port_case,disable_hold,12,9,"$$scratch/bank","$$scratch/disable_hold_radio1_9",+first_radio=1)); \
+	$(call expect_fail,ready_18,stalled write to [0-9a-f]{3}. lead -?[0-9]. stall [1-9]: awready 1 wready . with bvalid high,$(call port_case,split_writes,11,18,"$$scratch/ready","$$scratch/ready_18")); \
+	$(call expect_fail,bvalid_9,stalled write to [0-9a-f]{3}. lead -?[0-9]. stall [1-9]: bvalid fell after 1 edges with bready low,$(call port_case,split_writes,11,9,"$$scratch/bvalid","$$scratch/bvalid_9")); \
+	$(call expect_fail,address_18,after an AXI reset with the address [0-9a-f]{3} held: bvalid high with no write waiting,$(call port_case,split_writes,11,18,"$$scratch/address","$$scratch/address_18")); \
+	$(call expect_fail,data_9,after an AXI reset with the data [0-9a-f]{8} held: bvalid high with no write waiting,$(call port_case,split_writes,11,9,"$$scratch/data","$$scratch/data_9")); \
+	$(call expect_fail,enable_radio0_18,disable_hold: ports disagree .* record 4[0-9a-f]{11}0081,$(call port_case,disable_hold,12,18,"$$scratch/enable","$$scratch/enable_radio0_18",+first_radio=0)); \
+	$(call expect_fail,enable_radio1_9,disable_hold: ports disagree .* record 4[0-9a-f]{11}0081,$(call port_case,disable_hold,12,9,"$$scratch/enable","$$scratch/enable_radio1_9",+first_radio=1)); \
 	$(call lanes_ran,split_writes_18,18,"$$scratch/split_writes_18/run.log"); \
 	$(call lanes_ran,split_writes_9,9,"$$scratch/split_writes_9/run.log"); \
 	$(call lanes_ran,data_first_18,18,"$$scratch/data_first_18/run.log"); \
@@ -573,6 +602,12 @@ port-cases-bad:
 	$(call lanes_ran,disable_hold_radio0_9,9,"$$scratch/disable_hold_radio0_9/run.log"); \
 	$(call lanes_ran,disable_hold_radio1_18,18,"$$scratch/disable_hold_radio1_18/run.log"); \
 	$(call lanes_ran,disable_hold_radio1_9,9,"$$scratch/disable_hold_radio1_9/run.log"); \
+	$(call lanes_ran,ready_18,18,"$$scratch/ready_18/run.log"); \
+	$(call lanes_ran,bvalid_9,9,"$$scratch/bvalid_9/run.log"); \
+	$(call lanes_ran,address_18,18,"$$scratch/address_18/run.log"); \
+	$(call lanes_ran,data_9,9,"$$scratch/data_9/run.log"); \
+	$(call lanes_ran,enable_radio0_18,18,"$$scratch/enable_radio0_18/run.log"); \
+	$(call lanes_ran,enable_radio1_9,9,"$$scratch/enable_radio1_9/run.log"); \
 	$(call clock_ran,port-cases,"$$scratch"/*/run.log)
 
 # SRAM access duty on the workload run (run R17), then on a copy of the RTL
