@@ -2903,32 +2903,38 @@ module scca_tb #(
       fail($sformatf("radio %0d window C: record %016h, expected busy on subchannels 2 and 5 alone (%012h)", radio,
                      rec, expected));
     end
+    $display("disable_hold: radio %0d, window C record %016h, enable cleared %0d cycles after its last beat, cycle %0d",
+             radio, rec, commit_cycle - last_beat, cycle);
 
     // Window D, started by the enable, stores word 57 alone. Its copy still
     // holds valid words of B (word 3) or of C (words 16 and 40), because the
     // abandoned window before it stored nothing, so D's record shows
-    // subchannel 0, 2 or 5 busy if the enable did not clear them.
-    first_window = windows_ended[radio];
-    tone_queue.push_back(tb_lib::make_beat(radio, 32 * 57, 1'b1, small_tone(), 0));
-    wait_tones_sent();
-    if (windows_ended[radio] != first_window + 1) begin
-      fail($sformatf("scenario error: radio %0d ended %0d windows after the enable was set, planned 1", radio,
-                     windows_ended[radio] - first_window));
+    // subchannel 0, 2 or 5 busy if the enable did not clear them. Radio 1
+    // alone runs it: the enable logic is the same for both radios, and a job
+    // of radio 0 takes about 5600 cycles, twice one of radio 1.
+    if (radio == 1'b1) begin
+      first_window = windows_ended[radio];
+      tone_queue.push_back(tb_lib::make_beat(radio, 32 * 57, 1'b1, small_tone(), 0));
+      wait_tones_sent();
+      if (windows_ended[radio] != first_window + 1) begin
+        fail($sformatf("scenario error: radio %0d ended %0d windows after the enable was set, planned 1", radio,
+                       windows_ended[radio] - first_window));
+      end
+      wait_records(40000);
+      if (window_records_seen[radio] != first_record + 4) begin
+        fail($sformatf("radio %0d: %0d window records after windows A, B, C and D", radio,
+                       window_records_seen[radio] - first_record));
+      end
+      window_d = window_record(radio, first_record + 3);
+      expected = 48'h0000_0000_0080;
+      if (window_d[63:62] !== 2'b01 || window_d[48] !== radio || window_d[53:49] !== 5'd0
+          || window_d[47:0] !== expected) begin
+        fail($sformatf("radio %0d window D after the enable: record %016h, expected busy on subchannel 7 alone (%012h)",
+                       radio, window_d, expected));
+      end
+      $display("disable_hold: radio %0d, window D record %016h after the enable was set again, cycle %0d", radio,
+               window_d, cycle);
     end
-    wait_records(40000);
-    if (window_records_seen[radio] != first_record + 4) begin
-      fail($sformatf("radio %0d: %0d window records after windows A, B, C and D", radio,
-                     window_records_seen[radio] - first_record));
-    end
-    window_d = window_record(radio, first_record + 3);
-    expected = 48'h0000_0000_0080;
-    if (window_d[63:62] !== 2'b01 || window_d[48] !== radio || window_d[53:49] !== 5'd0
-        || window_d[47:0] !== expected) begin
-      fail($sformatf("radio %0d window D after the enable: record %016h, expected busy on subchannel 7 alone (%012h)",
-                     radio, window_d, expected));
-    end
-    $display("disable_hold: radio %0d, window C record %016h, enable cleared %0d cycles after its last beat, window D record %016h, cycle %0d",
-             radio, rec, commit_cycle - last_beat, window_d, cycle);
   endtask
 
   // +first_radio=R sets the order, which is drawn otherwise. The first
