@@ -527,11 +527,12 @@ reset-order-bad:
 # and drop every store of a disabled radio but the ending one, where every
 # run must fail on its own check, with either side of a write first and
 # either radio first. Further copies raise the write readies while a response
-# waits, drop bvalid before bready, keep a held address or held data through
-# an AXI reset, and skip the clear of the valid bits at an enable, each
-# caught at one lane count. A held flag kept through the reset is written as
-# (flag === 1'b1), because a plain hold would stay unknown from time zero in
-# a four-state run. Each run must print the lane count that it was given.
+# waits, drop bvalid before bready, change bresp while it waits, keep a held
+# address or held data through an AXI reset, and skip the clear of the valid
+# bits at an enable, each caught at one lane count. A held flag kept through
+# the reset is written as (flag === 1'b1), because a plain hold would stay
+# unknown from time zero in a four-state run. Each run must print the lane
+# count that it was given.
 PORT_DIR  = $(BLOCK_DIR)/port_cases
 
 # $(call port_case,TEST,SEED,LANES,RTL_FOLDER,FOLDER[,PLUSARGS])
@@ -563,7 +564,7 @@ port-cases-bad:
 	! cmp -s rtl/scca_bank_ctrl.sv "$$scratch/bank/scca_bank_ctrl.sv" \
 	    && grep -qF 'assign store_ended = store_end;' "$$scratch/bank/scca_bank_ctrl.sv" \
 	    || { echo "$@: the store mend was not undone"; exit 1; }; \
-	for fault in ready bvalid address data enable; do mkdir -p "$$scratch/$$fault" && cp rtl/*.sv "$$scratch/$$fault/"; done; \
+	for fault in ready bvalid bresp address data enable; do mkdir -p "$$scratch/$$fault" && cp rtl/*.sv "$$scratch/$$fault/"; done; \
 	sed -i 's/write_ready <= ~write_accept & (~s_axi_bvalid | s_axi_bready);/write_ready <= ~write_accept;/' \
 	    "$$scratch/ready/scca_axi_regs.sv"; \
 	grep -qF 'write_ready <= ~write_accept;' "$$scratch/ready/scca_axi_regs.sv" \
@@ -571,6 +572,10 @@ port-cases-bad:
 	sed -i 's/end else if (s_axi_bready) begin/end else begin/' "$$scratch/bvalid/scca_axi_regs.sv"; \
 	! grep -qF 'end else if (s_axi_bready) begin' "$$scratch/bvalid/scca_axi_regs.sv" \
 	    || { echo "$@: the bvalid fault was not made"; exit 1; }; \
+	sed -i 's/      if (write_accept) begin/      if (write_accept | (s_axi_bvalid \& ~s_axi_bready)) begin/' \
+	    "$$scratch/bresp/scca_axi_regs.sv"; \
+	grep -qF 'if (write_accept | (s_axi_bvalid & ~s_axi_bready)) begin' "$$scratch/bresp/scca_axi_regs.sv" \
+	    || { echo "$@: the bresp fault was not made"; exit 1; }; \
 	sed -i "s/      address_held <= 1'b0;/      address_held <= (address_held === 1'b1);/" "$$scratch/address/scca_axi_regs.sv"; \
 	grep -qF 'address_held <= (address_held === 1' "$$scratch/address/scca_axi_regs.sv" \
 	    || { echo "$@: the address fault was not made"; exit 1; }; \
@@ -590,6 +595,7 @@ port-cases-bad:
 	$(call expect_fail,disable_hold_radio1_9,disable_hold: ports disagree .* record 4[0-9a-f]{11}00ff,$(call port_case,disable_hold,12,9,"$$scratch/bank","$$scratch/disable_hold_radio1_9",+first_radio=1)); \
 	$(call expect_fail,ready_18,stalled write to [0-9a-f]{3}. lead -?[0-9]. stall [1-9]: awready 1 wready . with bvalid high,$(call port_case,split_writes,11,18,"$$scratch/ready","$$scratch/ready_18")); \
 	$(call expect_fail,bvalid_9,stalled write to [0-9a-f]{3}. lead -?[0-9]. stall [1-9]: bvalid fell after 1 edges with bready low,$(call port_case,split_writes,11,9,"$$scratch/bvalid","$$scratch/bvalid_9")); \
+	$(call expect_fail,bresp_18,stalled write to [0-9a-f]{3}. lead -?[0-9]. stall [1-9]: bresp changed from,$(call port_case,split_writes,11,18,"$$scratch/bresp","$$scratch/bresp_18")); \
 	$(call expect_fail,address_18,after an AXI reset with the address [0-9a-f]{3} held: bvalid high with no write waiting,$(call port_case,split_writes,11,18,"$$scratch/address","$$scratch/address_18")); \
 	$(call expect_fail,data_9,after an AXI reset with the data [0-9a-f]{8} held: bvalid high with no write waiting,$(call port_case,split_writes,11,9,"$$scratch/data","$$scratch/data_9")); \
 	$(call expect_fail,enable_radio0_18,disable_hold: ports disagree .* record 4[0-9a-f]{11}0081,$(call port_case,disable_hold,12,18,"$$scratch/enable","$$scratch/enable_radio0_18",+first_radio=0)); \
@@ -604,6 +610,7 @@ port-cases-bad:
 	$(call lanes_ran,disable_hold_radio1_9,9,"$$scratch/disable_hold_radio1_9/run.log"); \
 	$(call lanes_ran,ready_18,18,"$$scratch/ready_18/run.log"); \
 	$(call lanes_ran,bvalid_9,9,"$$scratch/bvalid_9/run.log"); \
+	$(call lanes_ran,bresp_18,18,"$$scratch/bresp_18/run.log"); \
 	$(call lanes_ran,address_18,18,"$$scratch/address_18/run.log"); \
 	$(call lanes_ran,data_9,9,"$$scratch/data_9/run.log"); \
 	$(call lanes_ran,enable_radio0_18,18,"$$scratch/enable_radio0_18/run.log"); \
