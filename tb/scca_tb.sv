@@ -4093,7 +4093,10 @@ module scca_tb #(
         1: entry.stall = 1;
         default: entry.stall = gen.range(2, 6);
       endcase
+
+      // Every SLVERR response waits, so that a half arrives behind each
       if (n >= 9 && n < 12 && entry.stall == 0) entry.stall = 1;
+
       chain.push_back(entry);
       if (entry.expected_resp == 2'b00) value[pick] = strobe_merge(value[pick], entry.data, entry.strb);
     end
@@ -4112,6 +4115,7 @@ module scca_tb #(
       for (int i = 0; i < 9; i++) value[i] = tb_lib::config_field(tb_lib::reset_config(), RW_REGS[i]);
       value[pick] = data;
     end
+
     for (int i = 0; i < 9; i++) begin
       check_read(RW_REGS[i], value[i], tb_lib::field_mask(RW_REGS[i]), 2'b00);
       staged = tb_lib::config_write(staged, RW_REGS[i], value[i]);
