@@ -154,7 +154,10 @@ follows.
 =====================
 
 The port behaviour during and after each reset is listed below; the minimum
-lengths are in the specification, Section 8.2.
+lengths are in the specification, Section 8.2. An output that the table
+gives as 0 in a reset falls at the fourth rising edge of its clock after the
+reset pin falls at the latest, and a transfer in the edges before is taken
+and then cleared with the reset (specification, Section 8.3).
 
 .. list-table::
    :header-rows: 1
