@@ -401,7 +401,12 @@ is read.
 Each model is written in a run of its own for its mode and corner, from the
 hand-off netlist and that corner's SPEF, with the mode's SDC less its
 ``set_driving_cell`` lines. The model would otherwise count the clock port's
-driver into every arc, and the chip's own drivers apply instead. Case analysis
+driver into every arc, and the chip's own drivers apply instead. The timer
+that writes the models reads each input of a gate by its own Liberty arc,
+as sign-off does. By default it reads two inputs that share a net as
+switching together, which made AO32 gates fed so up to 18 ps faster than
+their tables and the hold arc of ``s_axi_wdata[30]`` 33.7 ps pessimistic at
+SS in release 3.1 (run R31). Case analysis
 is applied as the model is written, so ``scan_en`` has no arcs in the
 functional models, where it is held at 0, while the shift models carry its
 setup and hold arcs, since the shift SDC times it as an input. The shift
@@ -439,18 +444,15 @@ Section 6.
 with the mode's budgets as numbers, and compares the slack at every port with
 the flat timing of the routed block under the same budgets and without port
 drivers. A model may read at most 2 ps better than the flat timing, since the
-chip would then miss a failing path, and at most 20 ps worse, because the
-router's hold arcs at the PHY port registers come out up to 19 ps above the
-flat timing at SS. Ports whose flat worst path ends on an exception, and
-ports that the flat timing does not reach, are listed and not compared. In
-R13 and in R27 all four models passed. In R30 the two models at FF passed,
-and the two at SS failed on one port: the hold arc of ``s_axi_wdata[30]``
-reads 74.2 ps against 107.9 ps of flat timing, 33.7 ps worse (at FF 21.6
-against 39.8 ps, 18.3 ps worse). The model is pessimistic there, so a chip
-timed on it misses no path, but it is over the 20 ps that this check
-allows, and the miss stands (Section 10). That port's path passes a hold
-buffer and an AO32 gate with eight loads into the staged registers and
-the held write data.
+chip would then miss a failing path, and at most 5 ps worse, since the chip
+would then pay for time that the block has. Ports whose flat worst path
+ends on an exception, and ports that the flat timing does not reach, are
+listed and not compared. In R31, on the layout of release 3.1, every port
+of the four models lay within 1.4 ps of the flat timing, and the hold arc
+of ``s_axi_wdata[30]`` read 107.98 ps against 107.90 ps of flat timing at
+SS. The models of release 3.1 as first written (R30) read that arc 33.7 ps
+worse and failed this check, under a bound of 20 ps that release 3.1 then
+had.
 
 8.4 Static IR drop at peak power
 --------------------------------
@@ -614,10 +616,6 @@ The open items are listed below.
 * Shift power is an estimate without a simulated shift workload.
 * The hand-off views were checked against the block's own flat timing. They
   have not been read into a chip top.
-* The timing models at SS read the hold arc of ``s_axi_wdata[30]`` 33.7 ps
-  worse than the flat timing, over the 20 ps that ``make handoff-model``
-  allows, so that check fails on them (Section 8.3, run R30). The models
-  at FF pass.
 * The insertion delay of ``clk`` at SS (361.1 ps) is over its target of
   340 ps, within its limit (Section 4). The tree reaches the middle of the
   band through a trunk of about 95 ps, with two repeaters that keep its
@@ -631,19 +629,18 @@ The open items are listed below.
   buffers) and at none at FF (specification, Section 11.4; run R30).
 * The two IR analyses differ at the SRAM supply pins, and neither can be
   checked inside the SRAM (Section 8.4). The higher own figure is kept.
-* The twelve runs of the bench took 44 s together in sign-off's simulator
-  (run R30), over the 40 s that the design description and sign-off ask
+* The twelve runs of the bench took 49 s together in sign-off's simulator
+  (run R32; 44 s in R30), over the 40 s that the design description and sign-off ask
   for, which sign-off reports as a note. The eleven runs of release 3.0
   took 41 to 43 s (runs R23 and R24), and the run times vary by up to 1 s a
   run between runs of the same bench on this machine.
 * Only the port tests run at ``LANES = 9``. Of the eleven other tests, run
   there once, the workload run failed on its watchdog, which is sized for
   18 lanes. The gate-level runs have the netlist's 18 lanes.
-* ``split_writes`` holds ``s_axi_bready`` high, and makes no split write
-  across an AXI reset or behind a response that waits. ``disable_hold``
-  clears the enable 300 cycles after window C's last beat, which puts C's
-  closes in the store's wait on this RTL, and does not check the window
-  that starts after the enable is set again.
+* ``disable_hold`` clears the enable 300 cycles after window C's last
+  beat, which puts C's closes in the store's wait on this RTL, and checks
+  the window that starts after the enable is set again on radio 1 alone,
+  since a detector job of radio 0 would add about 5,600 cycles to the run.
 * Window records of both radios wait together only in the windows run's
   closing phase, so a decision unit that loads radio 1 first passes the
   backpressure and core reset runs and fails only the windows run (R23).
@@ -653,6 +650,14 @@ The open items are listed below.
 
 11 What was run
 ===============
+
+Run R31 rewrote the timing models of release 3.1 on the build of R30 with
+each gate input timed alone, and ran the hand-off checks and ``make
+handoff-model-bad`` there. The release run R32 ran ``make signoff`` in an
+empty clone of release 3.1.1, which gave R30's netlist and final DEF and
+R31's models byte for byte, SIGNOFF PASS with the release bars, and every
+own and hand-off check; ``make handoff-model-bad`` and ``make
+handoff-sdc-bad`` failed on each damage on its build.
 
 The closure run R29 laid out the mended RTL of release 3.1 at eight
 threads in ten trials and ran the whole sign-off command with its bench

@@ -1621,9 +1621,11 @@ database.
 The testbench (``scca_tb.sv`` and ``scca_tb_pkg.sv``) is the project's own. It
 holds the tests of release 2.1 and two more, which ``make port-cases`` runs
 at ``LANES = 18`` and ``LANES = 9``. ``split_writes`` makes AXI4-Lite writes
-whose address comes before, after and with its data, and ``disable_hold``
-clears the enable of each radio while the closes of an ended window wait for
-the detector. The design description runs both in one run, ``port_cases``,
+whose address comes before, after and with its data, also while the master
+holds ``s_axi_bready`` low and across AXI resets with one half held or a
+response waiting. ``disable_hold`` clears the enable of each radio while the
+closes of an ended window wait for the detector, and checks the record of
+radio 1's window after its enable is set again. The design description runs both in one run, ``port_cases``,
 beside the eleven runs of release 2.1, since sign-off takes at most twelve.
 The limits file, the SRAM model, the three case files and the three bench
 monitors (``scca_gate_watch.sv``, ``scca_order_counts.sv`` and
@@ -1663,3 +1665,7 @@ cycles (Section 7.1), and clearing an enable keeps the stores of a window
 that has already ended (Section 4.5). A master that presents the address and
 data of a write together sees the timing of release 3.0. The bars of Section
 14.4 apply, with the two tests of Section 14.3 among the bench's runs.
+Release 3.1.1 keeps the RTL, netlist and layout of release 3.1, writes the
+hand-off timing models with each gate input timed by its own arc, and
+extends the two port tests as Section 14.3 states. The bars of Section
+14.4 apply.

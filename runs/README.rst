@@ -47,4 +47,6 @@ R27     ba5f87d  sign-off     +21.0     0          +12.0    -          0      64
 R28     58b7e37  release      +21.0     0          +12.0    -          0      64.3%, PASS          r28_release.rst
 R29     f2ef884  sign-off     +21.7     0          +10.1    -          0      64.25%, slew FAIL    r29_closure.rst
 R30     cb6b810  release      +21.0     0          +10.1    -          0      64.25%, PASS         r30_release.rst
+R31     10544cd  hand-off     -         -          -        -          -      models in 1.4 ps     r31_handoff_models.rst
+R32     ef0cb1e  release      +21.0     0          +10.1    -          0      64.25%, PASS         r32_release.rst
 ======  =======  ===========  ========  =========  =======  =========  =====  ===================  ==========================
